@@ -1,0 +1,39 @@
+// Single-port 256x32 SRAM
+
+module eom_ram_sp256x32 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  addr,
+    input  wire [31:0] wdata,
+    output reg  [31:0] rdata
+);
+
+    wire [31:0] dout;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+    // Register read data at the macro
+    always @(posedge clk) begin
+        rdata <= dout;
+    end
+
+endmodule
