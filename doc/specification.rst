@@ -1,0 +1,694 @@
+Shaula-EOM specification
+========================
+
+Shaula-EOM measures the eye of four serial lanes at once. Each lane delivers
+one 128-bit oversampled word per rxclk cycle from the capture front end, which
+is 8 UIs of a 1.25 Gb/s stream at 16 phases per UI. A channel partition tracks
+the eye center, locks to the data pattern, counts errors at every phase split
+by the preceding bits, and correlates edge position with the bit history. The
+top steps the slicer threshold of every lane, fits a dual-Dirac model to each
+bathtub tail, reduces the data-dependent jitter (DDJ), and sends the results
+out on a 32-bit valid/ready stream.
+
+The block is built in IHP SG13G2 and timed at the slow corner (1.08 V, 125 C)
+with 5% OCV, with hold also checked at the fast corner. It holds about 135,000
+cells and 26 SRAMs.
+
+The bit-exact arithmetic of every unit (pointer loop, pattern lock, class
+split, record layout, tail fit, DDJ) is given in *Shaula-EOM algorithms*. The
+ports, registers and result packets are listed in *Shaula-EOM interface*. This
+document describes the structure, the clocking and resets, and the physical
+plan.
+
+
+Levels and names
+----------------
+
+The design has two levels. The channel, ``eom_channel``, is hardened once and
+placed four times in the top, ``shaula_eom``, as ``u_channel0`` to
+``u_channel3`` from west to east, all in R0. Channel *i* serves lane *i*, and
+its front-end ports ``rx<i>_*`` lie on the north edge directly above it.
+
+The channel has one sizing parameter, ``K``, the number of error classes. It is
+4 and can be set from 1 to 5. It is a default parameter of ``eom_channel`` and
+is never overridden at instantiation, so the four placements are one hardened
+view.
+
+Each level has its own sign-off configuration, ``eom_channel`` and
+``shaula_eom``, which includes the locked limits of that level. There are two
+modes, ``func`` and ``shift``.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Top port
+     - Channel port
+     - Period
+     - Relation
+   * - rxclk0 to rxclk3
+     - ``rxclk0`` to ``rxclk3``, north
+     - ``rxclk``
+     - 6.4 ns (156.25 MHz)
+     - from the front end with each lane's samples, asynchronous to every
+       other clock
+   * - cclk
+     - ``cclk``, south
+     - ``cclk``
+     - 6.4 ns (156.25 MHz)
+     - main clock of the top and of every channel's control side
+   * - pclk
+     - ``pclk``, south
+     - none
+     - 20 ns (50 MHz)
+     - APB only, asynchronous
+   * - sclk
+     - ``sclk``, south
+     - ``sclk``
+     - 40 ns (25 MHz)
+     - scan shift only, drives every root
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are low and each domain runs on
+its own clock. In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) sclk
+drives every clock root. The cclk and pclk test multiplexers sit in the top
+next to their pins, so the ``cclk`` port of each channel carries sclk in shift
+mode through the top's tree. The rxclk multiplexer sits inside the channel at
+the root of its rxclk tree and takes ``sclk`` from the channel's south edge.
+
+Test multiplexers, clock gates, synchronizers and SRAMs are instantiated only
+through their wrappers (``eom_clock_mux``, ``eom_clock_gate``, ``eom_sync``,
+``eom_reset_sync`` and the three RAM wrappers).
+
+Every channel port other than clocks, resets and test controls is registered
+inside the channel. The channel bus is a plain cclk interface, and no crossing
+lies on the partition boundary.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset. It is asserted asynchronously
+and released by an ``eom_reset_sync`` on two edges of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Logic it clears
+   * - ``rst_n``
+     - cclk
+     - the top's cclk logic, every channel's control side including its
+       configuration, and every channel's sample side
+   * - ``presetn``
+     - pclk
+     - the APB side of ``u_apb``
+   * - ``rx<i>_rst_n`` (``rx_rst_n`` at the channel)
+     - rxclk<i>
+     - the sample side of channel *i*
+
+The sample side of a channel is therefore in reset while either ``rx_rst_n``
+or ``rst_n`` is low. SRAM contents are never cleared by a reset, so a user
+pattern written before a reset is still in the pattern memory after it.
+
+Pairing of crossing ends
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two ends of a toggle handshake lose step if one end is reset while the
+other runs. Every crossing therefore has its two ends reset together. There are
+two pairs: the sample and control sides of each channel, and the APB and core
+sides of ``u_apb``.
+
+The end that is not itself in reset learns of its partner's reset through a
+synchronizer. The partner's reset level is stretched, synchronized into the
+receiving domain, and used there as a synchronous clear of the ring and
+handshake state only. Configuration is kept. Incoming toggles pass one flop
+more than the reset level (three instead of two), so the clear always takes
+effect before a toggle that falls with the partner's reset can be taken as an
+event. No flop in a running domain is cleared asynchronously by another
+domain's reset, to avoid metastability in logic that is not in reset.
+
+What a reset of one domain alone does:
+
+``rx<i>_rst_n`` alone
+   The sample side of channel *i* is cleared, including its pointer, locks,
+   counters, correlator state, dwell command and ring toggles, and
+   ``rx<i>_threshold`` returns to 8'h80. The control side of that channel
+   clears its ring and handshake state and lowers its ready level, and keeps
+   its configuration. A pending request to that channel ends with an error. If
+   a sweep runs, the channel is dropped from it (see `Losing a channel during
+   a sweep`_) and the other channels go on.
+
+``rst_n`` alone
+   All cclk logic is cleared, including every channel's configuration, and
+   every sample side is held in reset with it. The APB side clears its
+   handshake state and refuses every core access until the core is out of
+   reset. A running sweep ends.
+
+``presetn`` alone
+   The APB side is cleared. The core side of ``u_apb`` clears its handshake
+   state, so an access in flight is discarded and never completed twice. A
+   running sweep is reported as aborted.
+
+A reset asserted in mid-traffic never leaves a half-done transfer behind: the
+partner end is cleared in step, and an access in the first cycle after a reset
+ends is handled as in any other cycle.
+
+No transfer in reset
+~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* While ``presetn`` is low, no APB access completes.
+* While the core is in reset, an APB access to a core register or to a channel
+  ends at once with ``pslverr``.
+* While a channel's sample side is in reset or its ready level is low, a
+  request to that channel ends at once with an error, and the sequencer starts
+  no dwell on it.
+* While ``rst_n`` is low, ``res_valid`` is low and ``res_ready`` is ignored.
+
+The exact port behaviour for each case is in *Shaula-EOM interface*.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+In test mode every domain takes its reset from ``rst_n`` on the south edge,
+never from a front-end pin, because the front end drives ``rx<i>_rst_n`` and
+the tester does not. The reset synchronizers are bypassed, so the tester
+controls reset directly. While ``scan_en`` is high every reset is held
+inactive, so a front end that holds ``rx<i>_rst_n`` low cannot clear a channel
+during shift.
+
+
+Front-end protocol
+------------------
+
+Each word from the front end carries its own dwell gate, ``rx<i>_dwell``,
+sampled with it. A word is *valid* when its dwell gate is high. The front end
+lowers the gate while its slicer settles after every change of
+``rx<i>_threshold`` and raises it when the slicer has settled.
+
+Every piece of sample-side state advances only on valid words and holds on
+words whose gate is low. This covers the pointer loop, bit recovery, pattern
+lock, correlator, error counters and the dwell's own length count. Only the
+time-outs count every word. The sample side's results are then a function of
+the stream of valid words alone, whatever the crossing latencies, and the
+reference model reproduces them bit for bit.
+
+The sample side never relies on the gate falling at a change of code. After
+every dwell command it skips its settle interval of valid words, whether or
+not the code changed. Before the first sweep you should give each lane a run
+of valid words at the reset code (8'h80), so that the pointer and the pattern
+lock can acquire.
+
+
+Channel
+-------
+
+Sample side
+~~~~~~~~~~~
+
+The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
+
+1. Capture. The 128 samples and the dwell gate are captured on the falling
+   edge of rxclk right behind the north pins and moved to the rising edge (see
+   `Capture window`_).
+2. Edge detection. Transitions between adjacent samples of the current and
+   previous words give a histogram of edge phase that does not depend on the
+   pointer.
+3. Pointer update. The phase pointer (integer phase and fraction) is a
+   second-order loop. Its own feedback closes in one cycle, and a word at the
+   pins reaches the pointer register on the third rising edge after its
+   launch, within the four cycles allowed. A down-spread of 5,000 ppm moves
+   the center by 128 x 0.005 = 0.64 phase per cycle, which the loop must
+   follow. Rising and falling edges weigh equally in the phase detector,
+   because a threshold away from the crossing level moves them by equal
+   amounts in opposite directions.
+4. Recovery. Bits are taken at the pointer from a two-word window. When the
+   pointer wraps, a cycle yields 7 or 9 bits instead of 8, so every later stage
+   carries a bit count.
+5. Pattern lock. The checker self-seeds PRBS7, 9, 11, 15, 23 or 31 from the
+   received bits, or replays a user pattern of 1 to 8,192 bits from
+   ``u_pattern_ram``, advancing by the cycle's bit count.
+6. Error counting. Each sample is compared with the expected bit of its UI.
+   Errors are summed per phase (16) and per class (K), where the class depends
+   on the preceding bits, and accumulated into 32-bit saturating counters
+   together with the compared-UI count of each class.
+7. Dump. At the end of a dwell the counters are written into a free eye-map
+   bank, one word per cycle, behind a header, and then cleared. A record holds
+   16K + K + 1 words, 69 at K = 4 and at most 86 at K = 5, so one bank of 256
+   words holds one threshold step for any K.
+8. Jitter correlator. Edge positions are accumulated by the 8 preceding bits
+   in ``u_corr_ram0`` (edge count) and ``u_corr_ram1`` (signed position sum).
+   A read-modify-write takes three cycles with reads and writes on alternate
+   cycles, so at most one edge is taken every two cycles, with a bypass for a
+   repeated address. The UI whose edge is taken is chosen by an LFSR, because
+   a fixed rotation aliases with patterns whose length is a power of two.
+
+Dwell
+~~~~~
+
+A dwell starts on a command from the sequencer with its threshold code. The
+sample side drives ``rx_threshold`` with the code, skips SETTLE valid words,
+counts DWELL valid words, and then dumps its record. SETTLE and DWELL are the
+channel's settle and dwell length registers (16 and 28 bits).
+
+The dwell length advances on every valid word whether or not the locks hold.
+Lock only enables the counters: an error or compared-UI count is taken on a
+valid word only while both the pointer and the pattern are locked, and the
+record's header says whether lock held. A dwell without lock therefore still
+ends on time, with a record marked as unlocked.
+
+The dwell length register is 28 bits so that no compared-UI count can
+saturate. A dwell of 2\ :sup:`28` - 1 valid words of at most 9 UIs each
+compares at most 2.42e9 UIs, below 2\ :sup:`32` = 4.29e9, even at K = 1 where
+every UI falls in one class. At 6.4 ns per word such a dwell lasts 1.7 s.
+
+If the dwell gate stays low for 65,536 consecutive words (419 us) at any point
+between the command and the dump, the dwell ends at once and its record is
+dumped with the gate time-out flag set. A front end that stops raising its
+gate therefore never hangs a sweep.
+
+A reference dwell (at the reference code) runs in the same way, and at its
+end the correlator is copied into two free banks instead of an eye record.
+The correlator accumulates only in the reference dwell, because a stepped
+threshold moves rising and falling edges apart and would show as DDJ.
+
+Eye-map bank ring
+~~~~~~~~~~~~~~~~~
+
+The eye-map banks ``u_emap_ram0`` to ``u_emap_ram2`` are two-port macros,
+written on rxclk (port A) and read on cclk (port B). They form a ring, so the
+sample side can fill one bank while the top reads another. Banks fill in ring
+order 0, 1, 2, 0 and are read in the same order, so neither side names a bank.
+A bank passes from writer to reader by a full toggle and back by a free
+toggle, each through a synchronizer, and a bank is read only after its full
+toggle has arrived.
+
+An eye dwell fills one bank. A reference dwell fills two, the copy of
+``u_corr_ram0`` and then that of ``u_corr_ram1``. These use all 256 words and
+carry no header, and the sequencer knows them by their order.
+
+Control side
+~~~~~~~~~~~~
+
+The control side runs on cclk. It decodes the channel bus from the top, holds
+the channel's configuration, passes commands and pattern-memory writes to the
+sample side by request and acknowledge handshakes, and returns status. Each
+handshake keeps its data stable from request to acknowledge.
+
+The control side keeps a ready level for its sample side. Ready is high when
+the synchronized sample-side reset is released, the rxclk activity detector
+sees rxclk running, and no ring clear is in progress. The activity detector
+lies outside every reset that it causes.
+
+A request that needs the sample side ends at once with an error when ready is
+low, and ends with an error when the sample side does not answer within 64
+cclk cycles (410 ns). A time-out or a loss of activity cannot be undone at one
+end alone, because the sample side may act on the old request when rxclk
+resumes, and a late acknowledge could be taken for the next request. On a
+time-out or a loss of activity the control side therefore resets the sample
+side and clears its own ring and handshake state, and holds both until rxclk
+runs again. Ready stays low for that time, so the channel is dropped from any
+running sweep and no old record is read as a new one. Configuration and
+pattern memory are kept.
+
+Configuration registers can be written only while the channel has no dwell in
+progress. The register map and the outcome of each refused access are in
+*Shaula-EOM interface*.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``u_apb``
+     - pclk and cclk
+     - APB slave and registers. An access to the core becomes a request to
+       cclk and waits for its acknowledge.
+   * - ``u_seq``
+     - cclk
+     - dwell sequencer
+   * - ``u_fit``
+     - cclk
+     - dual-Dirac tail fitter
+   * - ``u_ddj``
+     - cclk
+     - DDJ reduction of the correlator copies
+   * - ``u_stage``
+     - cclk
+     - staging buffer behind the result stream
+
+Sweep
+~~~~~
+
+A sweep is started by a write to the control register. The sequencer first
+clears the bank ring of every enabled channel that is ready. Those channels
+are the sweep's active channels. It then runs one reference dwell at the
+reference code on every active channel, followed by eye dwells at the start
+code, start plus step, and so on up to the last code that does not pass the
+stop code.
+
+The dwells of all active channels run together. The next command goes out
+once every active channel has reported the previous dwell's banks full.
+Records go to the fitter in order, dwell by dwell and channel 0 to 3 within a
+dwell. Reference banks go to ``u_ddj``. After the last dwell the sequencer
+sends an end-of-sweep word with the done and aborted flags and the mask of
+dropped channels.
+
+A sweep is aborted only by the abort bit of the control register, by
+``presetn`` or by ``rst_n``.
+
+Losing a channel during a sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel whose ready level falls at any point during a sweep is dropped for
+the rest of that sweep, even if it becomes ready again before the sweep ends.
+Its pending banks are discarded, it receives no further commands, and its bit
+in the dropped mask is set until the next sweep starts. The other channels go
+on. This single rule covers a sample-side reset, a stopped rxclk and a
+request time-out, and it makes the outcome of a short reset in mid-dwell
+unique: the channel never rejoins at a later step with a step missing, and
+the sequencer never waits for a bank that will not be filled.
+
+Fitter
+~~~~~~
+
+The fitter reads one eye-map word per cclk cycle. It forms each error ratio in
+the log domain, from the leading-one position and mantissa of each count, so
+that no division is needed per word. The difference indexes Q in
+``u_qtable_ram``, a table of 256 entries loaded over APB, and the least-squares
+sums of each tail are accumulated. A pipelined divider that takes one division
+per cycle solves each record's fits while the next record is read. A tail with
+fewer than two points, or a zero denominator, gives a result flagged invalid.
+
+A single sequential divider would not keep up. At K = 1 four records take
+4 x 18 = 72 read cycles, while their 8 tails need at least 128 cycles of
+radix-2 division, so reads would stall at about 0.56 word per cycle. The
+pipelined divider keeps the fitter at one word per cycle.
+
+DDJ reduction and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_ddj`` reads the correlator copy of each active channel and takes the
+spread of mean edge position over the bit histories. ``u_stage`` holds a
+256-word buffer, ``u_stage_ram``, behind the result stream. A full buffer
+stalls the fitter, and through it the sweep, so no result is lost when the
+stream is held off.
+
+Resolvable RJ
+~~~~~~~~~~~~~
+
+At 16 phases per UI a phase is 50 ps, and a tail can be fitted only when at
+least two phases fall between the highest usable error ratio and the count
+floor. In the dual-Dirac model the distance from the tail's Dirac position is
+Q times the RJ (sigma), so a tail holds two points for certain only when sigma
+times the Q span of the usable range is at least one phase. Narrower tails are
+flagged invalid and never reported as a valid RJ and DJ.
+
+
+Memories
+--------
+
+There are 26 SRAMs, six in each channel and two at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Macro
+     - Size (um)
+     - Clock
+   * - ``u_pattern_ram``, ``u_corr_ram0``, ``u_corr_ram1``
+     - channel
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.6 x 118.8
+     - rxclk
+   * - ``u_emap_ram0`` to ``u_emap_ram2``
+     - channel
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.8 x 137.0
+     - rxclk (A, write), cclk (B, read)
+   * - ``u_qtable_ram``
+     - top
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.8
+     - cclk
+   * - ``u_stage_ram``
+     - top
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.6 x 118.8
+     - cclk
+
+The BIST inputs are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+At the slow corner these macros take 5.0 to 5.3 ns from clock to read data and
+need 0.8 to 1.0 ns of hold on address and write data. Read data therefore goes
+straight into a register placed at the macro, with no logic in front of it,
+and every SRAM clock pin is fed from an early tap of its tree (see `SRAM clock
+taps`_).
+
+
+Scan
+----
+
+Scan is full. Flops are swapped for scan flops after the floorplan, and chains
+are stitched by location after global placement. A chain holds at most 600
+flops and never leaves its clock tree, so each channel has rxclk chains and a
+cclk chain, and the top has cclk and pclk chains. Falling-edge flops stand at
+the head of their chain. Clock gates are ``sg13g2_slgcp_1`` with the test
+enable on ``scan_en``.
+
+A channel has about 4,500 scan flops, which needs at least eight chains of
+600. It has C = 10 chains, about 450 flops each, and the top has 4 of its own,
+so the top's scan ports are S = 4C + 4 = 44 wide. Channel *i* uses scan bits
+``10i`` to ``10i + 9`` and the top's own chains use bits 40 to 43. C and S are
+set again from the flop count of the first synthesis.
+
+In shift mode sclk reaches the roots of the cclk, pclk and four rxclk trees,
+whose latencies differ by several nanoseconds. The sclk leg into each test
+multiplexer is padded so that every tree's shift latency falls within 0.8 ns
+(2% of the 40 ns sclk period) of the others, as the sign-off clock check asks
+of the registers at the scan ports. If that cannot be met, those registers are
+listed as offset, with that reason.
+
+
+Floorplan
+---------
+
+Areas
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Standard cells
+     - SRAM
+   * - channel
+     - about 27,000
+     - 0.50 mm2
+     - 3 x 0.0495 + 3 x 0.0963 = 0.437 mm2
+   * - top, own logic
+     - about 27,000
+     - 0.40 mm2
+     - 0.0281 + 0.0495 = 0.078 mm2
+
+Partition utilization is standard-cell and macro area over the partition's
+core area. At 62% a channel needs (0.50 + 0.437) / 0.62 = 1.51 mm2.
+
+The channel's width follows from its SRAM stack. Each row of the stack pairs a
+two-port and a single-port macro, 702.8 + 416.6 = 1,119 um, and a corridor of
+90 um on each side gives 1,300 um. The height is then 1.51 mm2 / 1,300 um,
+about 1,160 um.
+
+The outline is long and narrow at 4:1. A 20 um strip along the north edge
+holds the top's port buffers. Below it the four channels stand in a row with
+30 um gaps between them, and the top's logic fills a strip of about 150 um
+along the south edge. The width is 4 x 1,300 + 3 x 30 = 5,290 um, and 20 um at
+each end makes 5,330 um. The height is 20 + 1,160 + 150 = 1,330 um. The die is
+therefore about 5,330 x 1,330 um, 4.0:1, and the south strip's 0.80 mm2 holds
+the top's 0.48 mm2 of cells and SRAM at about 60%.
+
+These are estimates. The outline is fixed at RTL freeze from the measured
+placed area.
+
+Channel
+~~~~~~~
+
+Metal5 is the only channel routing layer above an SRAM and runs east to west.
+An SRAM row therefore blocks north-south routing, and a pin channel between
+rows can be entered only from its ends.
+
+The SRAMs form a stack in the south of the channel, centered, in three rows of
+one two-port and one single-port macro. Every row faces north into a pin
+channel of its own, at least 90 um deep, so the stack stands about
+3 x (137.0 + 90) = 681 um tall. The depth follows from the track count. A row
+brings about 160 signal nets to its pins, and the pin channel is entered on
+Metal3 and Metal5, each with a 0.42 um pitch. A 60 um channel shared by two
+rows would offer about 2 x 60 / 0.42 = 286 tracks for over 320 nets. A 90 um
+channel of its own offers about 430 tracks for 160.
+
+The stack leaves a corridor of about 90 um on each side for north-south
+routing. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a corridor
+offers about 2 x 90 / 0.48 = 375 tracks. Two corridors share the roughly 490
+north-south nets that one corridor had to carry in a stack placed against the
+east edge, about 245 a side, or two thirds of the raw tracks. The corridors
+are kept free of the cclk-side logic, which sits at the south edge near the
+channel bus pins.
+
+The capture, pointer, recovery and pattern logic lies under the north pins,
+and the counters and correlator fill the middle. A global-route trial of the
+channel comes before the outline is frozen.
+
+Top
+~~~
+
+At the top, ``u_qtable_ram`` and ``u_stage_ram`` face north from the south
+edge near ``u_fit`` and the result stream pins. The APB block lies near its
+pins at the south center, where the cclk tree enters. The north strip holds a
+buffer for every front-end port, directly above its channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Channel
+   * - north
+     - ``rxclk<i>``, ``rx<i>_rst_n``, ``rx<i>_samples``, ``rx<i>_dwell``,
+       ``rx<i>_threshold`` above channel *i*, west to east
+     - ``rxclk``, ``rx_rst_n``, ``rx_samples``, ``rx_dwell``,
+       ``rx_threshold``
+   * - south
+     - ``cclk``, ``rst_n`` at the center, APB, result stream, ``sclk``,
+       ``test_mode``, ``scan_en``, scan ports
+     - ``cclk``, ``rst_n``, ``sclk``, ``test_mode``, ``scan_en``, scan ports,
+       channel bus
+
+
+Power
+-----
+
+A channel routes signals on Metal1 to Metal5 and has its grid on Metal5 and
+TopMetal1, with Metal5 stripes crossing each SRAM's Metal4 supply pins. Its
+supply pins are on TopMetal1. The top routes signals up to TopMetal1, and its
+TopMetal2 straps carry power and join each channel's TopMetal1 pins.
+
+A cell in a channel sees the drop of the top's grid down to the channel's pins
+plus the drop of the channel's own grid, so the 3% static drop allowed per
+rail is shared out: 1.5% to the top and 1.5% to each channel, which is 18 mV at
+the nominal 1.2 V. The switching activity for the power analysis comes from
+the testbench's sustained workload run.
+
+
+Timing budget
+-------------
+
+Stage budget
+~~~~~~~~~~~~
+
+A rising-to-rising path at 6.4 ns loses 0.2 ns to setup uncertainty. A scan
+flop at the slow corner takes about 0.45 ns from clock to output and about
+0.3 ns of setup through its multiplexer, which leaves about 5.45 ns. The 5%
+OCV derate on the path and on the unshared legs of the clock tree takes about
+0.35 ns of that, so about 5.1 ns remains for logic and wire. The pointer loop and the correlator bypass are sized to this
+budget.
+
+Capture window
+~~~~~~~~~~~~~~
+
+The samples and the dwell gate change 1.2 to 3.2 ns after the rxclk edge at
+the pins, so a word is stable from 3.2 ns after its edge to 6.4 + 1.2 = 7.6 ns,
+a window of 4.4 ns centered at 5.4 ns. A falling-edge flop clocks at 3.2 ns
+plus the tree's insertion delay. At the designed insertion of 2.2 ns that is
+5.4 ns, the center of the window, and any insertion from about 0.5 ns to 4 ns
+keeps it inside with room for setup and hold.
+
+A rising-edge capture at 2.2 ns insertion would sit 1.0 ns past the end of the
+previous word's window and would need about 1.5 ns of hold delay on each of
+the 512 sample inputs. At about 0.3 ns per delay cell (16.3 um2) at the fast
+corner that is some 82 um2 per input, 10,500 um2 per channel, more than the
+channel's whole hold budget.
+
+The falling-to-rising transfer behind the capture has half a period, 3.2 ns.
+Less 0.2 ns of uncertainty, the flops' 0.75 ns and the OCV derate, about
+2.2 ns remains, so each capture flop is placed next to the rising-edge flop
+that it feeds.
+
+Front-end output and rxclk insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold code leaves from a rising-edge flop and has a 2.9 ns output
+delay against the rxclk pin. It must reach its pin within
+6.4 - 2.9 - 0.2 = 3.3 ns of the edge at the rxclk pin. The flop's clock to
+output, the port buffer and the wire to the pin take about 0.9 ns, which caps
+the rxclk insertion at about 2.4 ns. The rxclk tree is designed for 2.2 ns,
+below both that cap and the 2.7 ns target, with at most 0.5 ns of skew per
+partition.
+
+South edge and cclk
+~~~~~~~~~~~~~~~~~~~
+
+The budgets on the south edge count from the mean clock arrival at the port
+registers, so clock latency does not enter them. The result stream's 2.6 ns
+and the APB's 8 ns of input and output delay therefore leave room for a cclk
+insertion up to the 5.1 ns target and a pclk insertion up to 2.7 ns. cclk crosses the die in the top's tree,
+which allows for each channel's own latency, and its insertion and skew
+(within 0.8 ns) are measured flat across both levels.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is fed from an early tap of its tree, about 0.8 ns ahead
+of the registers around it at the slow corner. With the launching register's
+clock to output of at least 0.2 ns, this covers the macros' 0.8 to 1.0 ns of
+hold on address and write data without hold buffers.
+
+The same offset gives the read path its slack. Read data arrives 5.0 to
+5.3 - 0.8 = 4.5 ns after the register's clock, against about 5.6 ns allowed
+after uncertainty, setup and OCV, which leaves about 1.1 ns instead of 0.3 ns.
+Paths into the SRAMs pay for it: they are captured 0.8 ns early, but they come
+from registers with little logic and keep several nanoseconds of slack. Skew
+targets are measured over register clock pins, and the SRAM offsets are
+reported beside them.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is constrained by itself, never per clock pair. Every Gray or
+multi-bit crossing has its own ``set_max_delay -ignore_clock_latency`` of one
+destination period together with ``set_false_path -hold``, and the timing
+report shows each bound applied and met. A clock-group exception would act as
+a false path on the pair and silently outrank these bounds, as *A CDC Sign-Off
+Plan for Your Block* shows in its cross-question "The Max Delay That Did
+Nothing". Pair-wide releases are the first mistake listed in *Constraint
+Reviews* (section "Typical mistakes").
+
+
+Hold budget
+-----------
+
+Hold buffers may take at most 2% of standard-cell area per level and in total:
+about 10,000 um2 in a channel (2% of 0.50 mm2), 8,000 um2 at the top, and
+48,000 um2 in all. A channel's share is about 610 delay cells of 16.3 um2.
+
+The plan keeps the large groups of paths out of hold fixing. The falling-edge
+capture removes the 512 sample inputs, the early SRAM taps remove the SRAM
+pins, crossings carry no hold check, and chains ordered along their tree's
+leaves keep the shift paths short. The hold report gives cells and area by
+cause: port, crossing, SRAM pin, scan and same domain.
