@@ -1,0 +1,99 @@
+# Floorplan of the top
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+read_verilog $::env(INPUT_DB)
+link_design shaula_eom
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Find the channels and the SRAMs
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eom_channel"} {
+    lappend channels [$inst getName]
+  }
+}
+set channels [lsort -dictionary $channels]
+if {$channels ne {u_channel0 u_channel1 u_channel2 u_channel3}} {
+  error "floorplan: expected u_channel0 to u_channel3, found $channels"
+}
+set stage_ram [get_cells -hierarchical *u_stage_ram*]
+set qtable_ram [get_cells -hierarchical *u_qtable_ram*]
+foreach {name cells} [list u_stage_ram $stage_ram u_qtable_ram $qtable_ram] {
+  if {[llength $cells] != 1} {
+    error "floorplan: expected one $name, found [llength $cells]"
+  }
+}
+set stage_ram [$block findInst [get_full_name $stage_ram]]
+set qtable_ram [$block findInst [get_full_name $qtable_ram]]
+
+# Size the die from the channel abstract
+set channel_master [[$block findInst u_channel0] getMaster]
+set channel_width [microns [$channel_master getWidth]]
+set channel_height [microns [$channel_master getHeight]]
+puts "floorplan: channel abstract $channel_width x $channel_height um"
+
+# Keep 20 um strips on the north, east and west edges and the top's logic in a south strip.
+# Strips are whole rows and sites, so that every channel edge falls on the placement grid.
+set site_width 0.48
+set row_height 3.78
+set side_strip [expr {42 * $site_width}]
+set gap [expr {63 * $site_width}]
+set south_strip [expr {40 * $row_height}]
+set north_strip 20.0
+set rows [expr {int(ceil(($south_strip + $channel_height + $north_strip) / $row_height))}]
+set die_width [expr {2 * $side_strip + 4 * $channel_width + 3 * $gap}]
+set die_height [expr {$rows * $row_height}]
+puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the channels in a row, west to east
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$side_strip + $index * ($channel_width + $gap)}]
+  place_macro -macro_name u_channel$index -location [list $x $south_strip] -orientation R0 -exact
+  puts [format "floorplan: u_channel%d at %.2f %.2f" $index $x $south_strip]
+}
+
+# Place the SRAMs on the south edge east of the centre, pins facing north.
+# The 80 um between them takes the result stream's pins and the wires that pass.
+set centre [expr {$die_width / 2}]
+set x [expr {round(($centre + 40.0) / $site_width) * $site_width}]
+place_macro -macro_name [$stage_ram getName] -location [list $x 0] -orientation MX -exact
+set x [expr {$x + [microns [[$stage_ram getMaster] getWidth]] + 80.0}]
+set x [expr {round($x / $site_width) * $site_width}]
+place_macro -macro_name [$qtable_ram getName] -location [list $x 0] -orientation MX -exact
+foreach inst [list $stage_ram $qtable_ram] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %s at %.2f %.2f to %.2f %.2f" [$inst getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach name $channels {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Remove rows under the macros, with a margin around the SRAMs
+cut_rows -halo_width_x 5 -halo_width_y 5
+
+# Keep cells out of the channel band, so that the top's logic stays in its strips
+set band_bottom [expr {round($south_strip * $dbu)}]
+set band_top [expr {round(($south_strip + $channel_height) * $dbu)}]
+odb::dbBlockage_create $block 0 $band_bottom [[$block getDieArea] xMax] $band_top
+
+# Save the floorplan
+write_db $::env(OUTPUT_DB)

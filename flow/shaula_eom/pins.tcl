@@ -1,0 +1,88 @@
+# Pins of the top
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+proc span {inst} {
+  set box [[[ord::get_db_block] findInst $inst] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+
+# Put each front-end port right above the channel pin that it feeds
+set placed 0
+for {set index 0} {$index < 4} {incr index} {
+  set channel [$block findInst u_channel$index]
+  foreach iterm [$channel getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+      continue
+    }
+    set name [[lindex $bterms 0] getName]
+    if {![string match "rx*" $name]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer Metal4 -location [list $x $die_top] -force_to_die_boundary
+    incr placed
+  }
+}
+puts "pins: $placed front-end pins placed above their channel pins"
+
+# Keep every other front-end port above its channel
+for {set index 0} {$index < 4} {incr index} {
+  lassign [span u_channel$index] left right
+  set ports [get_ports [list rxclk$index rx${index}_*]]
+  set_io_pin_constraint -pin_names $ports -region top:$left-$right
+}
+
+# Put the clocks, resets, test controls and APB at the south centre
+place_pin -pin_name cclk -layer Metal4 -location [list $centre 0] -force_to_die_boundary
+set names {rst_n pclk presetn sclk test_mode scan_en psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+set_io_pin_constraint -pin_names [get_ports $names] \
+  -region bottom:[expr {$centre - 240}]-[expr {$centre - 5}]
+
+# Put the result stream between the SRAMs
+lassign [span [get_full_name [get_cells -hierarchical *u_stage_ram*]]] stage_left stage_right
+lassign [span [get_full_name [get_cells -hierarchical *u_qtable_ram*]]] qtable_left qtable_right
+set_io_pin_constraint -pin_names [get_ports res_*] -region bottom:[expr {$stage_right + 5}]-[expr {$qtable_left - 5}]
+
+# Put each channel's scan ports below it, and the top's own next to the test controls
+set chains [expr {[llength [get_ports scan_in*]] / 4 - 1}]
+for {set index 0} {$index < 4} {incr index} {
+  lassign [span u_channel$index] left right
+  set ports {}
+  foreach port [get_ports {scan_in* scan_out*}] {
+    if {[regexp {\[(\d+)\]} [get_full_name $port] -> bit] && $bit / 10 == $index} {
+      lappend ports $port
+    }
+  }
+  set_io_pin_constraint -pin_names $ports -region bottom:[expr {$left + 20}]-[expr {$right - 20}]
+}
+set ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[regexp {\[(\d+)\]} [get_full_name $port] -> bit] && $bit >= 40} {
+    lappend ports $port
+  }
+}
+set_io_pin_constraint -pin_names $ports -region bottom:[expr {$centre - 300}]-[expr {$centre - 245}]
+
+# Keep pins off the SRAMs' edge
+place_pins -hor_layers Metal3 -ver_layers Metal4 -exclude left:* -exclude right:* \
+  -exclude bottom:[expr {$stage_left - 2}]-[expr {$stage_right + 2}] \
+  -exclude bottom:[expr {$qtable_left - 2}]-[expr {$qtable_right + 2}]
+
+# Save the pins
+write_db $::env(OUTPUT_DB)
