@@ -1,0 +1,47 @@
+# Top constraints, scan shift mode
+
+# Clock
+# sclk is defined once, at its port, and reaches every root through the test multiplexers.
+# No latency is set on its legs: the clock tree pads them so that every tree lands within 0.8 ns of the others.
+create_clock -name sclk -period 40.0 [get_ports sclk]
+set_clock_uncertainty -setup 0.2 [get_clocks sclk]
+set_clock_uncertainty -hold 0.05 [get_clocks sclk]
+
+# Mode
+# Hold test_mode high so that sclk drives the cclk and pclk trees and each channel's rxclk tree.
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high so that every flop loads its scan input and every reset is held inactive.
+set_case_analysis 1 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at the ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains, counted from the mean sclk arrival at the port registers
+set sclk_outside [at_mean_arrival sclk]
+set_input_delay {*}$sclk_outside -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$sclk_outside -min 2.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$sclk_outside -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$sclk_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Functional ports, held steady by the tester and strobed like the scan outputs
+set held_inputs [get_ports {rx*_samples[*] rx*_dwell psel penable pwrite paddr[*] pwdata[*] res_ready}]
+set strobed_outputs [get_ports {rx*_threshold[*] prdata[*] pready pslverr res_valid res_data[*]}]
+set_input_delay {*}$sclk_outside -max 8.0 $held_inputs
+set_input_delay {*}$sclk_outside -min 2.0 $held_inputs
+set_output_delay {*}$sclk_outside -max 8.0 $strobed_outputs
+set_output_delay {*}$sclk_outside -min 0.0 $strobed_outputs
+
+# Test reset
+# Bound rst_n by half the sclk period and drop its hold check, because it reaches only the asynchronous inputs of the reset synchronizers while scan_en is high.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+# Drop the hold check of rst_n for the same reason.
+set_false_path -hold -from [get_ports rst_n]
