@@ -233,7 +233,11 @@ The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
    carries a bit count.
 5. Pattern lock. The checker self-seeds PRBS7, 9, 11, 15, 23 or 31 from the
    received bits, or replays a user pattern of 1 to 8,192 bits from
-   ``u_pattern_ram``, advancing by the cycle's bit count.
+   ``u_pattern_ram``, advancing by the cycle's bit count. A constant seed is
+   rejected, and both the pointer lock and the pattern lock need at least 64
+   edges in every window of 64 valid words. A threshold outside the signal
+   swing gives constant samples and no edges, so both locks fall and the
+   lane never shows a clean eye where there is no signal.
 6. Error counting. Each sample is compared with the expected bit of its UI.
    Errors are summed per phase (16) and per class (K), where the class depends
    on the preceding bits, and accumulated into 32-bit saturating counters
@@ -289,9 +293,10 @@ A bank passes from writer to reader by a full toggle and back by a free
 toggle, each through a synchronizer, and a bank is read only after its full
 toggle has arrived.
 
-An eye dwell fills one bank. A reference dwell fills two, the copy of
-``u_corr_ram0`` and then that of ``u_corr_ram1``. These use all 256 words and
-carry no header, and the sequencer knows them by their order.
+An eye dwell fills one bank. A reference dwell fills two with the correlator
+copy, the histories 0 to 127 in the first and 128 to 255 in the second, with
+count and sum interleaved. These banks use all 256 words and carry no header,
+and the sequencer knows them by their order.
 
 Control side
 ~~~~~~~~~~~~
@@ -409,11 +414,17 @@ Resolvable RJ
 ~~~~~~~~~~~~~
 
 At 16 phases per UI a phase is 50 ps, and a tail can be fitted only when at
-least two phases fall between the highest usable error ratio and the count
-floor. In the dual-Dirac model the distance from the tail's Dirac position is
-Q times the RJ (sigma), so a tail holds two points for certain only when sigma
-times the Q span of the usable range is at least one phase. Narrower tails are
-flagged invalid and never reported as a valid RJ and DJ.
+least two phases fall between the highest usable error ratio (2\ :sup:`-10`)
+and the count floor of one error in the record's compared UIs. A Gaussian tail
+spans RJ times the Q span of that range, so the lower end of the range falls
+as the dwell grows. At the reset dwell of 2\ :sup:`20` valid words a tail is
+certain to hold two points from an RJ of 47 ps, and may hold them from 23 ps.
+The upper end is set by the left tail, which must keep two usable points in
+phases 0 to 7, and is 112 ps at zero DJ. The resolvable range at the reset
+dwell is therefore 47 to 112 ps. Below 23 ps, for example at the 5 ps RJ of a
+clean lane, no tail has two points and the fit is flagged invalid, never
+reported as a valid RJ and DJ. The range for other dwells is derived in
+*Shaula-EOM algorithms* (section "Resolvable RJ range").
 
 
 Memories
@@ -532,24 +543,27 @@ An SRAM row therefore blocks north-south routing, and a pin channel between
 rows can be entered only from its ends.
 
 The SRAMs form a stack in the south of the channel, centered, in three rows of
-one two-port and one single-port macro. Every row faces north into a pin
-channel of its own, at least 90 um deep, so the stack stands about
-3 x (137.0 + 90) = 681 um tall. The depth follows from the track count. A row
-brings about 160 signal nets to its pins, and the pin channel is entered on
-Metal3 and Metal5, each with a 0.42 um pitch. A 60 um channel shared by two
-rows would offer about 2 x 60 / 0.42 = 286 tracks for over 320 nets. A 90 um
-channel of its own offers about 430 tracks for 160.
+one two-port macro to the west and one single-port macro to the east. Every
+row is flipped so that its pins face north into a pin channel of its own. The
+depth of a pin channel follows from its track count. A row brings about 160
+signal nets to its pins, and the pin channel is entered on Metal3 and Metal5,
+each with a 0.42 um pitch. A 60 um channel shared by two rows would offer about
+2 x 60 / 0.42 = 286 tracks for over 320 nets. A channel of its own must be at
+least 90 um deep, which gives about 430 tracks for 160 nets, and the floorplan
+uses 100 um. With 137.0 um rows the stack stands about
+3 x (137.0 + 100) = 711 um tall.
 
 The stack leaves a corridor of about 90 um on each side for north-south
 routing. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a corridor
 offers about 2 x 90 / 0.48 = 375 tracks. Two corridors share the roughly 490
 north-south nets that one corridor had to carry in a stack placed against the
 east edge, about 245 a side, or two thirds of the raw tracks. The corridors
-are kept free of the cclk-side logic, which sits at the south edge near the
-channel bus pins.
+are kept free of the cclk-side logic, which sits in a strip of about 60 um
+along the south edge, below the stack and next to the channel bus pins.
 
 The capture, pointer, recovery and pattern logic lies under the north pins,
-and the counters and correlator fill the middle. A global-route trial of the
+and the counters and correlator fill the about 385 um between them and the
+stack. A global-route trial of the
 channel comes before the outline is frozen.
 
 Top
