@@ -79,11 +79,14 @@ The reset value of ``CH_CONFIG`` is therefore 32'h0000_0670.
 Edge detection and phase detector
 ---------------------------------
 
-Let ``s[0..127]`` be the current word and ``s[-1]`` sample 127 of the previous word. The
-transition at sample ``j`` is ``t[j] = s[j] ^ s[j-1]`` for ``j`` = 0 to 127. Rising and falling
-transitions are treated alike. Its phase is ``j & 15``, and the edge histogram is
+Edge detection and recovery both work on a 256-sample window ``w``, with the previous word in
+``w[0..127]`` and the current word in ``w[128..255]``. The transition at window sample ``j`` is
+``t[j] = w[j] ^ w[j-1]``, taken for ``j`` = 64 to 191, which covers the second half of the previous
+word and the first half of the current one. Every transition is therefore used exactly once, and the
+detector sees the same samples as bit recovery. Rising and falling transitions are treated alike.
+The phase of a transition is ``j & 15``, and the edge histogram is
 
-``h[p] = t[p] + t[p+16] + ... + t[p+112]`` for ``p`` = 0 to 15 (0 to 8 each),
+``h[p]`` = number of transitions ``t[j]`` with ``j & 15 = p`` (0 to 8 each),
 
 with ``N`` the sum of ``h`` (0 to 128). The histogram does not depend on the pointer.
 
@@ -173,8 +176,7 @@ slips cannot hold ``PLOCK``.
 Bit recovery
 ------------
 
-Recovery reads a 256-sample window ``w``, with the previous word in ``w[0..127]`` and the current
-word in ``w[128..255]``. It uses ``c`` and the wrap flags from the update of the previous word
+Recovery reads the same window ``w``. It uses ``c`` and the wrap flags from the update of the previous word
 (the same ``c`` as the phase detector of this word). The candidate UIs of the word are ``u`` = -1
 to 7, with the bit of UI ``u`` at
 
@@ -207,8 +209,9 @@ The rules, per valid word, in this order:
 2. In ``CHECK``, a word with any mismatch returns to ``SEARCH``. Otherwise the run count adds the
    word's bit count, and when it reaches 64 while ``EDGE`` (before this word's window update) is
    high, the state becomes ``LOCKED``.
-3. At a window end, after the window update, a low ``EDGE`` returns any state to ``SEARCH``, and
-   ``XW > 32`` returns ``LOCKED`` to ``SEARCH``. These take precedence over 1 and 2.
+3. At a window end, after the window update, a low ``EDGE`` returns any state to ``SEARCH`` and
+   restarts the search, and ``XW > 32`` returns ``LOCKED`` to ``SEARCH``. These take precedence
+   over 1 and 2.
 
 Entering ``SEARCH`` clears the search counters. A write to the pattern memory also returns the
 checker to ``SEARCH``.
@@ -445,7 +448,8 @@ Points
 ~~~~~~
 
 Relative phases 0 to 7 form the left tail and 8 to 15 the right tail. Phase ``i`` is usable when
-``EI[i] >= 1`` and ``D[i] >= 80``, which is an error ratio of at most 2^-10. Each usable point has
+``EI[i] >= 1`` and ``D[i] >= 64``, which is an error ratio of at most 2^-8 (3.9e-3). Points closer
+to the crossing are left out because deterministic jitter dominates there. Each usable point has
 the position ``T = i`` and ``Q = QV[i]``.
 
 Least-squares fit
@@ -639,16 +643,16 @@ Resolvable RJ range
 -------------------
 
 A tail gives a valid fit only with two usable points, and those are 1 phase (50 ps) apart. The
-usable points of a tail lie between the error ratio 2^-10, where ``Q = QT[80] / 1024 = 2.886``, and
-the count floor of one error in ``U`` UIs, where ``Q = QT[LG(U)] / 1024``. A Gaussian tail of sigma
-``RJ`` (in phases) spans ``RJ * (Q_high - Q_low)`` phases between these limits, so
+usable points of a tail lie between the error ratio 2^-8, where ``Q_low = QT[64] / 1024 = 2.418``,
+and the count floor of one error in ``U`` UIs, where ``Q_high = QT[LG(U)] / 1024``. A Gaussian tail
+of sigma ``RJ`` (in phases) spans ``RJ * (Q_high - Q_low)`` phases between these limits, so
 
 * two points are certain when ``RJ >= 2 / (Q_high - Q_low)``, and
 * two points are possible when ``RJ > 1 / (Q_high - Q_low)``.
 
 The left tail must also keep two usable points at phases 7 and below. With the crossing at phase
--0.5 that holds while ``2.886 * RJ + DJ / 2 <= 6.5``, which at zero DJ is ``RJ <= 2.25`` phases
-(112 ps). At 8 UIs per counting word the lower limits are:
+-0.5 that holds while ``2.418 * RJ + DJ / 2 <= 6.5``, which at zero DJ is ``RJ <= 2.69`` phases
+(134 ps). The right tail mirrors it. At 8 UIs per counting word the lower limits are:
 
 .. list-table::
    :header-rows: 1
@@ -657,25 +661,26 @@ The left tail must also keep two usable points at phases 7 and below. With the c
      - ``Q_high``
      - Two points certain from
      - Possible from
-   * - 4,096
-     - 3.842
-     - 105 ps
-     - 52 ps
+   * - 1,024
+     - 3.487
+     - 94 ps
+     - 47 ps
    * - 65,536
-     - 4.475
-     - 63 ps
-     - 32 ps
+     - 4.476
+     - 49 ps
+     - 24 ps
    * - 1,048,576
      - 5.035
-     - 47 ps
-     - 23 ps
-   * - 16,777,216
-     - 5.543
      - 38 ps
      - 19 ps
+   * - 16,777,216
+     - 5.543
+     - 32 ps
+     - 16 ps
 
-So at the reset dwell of 2^20 words the resolvable RJ range is 47 ps to 112 ps (at zero DJ). Below
-23 ps both tails hold at most one point and the fit is flagged invalid, as for a 5 ps RJ.
+So at the reset dwell of 2^20 words the resolvable RJ range is 38 ps to 134 ps at zero DJ, and
+DJ narrows it from above by ``DJ / 4.8``. Below 19 ps both tails hold at most one point and the
+fit is flagged invalid, as for a 5 ps RJ.
 
 Decisions beyond the plan
 -------------------------
