@@ -1,0 +1,132 @@
+# Shaula-EOM build
+
+# Pick the level: channel (eom_channel) or top (shaula_eom)
+LEVEL ?= channel
+ifeq ($(LEVEL),channel)
+DESIGN := eom_channel
+else ifeq ($(LEVEL),top)
+DESIGN := shaula_eom
+else
+$(error LEVEL must be channel or top)
+endif
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+
+# Design sources by level
+WRAPPERS := $(addprefix rtl/,eom_sync.v eom_reset_sync.v eom_clock_gate.v eom_clock_mux.v \
+	eom_ram_sp256x32.v eom_ram_sp256x16.v eom_ram_tp256x32.v)
+RTL_eom_channel := rtl/eom_channel.v $(sort $(wildcard rtl/eom_ch_*.v)) $(WRAPPERS)
+RTL_shaula_eom := $(sort $(wildcard rtl/*.v))
+RTL := $(RTL_$(DESIGN))
+
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_ALL := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
+
+# Stage scripts: a level's own file wins over the common one
+stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl)
+COMMON := flow/common/setup.tcl
+
+export DESIGN BUILD SDC_FUNC SDC_SHIFT
+export NETLIST := $(BUILD)/synth.v
+export FLOW_DIR := flow
+
+.PHONY: all synth floorplan place views grt image check check_bad clean FORCE
+all: place
+
+# Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
+# $(call stamp,FILE,INPUTS,SETTINGS)
+define stamp
+@mkdir -p $(dir $(1)) $(LOGS)
+@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL),$(DESIGN) $(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@printf '%s\n' $(RTL) > $(BUILD)/rtl.f
+	@echo "synthesis of $(DESIGN), log in $(LOGS)/synth.log"
+	$(call synth_run,$(DESIGN),$(BUILD)/rtl.f,$(SDC_FUNC),$@,$(BUILD)/reports,$(LOGS)/synth.log)
+
+synth: $(BUILD)/synth.v
+
+# One layout stage: database and DEF, rerun when the input database or the scripts change.
+# $(call pnr_stage,STAGE,INPUT_DB,EXTRA_INPUTS)
+define pnr_stage
+$(BUILD)/$(1).sum: $(2) FORCE
+	$$(call stamp,$$@,$(2) $(call stage_script,$(1)) $(COMMON) $(SDC_ALL) $(3),$(PNR_VERSION))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum
+	@echo "$(1) of $(DESIGN), log in $(LOGS)/$(1).log"
+	STAGE=$(1) INPUT_DB=$(2) OUTPUT_DB=$$@ $$(call pnr_run,$(call stage_script,$(1)),$(LOGS)/$(1).log)
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+# A level may add stages of its own and choose the input of placement
+PLACE_INPUT ?= $(BUILD)/floorplan.odb
+-include flow/$(DESIGN)/stages.mk
+
+$(eval $(call pnr_stage,floorplan,$(BUILD)/synth.v,flow/common/scan_swap.tcl $(wildcard flow/$(DESIGN)/grid.tcl)))
+$(eval $(call pnr_stage,place,$(PLACE_INPUT),flow/common/scan_stitch.tcl))
+$(eval $(call pnr_stage,grt,$(BUILD)/place.odb,))
+
+# Abstract views for the level above: LEF, and Liberty by mode and corner, each in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+$(BUILD)/views.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$@,$(BUILD)/place.odb $(call stage_script,views) $(COMMON) $(SDC_ALL) \
+		$(wildcard flow/$(DESIGN)/clock_estimate.tcl),$(PNR_VERSION))
+
+# Drop the driving cells, which write_timing_model would count into every arc
+$(VIEWS)/$(DESIGN)_func_views.sdc $(VIEWS)/$(DESIGN)_shift_views.sdc: $(VIEWS)/%_views.sdc: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' constraints/$*.sdc > $@
+
+view_run = STAGE=views INPUT_DB=$(BUILD)/place.odb VIEW_DIR=$(VIEWS) $(call pnr_run,$(call stage_script,views),$(1))
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)
+	VIEW=lef $(call view_run,$(LOGS)/views_lef.log)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_shift_views.sdc
+	VIEW=lib VIEW_MODE=shift CORNER=$* VIEW_SDC=$< $(call view_run,$(LOGS)/views_shift_$*.log)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func_views.sdc
+	VIEW=lib VIEW_MODE=func CORNER=$* VIEW_SDC=$< $(call view_run,$(LOGS)/views_func_$*.log)
+
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib)
+
+# Picture of the placed level, drawn by OpenROAD from the DEF
+IMAGE := doc/images/$(DESIGN)_placed.png
+image: $(BUILD)/place.odb
+	@mkdir -p $(dir $(IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$(IMAGE) \
+	openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/image.tcl > $(LOGS)/image.log 2>&1
+
+# Floorplan and scan targets held against the placed design
+CHECK := python3 flow/check_floorplan.py --level $(DESIGN) --flow flow/$(DESIGN)
+check: $(BUILD)/place.odb
+	$(CHECK) --def $(BUILD)/place.def
+
+# Show the check failing on a placed design with one SRAM turned to face south
+check_bad: $(BUILD)/place.odb
+	sed -E '0,/(RM_IHPSG13_2P_256x32_c2_bm_bist .*\) )FS/s//\1N/' $(BUILD)/place.def > $(BUILD)/place_bad.def
+	if $(CHECK) --def $(BUILD)/place_bad.def; then echo "check passed a bad floorplan"; exit 1; \
+	else echo "check failed the bad floorplan, as it must"; fi
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,31 @@
+# Layout session set-up
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+
+# Read the technology, cells and SRAMs
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+    read_lef $pdk/sg13g2_sram/lef/$sram.lef
+}
+
+# Read the timing views of one corner
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+foreach sram $srams {
+    read_liberty $pdk/sg13g2_sram/lib/${sram}_[dict get $sram_corner_names $corner].lib
+}
+
+# Keep delay cells for hold and the plain clock gate out of repair
+set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_IOPad*}
+
+proc log_step {text} {
+    puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
+}

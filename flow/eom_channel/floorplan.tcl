@@ -1,0 +1,120 @@
+# Channel floorplan
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+# Read the netlist and the functional constraints
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+
+# Size the outline
+# The outline holds 62% partition utilization for the planned 0.50 mm2 of cells and 0.437 mm2 of SRAM.
+set site_width 0.48
+set row_height 3.78
+set die_width [expr {2709 * $site_width}]
+set die_height [expr {307 * $row_height}]
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+log_step "initializing a die of $die_width x $die_height um"
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# Lay the routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Find the SRAMs by name
+set block [ord::get_db_block]
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "expected one SRAM matching $pattern, found [llength $found]" }
+    return [lindex $found 0]
+}
+
+# Stack the SRAMs in three rows, north to south
+# Each row is a two-port macro to the west and a single-port one to the east, flipped so that their
+# pins face north into a channel of their own.
+set rows {
+    {*u_emap_ram0* *u_pattern_ram*}
+    {*u_emap_ram1* *u_corr_ram0*}
+    {*u_emap_ram2* *u_corr_ram1*}
+}
+set pin_channel 100.0
+set south_strip 60.48
+set dbu [$block getDefUnits]
+
+set row_widths {}
+foreach row $rows {
+    set width 0
+    foreach pattern $row { set width [expr {$width + [[[find_macro $pattern] getMaster] getWidth] / double($dbu)}] }
+    lappend row_widths $width
+}
+set stack_width [tcl::mathfunc::max {*}$row_widths]
+set stack_west [expr {round(($die_width - $stack_width) / 2 / $site_width) * $site_width}]
+log_step "SRAM stack is $stack_width um wide, corridors of $stack_west um"
+
+# Place the rows from the south strip upwards, aligning the pin edges of each row
+set row_bottom $south_strip
+foreach row [lreverse $rows] {
+    set row_height_um 0
+    foreach pattern $row {
+        set row_height_um [expr {max($row_height_um, [[[find_macro $pattern] getMaster] getHeight] / double($dbu))}]
+    }
+    set pin_edge [expr {$row_bottom + $row_height_um}]
+    set x $stack_west
+    foreach pattern $row {
+        set inst [find_macro $pattern]
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$pin_edge - $height}]] -orientation MX -exact
+        set x [expr {ceil(($x + $width) / $site_width) * $site_width}]
+    }
+    set row_bottom [expr {ceil(($pin_edge + $pin_channel) / $row_height) * $row_height}]
+}
+
+# Keep cells off the SRAM edges
+set halo 5.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Place the pins by interface
+# The front end sits north of the channel and the top's logic and channel bus to the south.
+set north_pins {}
+set south_pins {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[regexp {^(rxclk|rx_rst_n|rx_samples\[\d+\]|rx_dwell|rx_threshold\[\d+\])$} $name]} {
+        lappend north_pins $name
+    } else {
+        lappend south_pins $name
+    }
+}
+set corner_keep [expr {$stack_west + 10.0}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$corner_keep}]-[expr {$die_width - $corner_keep}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$corner_keep}]-[expr {$die_width - $corner_keep}]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# Swap the flops for scan flops
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Build the power grid
+source $::env(FLOW_DIR)/eom_channel/grid.tcl
+
+log_step "writing $::env(OUTPUT_DB)"
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
