@@ -71,8 +71,9 @@ multiplier.
      - ``SETTLE``, valid words skipped at the start of each dwell
    * - ``CH_USER_LEN``
      - [12:0]
-     - 0
-     - User pattern length ``L`` minus one, so ``L`` is 1 to 8192
+     - 31
+     - User pattern length ``L`` minus one. ``L`` is a multiple of 32 from 32 to 8192, so bits
+       [4:0] are not stored and read as ones.
 
 The reset value of ``CH_CONFIG`` is therefore 32'h0000_0670.
 
@@ -263,7 +264,10 @@ User pattern
 ~~~~~~~~~~~~
 
 Pattern bit ``k`` (``k`` = 0 to ``L - 1``) is bit ``k & 31`` of pattern memory word ``k >> 5``, so
-the first bit sent is bit 0 of word 0. The sequence repeats with period ``L``. The generator is a
+the first bit sent is bit 0 of word 0. The sequence repeats with period ``L``. Because ``L`` is a
+multiple of 32, replay and scan always wrap at a word boundary and need no funnel shifter. A shorter
+or odd-length pattern is loaded repeated up to a multiple of 32 bits, which works for any length
+whose repeat fits 8192 bits (every length up to 256, for example). The generator is a
 position ``POS`` in 0 to ``L - 1``: the word's expected bits are pattern bits ``POS``, ``POS + 1``,
 ... modulo ``L``, and ``POS`` then advances by the bit count modulo ``L``.
 
@@ -276,12 +280,17 @@ become the key ``k[0..31]`` (``k[0]`` oldest), and a scan starts with ``Q = 0`` 
 2. For ``i`` = 0 to 31, candidate ``i`` matches when pattern bit ``(Q + i + t) mod L`` equals
    ``k[t]`` for every ``t`` = 0 to 31.
 3. If a candidate matches, the lowest such ``i`` is taken, ``POS = (Q + i + 32 + O) mod L``, and
-   the state becomes ``CHECK``.
+   the align phase starts.
 4. Otherwise ``Q = Q + 32``, and when ``Q >= L`` the search starts again with a new key.
 
-A scan needs at most ``ceil(L / 32)`` words, 256 for the longest pattern. It needs 63 pattern bits
-from position ``Q`` on each word, which a 64-bit prefetch buffer filled from one memory read per
-cycle supplies. Note that the user pattern must have at least 64 transitions in every 512 bits, or
+The align phase stays in ``SEARCH`` for 8 more valid words. These words are not compared, and each
+advances ``POS`` by its bit count modulo ``L``. At the end of the 8th the state becomes ``CHECK``.
+The align phase gives the pattern memory time to fetch the words at ``POS``, which generally lie
+outside the scan window, since a valid word can follow the match in the next cycle and the memory
+returns data two cycles after its address. 8 words move ``POS`` by at most 72 bits.
+
+A scan needs at most ``L / 32`` words, 256 for the longest pattern. It reads two whole memory
+words at position ``Q`` on each word. Note that the user pattern must have at least 64 transitions in every 512 bits, or
 ``EDGE`` cannot hold.
 
 Dwell and error counting
@@ -386,9 +395,10 @@ then adds one to ``COUNT[H]`` in ``u_corr_ram0`` (32 bits, saturating at 2^32 - 
 ``SUM[H]`` in ``u_corr_ram1`` (32-bit two's complement, saturating at -2^31 and 2^31 - 1). Neither
 can saturate in a legal dwell.
 
-The correlator memories are zero at the start of every reference dwell. The sample side clears
-them after reset and on a ring clear, before it reports ready, and the copy clears each word after
-reading it.
+The correlator memories are zero at the start of every reference dwell. After reset the sample
+side clears them before it reports ready. A ring clear also clears them, with ready staying high,
+and the control side holds a reference dwell command back (``cb_busy`` high) until that clear has
+finished. The copy clears each word after reading it.
 
 Correlator copy
 ~~~~~~~~~~~~~~~
@@ -702,4 +712,12 @@ The following rules were settled here because the plan leaves them open:
 Requests from the RTL
 ---------------------
 
-No change has been requested yet.
+Three changes were asked for by the channel RTL and are adopted above:
+
+* User pattern lengths are multiples of 32 (from 32 to 8192), which saves a funnel shifter and a
+  multiply-wrapped scan window of about 4,000 cells. Patterns whose repeat does not fit 8192 bits
+  (an odd length above 256, for example) cannot be replayed.
+* An align phase of 8 valid words follows a user-pattern match, because the single-port pattern
+  memory cannot return the words at the new position in time for the next valid word.
+* The correlator clear on a ring clear leaves ready high, so that the clear does not drop the
+  channel from the sweep.
