@@ -692,10 +692,10 @@ So at the reset dwell of 2^20 words the resolvable RJ range is 38 ps to 134 ps a
 DJ narrows it from above by ``DJ / 4.8``. Below 19 ps both tails hold at most one point and the
 fit is flagged invalid, as for a 5 ps RJ.
 
-Decisions beyond the plan
--------------------------
+Design decisions
+----------------
 
-The following rules were settled here because the plan leaves them open:
+The architecture leaves the following rules open, and they are settled here:
 
 * The phase detector is linear in the edge position and saturates to 8 bits, so the pointer step
   stays below half a UI and a wrap is always unambiguous.
