@@ -81,6 +81,8 @@ module eom_top_seq #(
     reg  [7:0] count;
     reg        abort_pending;
 
+    reg  [8:0] command_count;
+    reg  [8:0] reader_count;
     reg  [2:0] command_state;
     reg  [7:0] command_timer;
     reg  [7:0] command_code;
@@ -157,9 +159,12 @@ module eom_top_seq #(
     wire       ddj_start  = take_bank && reader_ref && !reader_high;
 
     // Issue dwells for every running channel
+    // The next dwell waits until every bank of the last one has been read, so that a channel that is
+    // dropped loses the records of the dwell it was dropped in and of later dwells, and no earlier ones.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             command_state <= C_IDLE;
+            command_count <= 9'd0;
             command_timer <= 8'd0;
             command_code  <= 8'd0;
             command_ref   <= 1'b0;
@@ -175,6 +180,7 @@ module eom_top_seq #(
             case (command_state)
                 C_IDLE: begin
                     if (sweep_start) begin
+                        command_count <= 9'd0;
                         command_timer <= 8'd0;
                         command_code  <= code_ref;
                         command_ref   <= 1'b1;
@@ -195,6 +201,7 @@ module eom_top_seq #(
                 end
 
                 C_ISSUE: begin
+                    command_count <= command_count + 9'd1;
                     cb_start      <= running;
                     cb_code       <= command_code;
                     cb_ref        <= command_ref;
@@ -203,7 +210,7 @@ module eom_top_seq #(
                 end
 
                 C_RUN: begin
-                    if (command_timer >= START_GUARD && (running & busy) == 4'd0) begin
+                    if (command_timer >= START_GUARD && (running & busy) == 4'd0 && reader_count == command_count) begin
                         if (command_final) begin
                             command_state <= C_FINISHED;
                         end else begin
@@ -234,6 +241,7 @@ module eom_top_seq #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reader_state   <= R_IDLE;
+            reader_count   <= 9'd0;
             reader_timer   <= 8'd0;
             reader_code    <= 8'd0;
             reader_ref     <= 1'b0;
@@ -306,6 +314,7 @@ module eom_top_seq #(
                         reader_ref     <= 1'b1;
                         reader_high    <= 1'b0;
                         reader_channel <= 2'd0;
+                        reader_count   <= 9'd0;
                         reader_state   <= R_HOLD;
                     end
                 end
@@ -328,6 +337,7 @@ module eom_top_seq #(
                         end
                         reader_high <= 1'b0;
                         if (reader_channel == 2'd3) begin
+                            reader_count <= reader_count + 9'd1;
                             if (reader_final) begin
                                 reader_state <= R_DRAIN;
                             end else begin
@@ -363,6 +373,7 @@ module eom_top_seq #(
                         end else begin
                             reader_high <= 1'b0;
                             if (reader_channel == 2'd3) begin
+                                reader_count <= reader_count + 9'd1;
                                 if (reader_final) begin
                                     reader_state <= R_DRAIN;
                                 end else begin
