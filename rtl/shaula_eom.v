@@ -235,7 +235,8 @@ module shaula_eom (
         .end_data      (end_data)
     );
 
-    // Fitter and DDJ share one divider, never at once, because the DDJ packets finish before the first eye record is read
+    // Share one divider between the fitter and the DDJ reduction
+    // They never issue together, because no eye record is read before the last DDJ packet is out.
     wire        fit_div_valid;
     wire [51:0] fit_div_num;
     wire [38:0] fit_div_den;
