@@ -55,10 +55,14 @@ set_output_delay {*}$cclk_outside -max 2.6 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$cclk_outside -min 2.6 [get_ports {res_valid res_data[*]}]
 
 # Scan ports
-# Cut the scan inputs, because they carry data only while scan_en is high, which this mode holds low.
-set_false_path -from [get_ports {scan_in[*]}]
-# Cut the scan outputs for the same reason.
-set_false_path -to [get_ports {scan_out[*]}]
+# Bound the scan inputs like asynchronous inputs, by one cclk period without a hold check, because they are sampled only while scan_en is high, which this mode holds low.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Drop the hold check of the scan inputs for the same reason.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# Bound the scan outputs the same way, because no one samples them in this mode.
+set_max_delay 6.4 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Drop the hold check of the scan outputs for the same reason.
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Bound rst_n by one cclk period and drop its hold check, because the top and every channel release it through synchronizers.
@@ -73,3 +77,35 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
 # Drop the hold check of the rx resets for the same reason.
 set_false_path -hold -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
+
+# APB bridge, pclk to cclk
+# Bound the request toggle by one cclk period and drop its hold check, because it enters a two-flop synchronizer.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.req_toggle*}] -to [get_cells {u_apb.u_regs.u_req_sync.stage1*}]
+# Drop the hold check of the request toggle for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.req_toggle*}] -to [get_cells {u_apb.u_regs.u_req_sync.stage1*}]
+# Bound the APB side's link level by one cclk period and drop its hold check, because it enters a two-flop synchronizer.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.u_alive_sync.stage2*}] -to [get_cells {u_apb.u_regs.u_link_sync.stage1*}]
+# Drop the hold check of the link level for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.u_alive_sync.stage2*}] -to [get_cells {u_apb.u_regs.u_link_sync.stage1*}]
+# Bound the held request by one cclk period and drop its hold check, because it stays still from the toggle until the acknowledge and is read only after the toggle has passed three cclk flops.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.req_write* u_apb.u_port.req_addr* u_apb.u_port.req_wdata*}] -to [get_clocks cclk]
+# Drop the hold check of the held request for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.req_write* u_apb.u_port.req_addr* u_apb.u_port.req_wdata*}] -to [get_clocks cclk]
+
+# APB bridge, cclk to pclk
+# Bound the acknowledge toggle by one pclk period and drop its hold check, because it enters a two-flop synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.ack_toggle*}] -to [get_cells {u_apb.u_port.u_ack_sync.stage1*}]
+# Drop the hold check of the acknowledge toggle for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.ack_toggle*}] -to [get_cells {u_apb.u_port.u_ack_sync.stage1*}]
+# Bound the core's alive level by one pclk period and drop its hold check, because it enters a two-flop synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.alive_stretch[7]*}] -to [get_cells {u_apb.u_port.u_alive_sync.stage1*}]
+# Drop the hold check of the alive level for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.alive_stretch[7]*}] -to [get_cells {u_apb.u_port.u_alive_sync.stage1*}]
+# Bound the sweep busy level by one pclk period and drop its hold check, because it enters a two-flop synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_seq.sweep_busy*}] -to [get_cells {u_apb.u_port.u_busy_sync.stage1*}]
+# Drop the hold check of the busy level for the same reason.
+set_false_path -hold -from [get_cells {u_seq.sweep_busy*}] -to [get_cells {u_apb.u_port.u_busy_sync.stage1*}]
+# Bound the held answer by one pclk period and drop its hold check, because it stays still until the next request and is read only after the acknowledge has passed three pclk flops.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.ack_rdata* u_apb.u_regs.ack_err*}] -to [get_clocks pclk]
+# Drop the hold check of the held answer for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.ack_rdata* u_apb.u_regs.ack_err*}] -to [get_clocks pclk]
