@@ -1,0 +1,955 @@
+Shaula-EOM interface
+====================
+
+This document gives what you see at the ports of ``shaula_eom`` and
+``eom_channel``, the registers of both levels, and the result stream. Where
+two requests can meet on one address or resource, it gives the outcome or
+states that the order is free. The arithmetic behind every result field is
+defined in *Shaula-EOM algorithms*, and the clocking and resets in
+*Shaula-EOM specification*.
+
+Every port is active high unless its name ends in ``_n``. Input and output
+delays on the south edge count from the mean clock arrival at the port
+registers. Those on the north edge count from the rxclk edge at the pin.
+
+
+Top ports
+---------
+
+Front end
+~~~~~~~~~
+
+One set per channel, ``i`` = 0 to 3, on the north edge above channel *i*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and meaning
+   * - ``rxclk<i>``
+     - in
+     - 1
+     - rxclk<i>
+     - 6.4 ns, asynchronous to every other clock
+   * - ``rx<i>_rst_n``
+     - in
+     - 1
+     - async
+     - sample-side reset of channel *i*, ignored in test mode
+   * - ``rx<i>_samples[127:0]``
+     - in
+     - 128
+     - rxclk<i>
+     - changes 1.2 to 3.2 ns after the rising edge, captured on the falling
+       edge. Bit 0 is the earliest sample.
+   * - ``rx<i>_dwell``
+     - in
+     - 1
+     - rxclk<i>
+     - dwell gate of the word it arrives with, same timing as the samples
+   * - ``rx<i>_threshold[7:0]``
+     - out
+     - 8
+     - rxclk<i>
+     - slicer threshold code, 2.9 ns output delay, reset value 8'h80
+
+APB
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and meaning
+   * - ``pclk``
+     - in
+     - 1
+     - pclk
+     - 20 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB-side reset
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - 8 ns input delay
+   * - ``paddr[15:0]``
+     - in
+     - 16
+     - pclk
+     - byte address, 8 ns input delay
+   * - ``pwdata[31:0]``
+     - in
+     - 32
+     - pclk
+     - 8 ns input delay
+   * - ``prdata[31:0]``
+     - out
+     - 32
+     - pclk
+     - 8 ns output delay, valid with ``pready`` on a read
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - 8 ns output delay
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - 8 ns output delay, valid with ``pready``
+
+Result stream and core
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and meaning
+   * - ``cclk``
+     - in
+     - 1
+     - cclk
+     - 6.4 ns, south center
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, and the reset of every domain in test mode
+   * - ``res_valid``
+     - out
+     - 1
+     - cclk
+     - 2.6 ns output delay
+   * - ``res_ready``
+     - in
+     - 1
+     - cclk
+     - 2.6 ns input delay
+   * - ``res_data[31:0]``
+     - out
+     - 32
+     - cclk
+     - 2.6 ns output delay, valid with ``res_valid``
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and meaning
+   * - ``sclk``
+     - in
+     - 1
+     - sclk
+     - 40 ns, shift clock of every root in test mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects sclk at every root and ``rst_n`` as every reset
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - shift enable, holds every reset inactive while high
+   * - ``scan_in[43:0]``
+     - in
+     - 44
+     - sclk
+     - 2.0 to 8.0 ns input delay in shift mode
+   * - ``scan_out[43:0]``
+     - out
+     - 44
+     - sclk
+     - 0 to 8.0 ns output delay in shift mode
+
+Scan bits ``10i`` to ``10i + 9`` are the chains of channel *i*, and bits 40 to
+43 are the top's own chains. In functional mode the scan ports are not timed.
+In shift mode the functional inputs are held steady by the tester, with the
+same input delays as ``scan_in``, and the functional outputs are strobed like
+``scan_out``.
+
+
+Channel ports
+-------------
+
+The channel's front-end ports lie on its north edge and everything else on its
+south edge. Every port other than a clock, a reset or a test control is
+registered inside the channel: inputs on entry, and outputs leave from a flop.
+Nothing on the channel bus crosses a clock domain.
+
+The channel's budgets are derived from the top's. On the north edge the top's
+port buffers and wires take 0.1 ns of the input window and 0.2 ns of the
+output delay. On the channel bus the top's logic takes 4.0 ns of each 6.4 ns
+cycle, which leaves the channel 6.4 - 4.0 - 0.2 = 2.2 ns from its input pins
+to the first flop and from its last flop to its output pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and meaning
+   * - ``rxclk``
+     - in
+     - 1
+     - rxclk
+     - north
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - north
+   * - ``rx_samples[127:0]``
+     - in
+     - 128
+     - rxclk
+     - north, 1.1 to 3.3 ns input delay
+   * - ``rx_dwell``
+     - in
+     - 1
+     - rxclk
+     - north, 1.1 to 3.3 ns input delay
+   * - ``rx_threshold[7:0]``
+     - out
+     - 8
+     - rxclk
+     - north, 2.9 to 3.1 ns output delay
+   * - ``cclk``
+     - in
+     - 1
+     - cclk
+     - south, carries sclk in test mode
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+   * - ``sclk``
+     - in
+     - 1
+     - sclk
+     - south, test input of the rxclk multiplexer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - 10
+     - sclk
+     - south
+   * - ``cb_*``
+     - in, out
+     -
+     - cclk
+     - south, see `Channel bus`_
+
+Channel bus
+-----------
+
+The channel bus joins the top to each channel on cclk. All inputs have 0.4 to
+4.0 ns of input delay and all outputs 0 to 4.0 ns of output delay at the
+channel.
+
+Register access
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cb_req``
+     - in
+     - 1
+     - one-cycle request
+   * - ``cb_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read, valid with ``cb_req``
+   * - ``cb_addr[7:0]``
+     - in
+     - 8
+     - register index, valid with ``cb_req``
+   * - ``cb_wdata[31:0]``
+     - in
+     - 32
+     - write data, valid with ``cb_req``
+   * - ``cb_ack``
+     - out
+     - 1
+     - one-cycle completion, exactly once for every ``cb_req``
+   * - ``cb_err``
+     - out
+     - 1
+     - access refused, valid with ``cb_ack``
+   * - ``cb_rdata[31:0]``
+     - out
+     - 32
+     - read data, valid with ``cb_ack``
+
+The top has at most one request outstanding per channel and raises
+``cb_req`` again only after the ``cb_ack`` of the previous one.
+
+Sweep commands
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cb_start``
+     - in
+     - 1
+     - one-cycle pulse that starts one dwell
+   * - ``cb_code[7:0]``
+     - in
+     - 8
+     - threshold code of the dwell, valid with ``cb_start``
+   * - ``cb_ref``
+     - in
+     - 1
+     - 1 for a reference dwell, valid with ``cb_start``
+   * - ``cb_clear``
+     - in
+     - 1
+     - one-cycle pulse that empties the bank ring on both sides
+   * - ``cb_ready``
+     - out
+     - 1
+     - level, the sample side is out of reset, its rxclk runs and no clear is
+       in progress
+   * - ``cb_busy``
+     - out
+     - 1
+     - level, a dwell is in progress, from ``cb_start`` until its last bank is
+       full
+   * - ``cb_count[1:0]``
+     - out
+     - 2
+     - level, the number of full banks not yet freed, 0 to 3
+   * - ``cb_free``
+     - in
+     - 1
+     - one-cycle pulse that gives the head bank back to the writer
+   * - ``cb_rd``
+     - in
+     - 1
+     - reads one word of the head bank
+   * - ``cb_rd_addr[7:0]``
+     - in
+     - 8
+     - word address, valid with ``cb_rd``
+   * - ``cb_rd_data[31:0]``
+     - out
+     - 32
+     - data of the ``cb_rd`` four cycles earlier at the channel's pins
+
+Banks fill in ring order and are read in the same order, so neither side
+names a bank. An eye dwell fills one bank and a reference dwell two.
+
+
+Channel registers
+-----------------
+
+Channel registers are reached over the channel bus by their index
+(``cb_addr``), and over APB at 0x1000 + 0x100\ *i* + 4\ *r* for channel *i*.
+The algorithm fields are defined in *Shaula-EOM algorithms* (section
+"Register fields").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 10 12 46
+
+   * - Index
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Field
+   * - 0x00
+     - ``CH_CONFIG``
+     - RW
+     - [2:0]
+     - 0
+     - pattern: 0 PRBS7, 1 PRBS9, 2 PRBS11, 3 PRBS15, 4 PRBS23, 5 PRBS31,
+       6 user, 7 taken as 6
+   * -
+     -
+     - RW
+     - [6:4]
+     - 7
+     - proportional gain ``GP``
+   * -
+     -
+     - RW
+     - [10:8]
+     - 6
+     - integral gain ``GI``
+   * - 0x01
+     - ``CH_DWELL``
+     - RW
+     - [27:0]
+     - 0x100000
+     - ``DWELL``, counting words of a dwell, 1 or more
+   * - 0x02
+     - ``CH_SETTLE``
+     - RW
+     - [15:0]
+     - 256
+     - ``SETTLE``, valid words skipped at the start of each dwell
+   * - 0x03
+     - ``CH_USER_LEN``
+     - RW
+     - [12:0]
+     - 31
+     - user pattern length minus one. The length is a multiple of 32 from 32
+       to 8192, so bits [4:0] are not stored and read as ones.
+   * - 0x04
+     - ``CH_PAT_ADDR``
+     - RW
+     - [7:0]
+     - 0
+     - pattern memory word address, incremented after every pattern write
+   * - 0x05
+     - ``CH_PAT_DATA``
+     - WO
+     - [31:0]
+     -
+     - pattern word, written at ``CH_PAT_ADDR``. Pattern bit *k* is bit
+       *k* mod 32 of word *k* / 32.
+   * - 0x06
+     - ``CH_STATUS``
+     - RO
+     - [0]
+     - 0
+     - ready (``cb_ready``)
+   * -
+     -
+     - RO
+     - [1]
+     - 0
+     - busy (``cb_busy``)
+   * -
+     -
+     - RO
+     - [3:2]
+     - 0
+     - full banks not yet freed (``cb_count``)
+   * -
+     -
+     - RO
+     - [4]
+     - 0
+     - pointer lock, synchronized
+   * -
+     -
+     - RO
+     - [5]
+     - 0
+     - pattern lock, synchronized
+   * -
+     -
+     - RO
+     - [11:8]
+     - 0
+     - header bits [31:28] of the last record written
+
+Unused bits read 0. A read of ``CH_PAT_DATA``, and any access to an index
+outside the table, ends with ``cb_err``.
+
+A configuration write reaches the sample side by a handshake a few cycles
+later and acts from the next valid word after it arrives. Write the
+configuration while the front end sends no valid words, because the reference
+model applies it from the first valid word.
+
+Requests at the channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Request
+     - Outcome
+   * - Write to ``CH_CONFIG``, ``CH_DWELL``, ``CH_SETTLE``, ``CH_USER_LEN``
+       or ``CH_PAT_ADDR`` while a dwell or a ring clear is in progress
+       (``cb_busy`` high)
+     - ``cb_err``, nothing changes.
+   * - ``CH_PAT_DATA`` write while ready is low or a dwell is in progress
+     - ``cb_err`` at once, nothing changes.
+   * - ``CH_PAT_DATA`` write that the sample side does not acknowledge within
+       64 cclk cycles, or whose rxclk stops
+     - ``cb_err``. The control side resets the sample side and holds it in
+       reset until rxclk runs again, so the write is never executed late.
+       Ready is low for that time.
+   * - ``CH_PAT_DATA`` write while the checker replays a user pattern outside
+       a sweep
+     - The word is written, and the checker returns to its search state, so
+       replay never runs on a pattern that is partly old and partly new.
+   * - ``cb_start`` while ready is low
+     - Ignored. The sequencer has already dropped the channel.
+   * - ``cb_clear`` during a dwell
+     - The dwell is cancelled, and the ring is emptied on both sides.
+       ``cb_busy`` stays high and ``cb_ready`` stays high until the clear
+       has finished.
+   * - ``cb_free`` with no full bank
+     - Ignored.
+
+Bank contents
+~~~~~~~~~~~~~
+
+``cb_rd_data`` returns words of the head bank. An eye dwell's bank holds a
+record of 16K + K + 1 words, 69 at K = 4, from word 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word
+     - Contents
+   * - 0
+     - header
+   * - 1 + 16\ *q* + *i*
+     - error count of class *q* at relative phase *i*
+   * - 1 + 16K + *q*
+     - compared UIs of class *q*
+
+.. list-table:: Record header
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [31]
+     - every counting word was enabled
+   * - [30]
+     - at least one counting word was enabled
+   * - [29]
+     - gate time-out
+   * - [28]
+     - a counter saturated
+   * - [23:16]
+     - threshold code of the dwell
+   * - [3:0]
+     - K
+
+A reference dwell fills two banks with the correlator copy and no header.
+Word 2\ *a* holds the edge count and word 2\ *a* + 1 the position sum of
+history *a* in the first bank and of history 128 + *a* in the second, for
+*a* = 0 to 127. The classes, counts and sums are defined in *Shaula-EOM
+algorithms* (sections "Dwell and error counting" and "Jitter correlator").
+
+
+APB transfers
+-------------
+
+The APB slave starts an access when ``psel`` is high and completes it with
+``pready``. It takes ``penable`` as already high if it is, and leaves a
+completed access only when ``penable`` is high. An access that is answered on
+the APB side (the ID register and every access refused there) completes with
+no wait state. An access to the core is passed to cclk by a toggle handshake
+and completes after a round trip of about 3 pclk and 5 cclk cycles plus the
+work: 1 cclk cycle for a top register, 3 for the Q table, and the channel's
+answer for a channel register. A refused access completes with ``pslverr``
+high, changes nothing, and reads 0.
+
+While ``presetn`` is low no access completes (``pready`` is low), and for 3
+pclk cycles after its release none is taken. An access that started in that
+time completes afterwards as usual.
+
+
+Top registers
+-------------
+
+Addresses are byte addresses on ``paddr``. An address with ``paddr[1:0]``
+other than 0, an address outside the map, a write to a read-only register and
+a read of the broadcast range all end with ``pslverr`` and read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 12 8 42
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Field
+   * - 0x0000
+     - ``ID``
+     - RO
+     - [31:0]
+     - 32'h5345_4F4D
+     - identifier, answered on the APB side even while the core is in reset
+   * - 0x0004
+     - ``CTRL``
+     - W
+     - [0]
+     - 0
+     - start a sweep, reads 0
+   * -
+     -
+     - W
+     - [1]
+     - 0
+     - abort the running sweep, reads 0
+   * -
+     -
+     - RW
+     - [7:4]
+     - 4'hF
+     - channel enable mask, bit 4 + *i* for channel *i*
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - [0]
+     - 0
+     - busy, a sweep is running
+   * -
+     -
+     - RO
+     - [1]
+     - 0
+     - done, the last sweep ran to its last dwell
+   * -
+     -
+     - RO
+     - [2]
+     - 0
+     - aborted, the last sweep was aborted or the core was reset during it
+   * -
+     -
+     - RO
+     - [7:4]
+     - 0
+     - channels dropped during the last sweep
+   * -
+     -
+     - RO
+     - [11:8]
+     - live
+     - ready level of each channel (``cb_ready``)
+   * -
+     -
+     - RO
+     - [15:12]
+     - 0
+     - active channels of the last sweep (enabled and ready at its start)
+   * - 0x000C
+     - ``CODE_START``
+     - RW
+     - [7:0]
+     - 8'h00
+     - first eye dwell code
+   * - 0x0010
+     - ``CODE_STOP``
+     - RW
+     - [7:0]
+     - 8'hFF
+     - last code allowed
+   * - 0x0014
+     - ``CODE_STEP``
+     - RW
+     - [7:0]
+     - 8'h01
+     - code step, a write of 0 is refused
+   * - 0x0018
+     - ``CODE_REF``
+     - RW
+     - [7:0]
+     - 8'h80
+     - reference dwell code
+   * - 0x001C
+     - ``FIT_WORDS``
+     - RO
+     - [31:0]
+     - 0
+     - eye-map words taken by the fitter in the last sweep, cleared at a
+       start
+   * - 0x0020
+     - ``FIT_CYCLES``
+     - RO
+     - [31:0]
+     - 0
+     - cclk cycles from the first to the last word of each eye record,
+       inclusive, summed over the last sweep and cleared at a start
+   * - 0x0400 + 4\ *D*
+     - ``QTABLE``
+     - RW
+     - [15:0]
+     - none
+     - Q table entry *D* (0 to 255), bits [31:16] read 0
+   * - 0x1000 + 0x100\ *i* + 4\ *r*
+     - channel *i*
+     - per register
+     - [31:0]
+     - per register
+     - channel register *r* (0 to 63) of channel *i*, see `Channel
+       registers`_
+   * - 0x1400 + 4\ *r*
+     - broadcast
+     - W
+     - [31:0]
+     -
+     - writes channel register *r* of every channel that is ready
+
+Unused bits read 0. The Q table is an SRAM and is not reset, so you must load
+all 256 entries before the first sweep. The eye dwell codes are
+``CODE_START + n * CODE_STEP`` for every *n* that keeps the code at or below
+``CODE_STOP`` and below 256. When ``CODE_START`` is above ``CODE_STOP`` a sweep
+has its reference dwell and no eye dwell.
+
+The fitter never stalls inside a record, so ``FIT_CYCLES`` equals
+``FIT_WORDS`` and the fitter's throughput is one word per cclk cycle.
+
+
+Requests that meet
+------------------
+
+A sweep is running (``STATUS.busy``) from the cclk cycle in which its start
+write is executed until its end-of-sweep word is in the staging buffer. Every
+APB access is decided against that state in the cclk cycle in which the core
+executes it, and no request is queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - ``CTRL`` write with [1] = 1 and [0] = 0 while a sweep runs
+     - The sweep is aborted and the write completes without error. The mask
+       is not changed.
+   * - Any other ``CTRL`` write while a sweep runs, including a start
+     - ``pslverr``, nothing changes, and the running sweep goes on.
+   * - ``CTRL`` write while idle
+     - The mask takes [7:4]. [0] = 1 starts a sweep with the new mask. [1] is
+       ignored.
+   * - ``CODE_*`` write while a sweep runs
+     - ``pslverr``, nothing changes.
+   * - Q table read or write while a sweep runs
+     - ``pslverr``, nothing changes. The fitter owns the table for the whole
+       sweep, so a lookup never meets an APB access.
+   * - Q table access while idle
+     - Taken. The fitter does not read the table outside a sweep.
+   * - Channel register write, single or broadcast, while a sweep runs
+     - ``pslverr``, with no access on the channel bus.
+   * - Channel register read while a sweep runs
+     - Forwarded and answered by the channel.
+   * - Access to a channel that is not ready
+     - ``pslverr`` at once.
+   * - Broadcast write while idle
+     - Written to every ready channel. ``pslverr`` when no channel is ready or
+       when a ready channel refuses it, in which case the other channels have
+       taken the write.
+   * - Access to the core while the core is in reset, or before the APB side
+       has seen it come back
+     - ``pslverr`` at once. The ID register is still answered.
+   * - Access near the end of a sweep
+     - The order is free. An access executed before the end-of-sweep word is
+       in the staging buffer is refused, and one executed after it is taken.
+       Neither outcome changes the sweep's results.
+
+Abort
+~~~~~
+
+An abort (the ``CTRL`` abort bit, or ``presetn`` during a sweep) starts no new
+dwell and no new record. A record being read is read to its end and its packet
+is sent. The sequencer then clears the ring of every channel still running
+and sends the end-of-sweep word with aborted = 1 and done = 0.
+
+A ``rst_n`` during a sweep clears the sequencer and the staging buffer. No
+end-of-sweep word is sent for that sweep, and ``STATUS.aborted`` reads 1
+until the next start is accepted.
+
+
+Result stream
+-------------
+
+The result stream carries 32-bit words on ``res_data`` under a valid/ready
+handshake. A word moves on every rising cclk edge at which ``res_valid`` and
+``res_ready`` are both high. While ``res_valid`` is high, ``res_data`` holds
+its value until the word moves. ``res_valid`` and ``res_data`` leave from flops
+and never depend on ``res_ready`` in the same cycle. ``res_valid`` is low
+during and after ``rst_n``, and ``res_data`` is not reset.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+You can hold ``res_ready`` low for any time. The staging buffer holds 256
+words in ``u_stage_ram`` and 4 in its output queue. A record is read only when
+the buffer has room for its whole packet, so a full buffer stalls the reader
+at the next record boundary, and through the bank ring the next dwell. No
+result is lost, and the stream after the stall is exactly the stream without
+it.
+
+Order
+~~~~~
+
+A sweep sends, in this order:
+
+1. one DDJ packet for every active channel, channels 0 to 3;
+2. for every eye dwell, one fit packet for every active channel, channels 0
+   to 3;
+3. one end-of-sweep word.
+
+A channel dropped during the sweep has packets for every dwell before the one
+in which it was dropped, and none from that dwell on. Its DDJ packet counts
+as dwell 0.
+
+Fit packet
+~~~~~~~~~~
+
+Five words for each eye record. The fields are defined in *Shaula-EOM
+algorithms* (section "Tail fitter").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:28]
+     - 4'h1
+   * -
+     - [27:26]
+     - channel
+   * -
+     - [23:16]
+     - threshold code of the dwell
+   * -
+     - [15]
+     - every counting word was enabled (lock held throughout)
+   * -
+     - [14]
+     - at least one counting word was enabled
+   * -
+     - [13]
+     - gate time-out
+   * -
+     - [12]
+     - a counter saturated
+   * -
+     - [11:8]
+     - points of the left tail
+   * -
+     - [7:4]
+     - points of the right tail
+   * -
+     - [2]
+     - RJ and DJ valid
+   * -
+     - [1]
+     - right tail valid
+   * -
+     - [0]
+     - left tail valid
+   * - 1
+     - [31:16], [15:0]
+     - left tail slope ``SL`` and position ``AL``
+   * - 2
+     - [31:16], [15:0]
+     - right tail slope ``SR`` and position ``AR``
+   * - 3
+     - [31:16], [15:0]
+     - ``RJ`` and ``DJ``
+   * - 4
+     - [31:0]
+     - compared UIs of the record, ``U``
+
+Slopes, positions, RJ and DJ are signed 16-bit values in units of
+2\ :sup:`-8` phase (0.195 ps). An invalid tail, and RJ and DJ when either
+tail is invalid, read 0. Bits not listed are 0.
+
+DDJ packet
+~~~~~~~~~~
+
+Two words for each active channel's reference dwell. The fields are defined in
+*Shaula-EOM algorithms* (section "DDJ reduction").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:28]
+     - 4'h2
+   * -
+     - [27:26]
+     - channel
+   * -
+     - [25]
+     - DDJ valid
+   * -
+     - [23:16]
+     - reference code
+   * -
+     - [8:0]
+     - histories seen
+   * - 1
+     - [28:16]
+     - ``DDJ`` in units of 2\ :sup:`-8` phase
+   * -
+     - [8:0]
+     - histories used
+
+End-of-sweep word
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - 4'hF
+   * - [11:8]
+     - active channels at the start of the sweep
+   * - [7:4]
+     - channels dropped during the sweep
+   * - [1]
+     - aborted
+   * - [0]
+     - done, the sweep ran to its last dwell
