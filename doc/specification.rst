@@ -124,8 +124,9 @@ two pairs: the sample and control sides of each channel, and the APB and core
 sides of ``u_apb``.
 
 The end that is not itself in reset learns of its partner's reset through a
-synchronizer. The partner's reset level is stretched, synchronized into the
-receiving domain, and used there as a synchronous clear of the ring and
+synchronizer. The partner's reset level is stretched (to 8 cclk cycles on the
+core side, so that pclk always sees it), synchronized into the receiving
+domain, and used there as a synchronous clear of the ring and
 handshake state only. Configuration is kept. Incoming toggles pass one flop
 more than the reset level (three instead of two), so the clear always takes
 effect before a toggle that falls with the partner's reset can be taken as an
@@ -147,12 +148,14 @@ What a reset of one domain alone does:
    All cclk logic is cleared, including every channel's configuration, and
    every sample side is held in reset with it. The APB side clears its
    handshake state and refuses every core access until the core is out of
-   reset. A running sweep ends.
+   reset. A running sweep ends without an end-of-sweep word, and the status
+   register reports it as aborted.
 
 ``presetn`` alone
    The APB side is cleared. The core side of ``u_apb`` clears its handshake
    state, so an access in flight is discarded and never completed twice. A
-   running sweep is reported as aborted.
+   write that the core had already executed stays done. A running sweep is
+   aborted and ends with an end-of-sweep word marked aborted.
 
 A reset asserted in mid-traffic never leaves a half-done transfer behind: the
 partner end is cleared in step, and an access in the first cycle after a reset
@@ -232,8 +235,9 @@ The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
    pointer wraps, a cycle yields 7 or 9 bits instead of 8, so every later stage
    carries a bit count.
 5. Pattern lock. The checker self-seeds PRBS7, 9, 11, 15, 23 or 31 from the
-   received bits, or replays a user pattern of 1 to 8,192 bits from
-   ``u_pattern_ram``, advancing by the cycle's bit count. A constant seed is
+   received bits, or replays a user pattern from ``u_pattern_ram``,
+   advancing by the cycle's bit count. A user pattern is a multiple of 32
+   bits long, from 32 to 8,192, and a shorter pattern is loaded repeated. A constant seed is
    rejected, and both the pointer lock and the pattern lock need at least 64
    edges in every window of 64 valid words. A threshold outside the signal
    swing gives constant samples and no edges, so both locks fall and the
@@ -307,9 +311,10 @@ sample side by request and acknowledge handshakes, and returns status. Each
 handshake keeps its data stable from request to acknowledge.
 
 The control side keeps a ready level for its sample side. Ready is high when
-the synchronized sample-side reset is released, the rxclk activity detector
-sees rxclk running, and no ring clear is in progress. The activity detector
-lies outside every reset that it causes.
+the synchronized sample-side reset is released and the rxclk activity
+detector sees rxclk running. The activity detector lies outside every reset
+that it causes. A ring clear keeps ready high and holds the busy level
+instead, so that a clear never drops the channel from a sweep.
 
 A request that needs the sample side ends at once with an error when ready is
 low, and ends with an error when the sample side does not answer within 64
@@ -338,8 +343,9 @@ Top
      - Function
    * - ``u_apb``
      - pclk and cclk
-     - APB slave and registers. An access to the core becomes a request to
-       cclk and waits for its acknowledge.
+     - APB slave (``u_port``, pclk) and the core side with the registers
+       (``u_regs``, cclk). An access to the core becomes a request to cclk
+       and waits for its acknowledge.
    * - ``u_seq``
      - cclk
      - dwell sequencer
@@ -349,6 +355,10 @@ Top
    * - ``u_ddj``
      - cclk
      - DDJ reduction of the correlator copies
+   * - ``u_div``
+     - cclk
+     - pipelined divider shared by ``u_fit`` and ``u_ddj``, which never
+       divide at the same time
    * - ``u_stage``
      - cclk
      - staging buffer behind the result stream
@@ -356,30 +366,37 @@ Top
 Sweep
 ~~~~~
 
-A sweep is started by a write to the control register. The sequencer first
-clears the bank ring of every enabled channel that is ready. Those channels
-are the sweep's active channels. It then runs one reference dwell at the
-reference code on every active channel, followed by eye dwells at the start
-code, start plus step, and so on up to the last code that does not pass the
-stop code.
+A sweep is started by a write to the control register. The channels that are
+enabled and ready at that moment are the sweep's active channels. The
+sequencer first clears the bank ring of every active channel and waits until
+each has finished, for at most 255 cycles. It then runs one reference dwell at
+the reference code on every active channel, followed by eye dwells at the
+start code, start plus step, and so on up to the last code that does not pass
+the stop code.
 
 The dwells of all active channels run together. The next command goes out
-once every active channel has reported the previous dwell's banks full.
-Records go to the fitter in order, dwell by dwell and channel 0 to 3 within a
-dwell. Reference banks go to ``u_ddj``. After the last dwell the sequencer
-sends an end-of-sweep word with the done and aborted flags and the mask of
+once every running channel has finished the previous dwell and all of its
+banks have been read. Records go to the fitter in order, dwell by dwell and
+channel 0 to 3 within a dwell, and reference banks go to ``u_ddj``. A record is
+read only when the staging buffer has room for its whole packet, and it is
+never stalled once started. After the last dwell the sequencer sends an
+end-of-sweep word with the done and aborted flags and the masks of active and
 dropped channels.
 
 A sweep is aborted only by the abort bit of the control register, by
-``presetn`` or by ``rst_n``.
+``presetn`` or by ``rst_n``. An abort starts no new dwell or record, lets a
+record being read finish, and clears the rings of the running channels.
 
 Losing a channel during a sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A channel whose ready level falls at any point during a sweep is dropped for
 the rest of that sweep, even if it becomes ready again before the sweep ends.
-Its pending banks are discarded, it receives no further commands, and its bit
-in the dropped mask is set until the next sweep starts. The other channels go
+A channel that has not finished its ring clear in time at the start is
+dropped in the same way. Its records that were not completely read are
+discarded, it receives no further commands, and its bit in the dropped mask
+is set until the next sweep starts. It therefore has results for every dwell
+before the one in which it was dropped and none from that dwell on. The other channels go
 on. This single rule covers a sample-side reset, a stopped rxclk and a
 request time-out, and it makes the outcome of a short reset in mid-dwell
 unique: the channel never rejoins at a later step with a step missing, and
@@ -414,16 +431,16 @@ Resolvable RJ
 ~~~~~~~~~~~~~
 
 At 16 phases per UI a phase is 50 ps, and a tail can be fitted only when at
-least two phases fall between the highest usable error ratio (2\ :sup:`-10`)
+least two phases fall between the highest usable error ratio (2\ :sup:`-8`)
 and the count floor of one error in the record's compared UIs. A Gaussian tail
 spans RJ times the Q span of that range, so the lower end of the range falls
 as the dwell grows. At the reset dwell of 2\ :sup:`20` valid words a tail is
-certain to hold two points from an RJ of 47 ps, and may hold them from 23 ps.
-The upper end is set by the left tail, which must keep two usable points in
-phases 0 to 7, and is 112 ps at zero DJ. The resolvable range at the reset
-dwell is therefore 47 to 112 ps. Below 23 ps, for example at the 5 ps RJ of a
-clean lane, no tail has two points and the fit is flagged invalid, never
-reported as a valid RJ and DJ. The range for other dwells is derived in
+certain to hold two points from an RJ of 38 ps, and may hold them from 19 ps.
+The upper end is set by each tail, which must keep two usable points within
+its own half of the UI, and is 134 ps at zero DJ, less DJ / 4.8. The
+resolvable range at the reset dwell is therefore 38 to 134 ps at zero DJ.
+Below 19 ps, for example at the 5 ps RJ of a clean lane, no tail has two
+points and the fit is flagged invalid, never reported as a valid RJ and DJ. The range for other dwells is derived in
 *Shaula-EOM algorithms* (section "Resolvable RJ range").
 
 
