@@ -4,8 +4,8 @@ Shaula-EOM design review
 The plan was reviewed before any design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. Each finding below comes with the case that fails, and the plan
-carries every fix. No requirement was eased. A second reading of the plan
+hazards. Each finding below comes with the case that fails, and the
+specification carries every fix. No requirement was eased. A second reading of the plan
 later added the cases DR2-1 to DR2-6.
 
 The last column names the check that covers each finding: a testbench run
@@ -149,7 +149,7 @@ Findings
        would cap cclk latency far below 5.1 ns.
      - none
      - No fault. South-edge budgets count from the mean clock arrival at the
-       port registers, and the plan says so.
+       port registers, and the specification says so.
      - Sign-off timing of the top. Not run yet.
 
 Second reading
@@ -225,5 +225,5 @@ Second reading
      - serious
      - Open. The fix needs a clock gate in each root's sclk leg under static
        test controls, so that one domain captures at a time, and those test
-       ports are not in the plan.
+       ports are not in the specification.
      - None.

@@ -824,9 +824,9 @@ Order
 
 A sweep sends, in this order:
 
-1. one DDJ packet for every active channel, channels 0 to 3;
+1. one DDJ packet for every active channel, channels 0 to 3
 2. for every eye dwell, one fit packet for every active channel, channels 0
-   to 3;
+   to 3
 3. one end-of-sweep word.
 
 A channel dropped during the sweep has packets for every dwell before the one

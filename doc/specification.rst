@@ -21,6 +21,35 @@ document describes the structure, the clocking and resets, and the physical
 plan.
 
 
+Operation
+---------
+
+A measurement is a sweep of the slicer threshold on every enabled lane. To
+run one you:
+
+1. Release the resets with every clock running, and wait until ``STATUS``
+   shows the channels ready.
+2. Load all 256 entries of the Q table over APB. The table is defined in
+   *Shaula-EOM algorithms* (section "Q table").
+3. Write each channel's configuration: pattern, loop gains, settle and dwell
+   lengths, and for a user pattern its length and the pattern memory. You can
+   write the same value to every ready channel at once through the broadcast
+   range.
+4. Let every front end send valid words at the reset code, so that each
+   channel's pointer and pattern lock acquire.
+5. Set the reference, start, stop and step codes, and write ``CTRL`` with the
+   channel enable mask and the start bit.
+6. Take the result stream. It carries a DDJ packet for every active channel,
+   then a fit packet for every active channel at every eye dwell, and ends
+   with an end-of-sweep word. ``STATUS`` shows the sweep busy until that word
+   is queued, and then done.
+
+During a sweep the Q table, the code registers and the channel configuration
+are locked, and writes to them are refused. You can abort a sweep through
+``CTRL``. A lane that loses its clock or its reset during a sweep is dropped,
+and the others finish.
+
+
 Levels and names
 ----------------
 
@@ -157,9 +186,9 @@ What a reset of one domain alone does:
    write that the core had already executed stays done. A running sweep is
    aborted and ends with an end-of-sweep word marked aborted.
 
-A reset asserted in mid-traffic never leaves a half-done transfer behind: the
-partner end is cleared in step, and an access in the first cycle after a reset
-ends is handled as in any other cycle.
+A reset asserted in mid-traffic never leaves a half-done transfer behind,
+because the partner end is cleared in step. An access in the first cycle
+after a reset ends is handled as in any other cycle.
 
 No transfer in reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -237,9 +266,9 @@ The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
 5. Pattern lock. The checker self-seeds PRBS7, 9, 11, 15, 23 or 31 from the
    received bits, or replays a user pattern from ``u_pattern_ram``,
    advancing by the cycle's bit count. A user pattern is a multiple of 32
-   bits long, from 32 to 8,192, and a shorter pattern is loaded repeated. A constant seed is
-   rejected, and both the pointer lock and the pattern lock need at least 64
-   edges in every window of 64 valid words. A threshold outside the signal
+   bits long, from 32 to 8,192, and a shorter pattern is loaded repeated. A
+   constant seed is rejected, and both the pointer lock and the pattern lock
+   need at least 64 edges in every window of 64 valid words. A threshold outside the signal
    swing gives constant samples and no edges, so both locks fall and the
    lane never shows a clean eye where there is no signal.
 6. Error counting. Each sample is compared with the expected bit of its UI.
@@ -266,7 +295,7 @@ counts DWELL valid words, and then dumps its record. SETTLE and DWELL are the
 channel's settle and dwell length registers (16 and 28 bits).
 
 The dwell length advances on every valid word whether or not the locks hold.
-Lock only enables the counters: an error or compared-UI count is taken on a
+Lock only enables the counters. An error or compared-UI count is taken on a
 valid word only while both the pointer and the pattern are locked, and the
 record's header says whether lock held. A dwell without lock therefore still
 ends on time, with a record marked as unlocked.
@@ -324,7 +353,8 @@ resumes, and a late acknowledge could be taken for the next request. On a
 time-out or a loss of activity the control side therefore resets the sample
 side and clears its own ring and handshake state, and holds both until rxclk
 runs again. Ready stays low for that time, so the channel is dropped from any
-running sweep and no old record is read as a new one. Configuration and
+running sweep (see `Losing a channel during a sweep`_) and no old record is
+read as a new one. Configuration and
 pattern memory are kept.
 
 Configuration registers can be written only while the channel has no dwell in
@@ -396,11 +426,13 @@ A channel that has not finished its ring clear in time at the start is
 dropped in the same way. Its records that were not completely read are
 discarded, it receives no further commands, and its bit in the dropped mask
 is set until the next sweep starts. It therefore has results for every dwell
-before the one in which it was dropped and none from that dwell on. The other channels go
-on. This single rule covers a sample-side reset, a stopped rxclk and a
-request time-out, and it makes the outcome of a short reset in mid-dwell
-unique: the channel never rejoins at a later step with a step missing, and
-the sequencer never waits for a bank that will not be filled.
+before the one in which it was dropped and none from that dwell on. The other
+channels go on.
+
+This one rule covers a sample-side reset, a stopped rxclk and a request
+time-out, and it gives a short reset in mid-dwell a single outcome. The
+channel never rejoins at a later step with a step missing, and the sequencer
+never waits for a bank that will not be filled.
 
 Fitter
 ~~~~~~
@@ -718,7 +750,7 @@ Hold buffers may take at most 2% of standard-cell area per level and in total:
 about 10,000 um2 in a channel (2% of 0.50 mm2), 8,000 um2 at the top, and
 48,000 um2 in all. A channel's share is about 610 delay cells of 16.3 um2.
 
-The plan keeps the large groups of paths out of hold fixing. The falling-edge
+The design keeps the large groups of paths out of hold fixing. The falling-edge
 capture removes the 512 sample inputs, the early SRAM taps remove the SRAM
 pins, crossings carry no hold check, and chains ordered along their tree's
 leaves keep the shift paths short. The hold report gives cells and area by
