@@ -110,7 +110,8 @@ module eom_top_regs (
     wire [3:0] top_word      = req_addr[3:0];
     wire [1:0] channel       = req_addr[7:6];
     wire [3:0] broadcast_set = ready;
-    wire [3:0] channel_set   = channel_hit ? (4'b0001 << channel) : broadcast_set;
+    // Refuse at once an access to a channel that is not ready, since it could never complete
+    wire [3:0] channel_set   = channel_hit ? ((4'b0001 << channel) & ready) : broadcast_set;
 
     // Read the top registers
     reg  [31:0] top_rdata;
