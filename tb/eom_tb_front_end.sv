@@ -16,6 +16,7 @@ module eom_tb_front_end #(
   input  real          period_ns,
   input  int           acquire_request,
   input  logic         hold,
+  input  logic         mute,
   input  int           settle_min,
   input  int           settle_max,
   input  int           gap_permille,
@@ -191,6 +192,11 @@ module eom_tb_front_end #(
     next_dwell = 1'b0;
 
     // Offer junk with a random gate while the sample side is in reset
+    if (mute) begin
+      code_seen = threshold;
+      return;
+    end
+
     if (in_reset) begin
       if (state != IDLE)
         after_reset = 1;

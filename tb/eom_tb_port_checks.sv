@@ -11,6 +11,7 @@ module eom_tb_port_checks #(
   input logic        pwrite,
   input logic [15:0] paddr,
   input logic [31:0] pwdata,
+  input logic [31:0] prdata,
   input logic        pready,
   input logic        pslverr,
   input logic        expect_error,
@@ -55,6 +56,14 @@ module eom_tb_port_checks #(
     else begin
       errors++;
       $error("APB access at %04h ended with pslverr %b, expected %b", paddr, pslverr, expect_error);
+    end
+
+  // APB: a refused read returns 0
+  apb_error_reads_zero: assert property (@(posedge pclk) disable iff (presetn !== 1'b1)
+    psel && penable && pready && pslverr && !pwrite |-> prdata === 32'h0)
+    else begin
+      errors++;
+      $error("refused read at %04h returned %08h", paddr, prdata);
     end
 
   // APB: outputs are known once out of reset

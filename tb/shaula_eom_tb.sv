@@ -125,6 +125,7 @@ module shaula_eom_tb;
   // Front-end models, one per lane
   int     lane_acquire [CHANNELS] = '{0, 0, 0, 0};
   logic   lane_hold [CHANNELS] = '{0, 0, 0, 0};
+  logic   lane_mute [CHANNELS] = '{0, 0, 0, 0};
   int     lane_settle_min [CHANNELS] = '{2, 2, 2, 2};
   int     lane_settle_max [CHANNELS] = '{6, 6, 6, 6};
   int     lane_gap [CHANNELS] = '{0, 0, 0, 0};
@@ -145,6 +146,7 @@ module shaula_eom_tb;
       .period_ns       (period_ns),
       .acquire_request (lane_acquire[i]),
       .hold            (lane_hold[i]),
+      .mute            (lane_mute[i]),
       .settle_min      (lane_settle_min[i]),
       .settle_max      (lane_settle_max[i]),
       .gap_permille    (lane_gap[i]),
@@ -178,6 +180,7 @@ module shaula_eom_tb;
     .pwrite       (pwrite),
     .paddr        (paddr),
     .pwdata       (pwdata),
+    .prdata       (prdata),
     .pready       (pready),
     .pslverr      (pslverr),
     .expect_error (expect_error),
@@ -285,6 +288,7 @@ module shaula_eom_tb;
 
   // APB master, driving 1 ns after the edge, with no idle cycle between accesses
   real apb_end_time = -100.0;
+  int  apb_cycles = 0;
 
   task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             input int outcome, output logic [31:0] read_data, output logic got_error);
@@ -302,9 +306,11 @@ module shaula_eom_tb;
     @(posedge pclk);
     #(1.0);
     penable = 1'b1;
-    do
+    apb_cycles = 1;
+    do begin
       @(posedge pclk);
-    while (pready !== 1'b1);
+      apb_cycles++;
+    end while (pready !== 1'b1);
     read_data = prdata;
     got_error = pslverr;
     #(1.0);
@@ -551,6 +557,7 @@ module shaula_eom_tb;
   task automatic access_after_rx_reset(input int channel);
     logic [31:0] data;
     apb_read(channel_register(channel, CH_DWELL), data, MUST_FAIL);
+    check_at_once($sformatf("read of channel %0d after its reset", channel));
   endtask
 
   task automatic pulse_rx_reset(input int channel, input int cycles);
@@ -760,8 +767,8 @@ module shaula_eom_tb;
         rx_rst_n[i] = 1'b1;
     end else begin
       read_status(status);
-      if (status[STATUS_BUSY])
-        fail($sformatf("status after rst_n is %08h, still busy", status));
+      if (status[STATUS_BUSY] || !status[STATUS_ABORTED])
+        fail($sformatf("status after rst_n is %08h, expected aborted and not busy", status));
       $display("%0t: %0d of %0d words before rst_n", $time, sink.index - first, count);
     end
   endtask
@@ -867,21 +874,25 @@ module shaula_eom_tb;
     stall = 1'b0;
   endtask
 
+  // A refused access must not wait for the channel's time-out
+  function automatic void check_at_once(input string what);
+    if (apb_cycles > 12)
+      fail($sformatf("%s took %0d pclk cycles to be refused", what, apb_cycles));
+  endfunction
+
   // Lane 3 without rxclk, then with a pattern write that loses its rxclk, then held in reset
   task automatic refused_while_stopped();
     logic [31:0] data;
     logic [31:0] status;
-    real started;
-
     read_status(status);
     if (status[11:8] !== 4'h7)
       fail($sformatf("ready mask %h with rxclk3 stopped, expected 7", status[11:8]));
-    started = $realtime;
     apb_read(channel_register(3, CH_DWELL), data, MUST_FAIL);
+    check_at_once("read of channel 3 without rxclk");
     apb_write(channel_register(3, CH_DWELL), 32'h100, MUST_FAIL);
+    check_at_once("write of channel 3 without rxclk");
     apb_write(channel_register(3, CH_PAT_DATA), 32'h5555_AAAA, MUST_FAIL);
-    if ($realtime - started > 40 * pclk_ns)
-      fail($sformatf("three refused accesses took %0.0f ns", $realtime - started));
+    check_at_once("pattern write of channel 3 without rxclk");
     apb_write(REG_BROADCAST + 16'(4 * CH_SETTLE), lane_settle[0]);
   endtask
 
@@ -919,16 +930,8 @@ module shaula_eom_tb;
     apb_expect(channel_register(3, CH_DWELL), 32'h0000_0123);
   endtask
 
-  task automatic sweep_with_reset_held();
-    logic [31:0] data;
-
-    @(posedge rxclk[3]);
-    rx_rst_n[3] = 1'b0;
-    $display("%0t: rx3_rst_n held low", $time);
-    wait_cclk(20);
-    apb_read(channel_register(3, CH_DWELL), data, MUST_FAIL);
-
-    // Restart lanes 0 to 2 from their first word and run the case again
+  // Restart lanes 0 to 2 from their first word and run the case's sweep again
+  task automatic replay_sweep(input logic [31:0] end_word, input int ready_mask);
     for (int i = 0; i < 3; i++)
       rx_rst_n[i] = 1'b0;
     wait_cclk(8);
@@ -937,12 +940,42 @@ module shaula_eom_tb;
     g_lane[0].front_end.rewind();
     g_lane[1].front_end.rewind();
     g_lane[2].front_end.rewind();
-    wait_ready(4'h7);
+    wait_ready(ready_mask);
     acquire(4'h7);
+    sink.expected[expected_words - 1] = end_word;
     open_range(0);
     apb_write(REG_CTRL, (enable_mask << 4) | 1);
     wait_stream(0, expected_words, 3000.0);
     hook_expect();
+  endtask
+
+  task automatic sweep_with_reset_held();
+    logic [31:0] data;
+
+    @(posedge rxclk[3]);
+    rx_rst_n[3] = 1'b0;
+    $display("%0t: rx3_rst_n held low", $time);
+    wait_cclk(20);
+    apb_read(channel_register(3, CH_DWELL), data, MUST_FAIL);
+    check_at_once("read of channel 3 in reset");
+    replay_sweep(32'hF000_0701, 4'h7);
+  endtask
+
+  // Channel 3 is active at the start and loses rxclk in the reference dwell, so it is dropped
+  task automatic sweep_loses_rxclk();
+    lane_mute[3] = 1'b1;
+    rx_rst_n[3] = 1'b1;
+    fork
+      replay_sweep(32'hF000_0F81, 4'hF);
+      begin
+        wait (rx_threshold[3] === 8'h7C);
+        wait_rxclk(3, 50);
+        rx_run[3] = 1'b0;
+        $display("%0t: rxclk3 stops in the reference dwell", $time);
+      end
+    join
+    rx_run[3] = 1'b1;
+    wait_ready(4'h8);
   endtask
 
   // Checks made on the stream as received
@@ -1097,6 +1130,7 @@ module shaula_eom_tb;
       "stoppedclk": begin
         pattern_write_loses_rxclk();
         sweep_with_reset_held();
+        sweep_loses_rxclk();
       end
       default: ;
     endcase
