@@ -6,6 +6,9 @@ read_verilog $::env(INPUT_DB)
 link_design shaula_eom
 read_sdc $::env(SDC_FUNC)
 
+# Swap the flops for scan flops first, so that the south strip is sized for them
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc microns {value} {
@@ -14,24 +17,28 @@ proc microns {value} {
 
 # Find the channels and the SRAMs
 set channels {}
+set stage_ram {}
+set qtable_ram {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "eom_channel"} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "eom_channel"} {
     lappend channels [$inst getName]
+  } elseif {[string match *u_stage_ram* [$inst getName]]} {
+    lappend stage_ram $inst
+  } elseif {[string match *u_qtable_ram* [$inst getName]]} {
+    lappend qtable_ram $inst
   }
 }
 set channels [lsort -dictionary $channels]
 if {$channels ne {u_channel0 u_channel1 u_channel2 u_channel3}} {
   error "floorplan: expected u_channel0 to u_channel3, found $channels"
 }
-set stage_ram [get_cells -hierarchical *u_stage_ram*]
-set qtable_ram [get_cells -hierarchical *u_qtable_ram*]
-foreach {name cells} [list u_stage_ram $stage_ram u_qtable_ram $qtable_ram] {
-  if {[llength $cells] != 1} {
-    error "floorplan: expected one $name, found [llength $cells]"
-  }
+if {[llength $stage_ram] != 1 || [llength $qtable_ram] != 1} {
+  error "floorplan: expected one u_stage_ram and one u_qtable_ram, found [llength $stage_ram] and [llength $qtable_ram]"
 }
-set stage_ram [$block findInst [get_full_name $stage_ram]]
-set qtable_ram [$block findInst [get_full_name $qtable_ram]]
 
 # Size the die from the channel abstract
 set channel_master [[$block findInst u_channel0] getMaster]
@@ -45,10 +52,30 @@ set site_width 0.48
 set row_height 3.78
 set side_strip [expr {42 * $site_width}]
 set gap [expr {63 * $site_width}]
-set south_strip [expr {40 * $row_height}]
 set north_strip 20.0
-set rows [expr {int(ceil(($south_strip + $channel_height + $north_strip) / $row_height))}]
 set die_width [expr {2 * $side_strip + 4 * $channel_width + 3 * $gap}]
+
+# Size the south strip for the top's cells at 60% and the SRAMs with their margins
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set sram_area 0.0
+set sram_height 0.0
+foreach inst [list $stage_ram $qtable_ram] {
+  set master [$inst getMaster]
+  set sram_area [expr {$sram_area + ([microns [$master getWidth]] + 10.0) * ([microns [$master getHeight]] + 5.0)}]
+  set sram_height [expr {max($sram_height, [microns [$master getHeight]])}]
+}
+set south_rows [expr {int(ceil(($cell_area / 0.60 + $sram_area) / ($die_width * $row_height)))}]
+set south_rows [expr {max($south_rows, int(ceil(($sram_height + 20.0) / $row_height)))}]
+set south_strip [expr {$south_rows * $row_height}]
+puts [format "floorplan: %.0f um2 of cells, south strip of %d rows (%.2f um)" $cell_area $south_rows $south_strip]
+
+set rows [expr {int(ceil(($south_strip + $channel_height + $north_strip) / $row_height))}]
 set die_height [expr {$rows * $row_height}]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site CoreSite \
@@ -69,14 +96,16 @@ for {set index 0} {$index < 4} {incr index} {
   puts [format "floorplan: u_channel%d at %.2f %.2f" $index $x $south_strip]
 }
 
-# Place the SRAMs on the south edge east of the centre, pins facing north.
-# The 80 um between them takes the result stream's pins and the wires that pass.
-set centre [expr {$die_width / 2}]
-set x [expr {round(($centre + 40.0) / $site_width) * $site_width}]
-place_macro -macro_name [$stage_ram getName] -location [list $x 0] -orientation MX -exact
-set x [expr {$x + [microns [[$stage_ram getMaster] getWidth]] + 80.0}]
-set x [expr {round($x / $site_width) * $site_width}]
+# Place the SRAMs on the south edge at the east end, pins facing north.
+# Every channel bus runs east and west along the south strip from the centre, and an SRAM leaves only
+# Metal5 above it for those wires, so the SRAMs stand where only part of one channel's bus passes.
+# The 80 um between them takes the result stream's pins.
+set x [expr {$die_width - $side_strip - [microns [[$qtable_ram getMaster] getWidth]]}]
+set x [expr {floor($x / $site_width) * $site_width}]
 place_macro -macro_name [$qtable_ram getName] -location [list $x 0] -orientation MX -exact
+set x [expr {$x - 80.0 - [microns [[$stage_ram getMaster] getWidth]]}]
+set x [expr {floor($x / $site_width) * $site_width}]
+place_macro -macro_name [$stage_ram getName] -location [list $x 0] -orientation MX -exact
 foreach inst [list $stage_ram $qtable_ram] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

@@ -38,9 +38,10 @@ define_pdn_grid -name channel -macro -cells eom_channel -grid_over_boundary
 add_pdn_connect -grid channel -layers {TopMetal1 TopMetal2}
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
+# A pitch of 30 um reaches both pin groups (VDD! and VDDARRAY!) and leaves most of Metal5 to the wires that pass.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} \
   -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -spacing 4.2 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -spacing 4.2 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

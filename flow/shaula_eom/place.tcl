@@ -7,47 +7,97 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Buffer every port, clocks and test controls too
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock_estimate.tcl
+
+# Find each SRAM's read registers, which must stand in front of its pins
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set read_registers {}
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock] || ![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set front [expr {[[$sram getBBox] yMax] + round(6.0 * $dbu)}]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $sram && [[$inst getMaster] isSequential]} {
+        lappend read_registers [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] $front]
+      }
+    }
+  }
+}
+log_step "place: [llength $read_registers] SRAM read registers found"
+
+# Buffer every port, the clocks and test controls too
 set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell sg13g2_buf_4
-set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
     continue
   }
-  if {[llength [$net getITerms]] == 1} {
-    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-    if {[string match "sg13g2_buf_*" [$master getName]]} {
-      continue
-    }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
   }
-  if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] > 0} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-      -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
-    incr buffered
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [$first getName]]} {
+    continue
   }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+  incr buffered
 }
-puts "place: $buffered more input ports buffered by hand"
+log_step "place: $buffered clock and test inputs buffered besides buffer_ports"
 
-# Spread the cells, timing-driven
-global_placement -timing_driven -density 0.55
+# Place globally for timing
+log_step "global placement"
+global_placement -timing_driven -density 0.65
 
-# Repair slew, load and setup on the placement
+# Move the SRAM read registers to the pins that they take, and hold them there
+# The read path has about 1 ns to spare with the early tap, and the placer would draw the registers
+# away towards the logic that they feed.
+foreach entry $read_registers {
+  lassign $entry inst x y
+  $inst setLocation $x $y
+}
+detailed_placement
+foreach entry $read_registers {
+  [lindex $entry 0] setPlacementStatus FIRM
+}
+
+# Buffer high fanout nets, scan_en among them
+log_step "design repair"
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+detailed_placement
+
+# Repair setup on the placement
+log_step "timing repair"
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
 
-# Report the placed timing
+# Report the placed design
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
-report_failing_paths -max_count 40 -format tsv -file [file rootname $::env(OUTPUT_DB)]_failing.tsv
+set reports $build/reports
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/place_wns.txt
+report_tns -digits 3 >> $reports/place_wns.txt
+report_worst_slack -min -digits 3 >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 20 -digits 3 -fields {fanout cap slew} > $reports/place_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold_paths.txt
+report_design_area > $reports/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_failing_paths -max_count 40 -format tsv -file $reports/place_failing.tsv
+log_step "placed: [exec cat $reports/place_wns.txt]"
 
 # Save the placement, with a DEF for the picture and for sign-off
 write_db $::env(OUTPUT_DB)
