@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below comes with the case that fails, and the
 specification carries every fix. No requirement was eased. A second reading of the plan
-later added the cases DR2-1 to DR2-6.
+later added the cases DR2-1 to DR2-6, and the changes made since the plan
+are listed at the end with their reasons.
 
 The last column names the check that covers each finding: a testbench run
 (``+test=NAME``), the model self-test, or a stage or run of the flow. Whether
@@ -226,4 +227,49 @@ Second reading
      - Open. The fix needs a clock gate in each root's sclk leg under static
        test controls, so that one domain captures at a time, and those test
        ports are not in the specification.
+     - None.
+
+Changes since the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 33 20
+
+   * - ID
+     - Change
+     - Reason
+     - Test or run
+   * - CH-1
+     - A user pattern is a multiple of 32 bits long, from 32 to 8,192. A
+       shorter pattern is loaded repeated, and a pattern whose repeat does
+       not fit 8,192 bits (an odd length above 256) cannot be replayed.
+     - Replay and search wrap on a memory word, which saves a funnel shifter
+       and a wrapped search window of about 4,000 cells.
+     - Bench run ``userpat`` (8192, 1024 and 96 bits).
+   * - CH-2
+     - A word at the pins reaches the pointer register on the fourth rising
+       edge after its launch instead of the third.
+     - The edge histogram and the phase error for all 16 pointer values do
+       not fit one stage of about 5.1 ns. Four cycles are still within the
+       requirement, and the loop's own feedback still closes in one cycle.
+     - Bench run ``ssc`` (5,000 ppm down-spread with pointer wraps).
+   * - CH-3
+     - One pipelined divider, ``u_div``, serves both the fitter and the DDJ
+       reduction.
+     - The DDJ reduction finishes before the first eye record is read, so
+       the two never divide at the same time and the fitter keeps one word
+       per cycle.
+     - Bench runs ``workload`` and ``b2b``.
+   * - CH-4
+     - The top's two SRAMs stand at the east end of the south strip instead
+       of near its center.
+     - Every channel bus runs along the south strip from the center, and an
+       SRAM leaves only Metal5 above it. At the center the trial global route
+       of the top overflowed far more.
+     - Top global route (``grt`` stage). No run is recorded yet.
+   * - CH-5
+     - Open. A gate time-out in the reference dwell is not flagged in the
+       DDJ packet, so a DDJ reduced from a short dwell cannot be told apart.
+     - No free field was assigned to it in the packet.
      - None.

@@ -934,6 +934,10 @@ Two words for each active channel's reference dwell. The fields are defined in
      - [8:0]
      - histories used
 
+A gate time-out in the reference dwell ends the dwell early, and the DDJ is
+then reduced from the shorter dwell. The DDJ packet has no flag for it, so you
+cannot see such a time-out in the stream.
+
 End-of-sweep word
 ~~~~~~~~~~~~~~~~~
 

@@ -254,8 +254,10 @@ The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
    pointer.
 3. Pointer update. The phase pointer (integer phase and fraction) is a
    second-order loop. Its own feedback closes in one cycle, and a word at the
-   pins reaches the pointer register on the third rising edge after its
-   launch, within the four cycles allowed. A down-spread of 5,000 ppm moves
+   pins reaches the pointer register on the fourth rising edge after its
+   launch, within the four cycles allowed, because the edge histogram and
+   the phase error for all 16 pointer values take a stage each ahead of the
+   loop. A down-spread of 5,000 ppm moves
    the center by 128 x 0.005 = 0.64 phase per cycle, which the loop must
    follow. Rising and falling edges weigh equally in the phase detector,
    because a threshold away from the crossing level moves them by equal
@@ -575,11 +577,15 @@ about 1,160 um.
 
 The outline is long and narrow at 4:1. A 20 um strip along the north edge
 holds the top's port buffers. Below it the four channels stand in a row with
-30 um gaps between them, and the top's logic fills a strip of about 150 um
-along the south edge. The width is 4 x 1,300 + 3 x 30 = 5,290 um, and 20 um at
-each end makes 5,330 um. The height is 20 + 1,160 + 150 = 1,330 um. The die is
-therefore about 5,330 x 1,330 um, 4.0:1, and the south strip's 0.80 mm2 holds
-the top's 0.48 mm2 of cells and SRAM at about 60%.
+30 um gaps between them, and the top's logic fills a strip along the south
+edge. The width is 4 x 1,300 + 3 x 30 = 5,290 um, and 20 um at each end makes
+5,330 um.
+
+The south strip is sized for the top's own cells at 60% utilization plus its
+two SRAMs with their margins. For 0.40 mm2 of cells that is
+0.40 / 0.60 + 0.083 = 0.75 mm2, or about 140 um over the 5,330 um width, and
+never less than the SRAM height plus 20 um. The height is then about
+20 + 1,160 + 145 = 1,325 um. The die is therefore about 5,330 x 1,330 um, 4:1.
 
 These are estimates. The outline is fixed at RTL freeze from the measured
 placed area.
@@ -612,15 +618,18 @@ along the south edge, below the stack and next to the channel bus pins.
 
 The capture, pointer, recovery and pattern logic lies under the north pins,
 and the counters and correlator fill the about 385 um between them and the
-stack. A global-route trial of the
-channel comes before the outline is frozen.
+stack. A global-route trial of the channel comes before the outline is
+frozen.
 
 Top
 ~~~
 
-At the top, ``u_qtable_ram`` and ``u_stage_ram`` face north from the south
-edge near ``u_fit`` and the result stream pins. The APB block lies near its
-pins at the south center, where the cclk tree enters. The north strip holds a
+At the top, ``u_stage_ram`` and ``u_qtable_ram`` face north from the south
+edge at its east end, 80 um apart, with the result stream pins between them.
+Every channel bus runs east or west along the south strip from the center,
+and an SRAM leaves only Metal5 above it for those wires, so the SRAMs stand
+where only part of one channel's bus passes. The APB block lies near its pins
+at the south center, where the cclk tree enters. The north strip holds a
 buffer for every front-end port, directly above its channel.
 
 Pins
