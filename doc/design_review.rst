@@ -271,5 +271,6 @@ Changes since the plan
    * - CH-5
      - Open. A gate time-out in the reference dwell is not flagged in the
        DDJ packet, so a DDJ reduced from a short dwell cannot be told apart.
-     - No free field was assigned to it in the packet.
+     - The packet format is kept as it is for now, and the time-out is
+       seen only through the short DDJ.
      - None.
