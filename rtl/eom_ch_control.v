@@ -1,9 +1,9 @@
 // Channel control side
 
 module eom_ch_control #(
-    parameter CONFIG_BITS = 8,
+    parameter CONFIG_BITS = 9,
     parameter FLAG_BITS = 4,
-    parameter REQ_BITS = 57 + CONFIG_BITS
+    parameter REQ_BITS = 52 + CONFIG_BITS
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -46,6 +46,7 @@ module eom_ch_control #(
     input  wire [FLAG_BITS-1:0]   record_flags,
     input  wire                   pointer_lock,
     input  wire                   pattern_lock,
+    input  wire                   correlator_clean,
 
     // To the sample side
     output reg                    kill,
@@ -70,6 +71,10 @@ module eom_ch_control #(
     localparam [1:0] OP_CLEAR   = 2'd1;
     localparam [1:0] OP_START   = 2'd2;
     localparam [1:0] OP_PATTERN = 2'd3;
+
+    localparam [8:0] CONFIG_RESET = 9'h1B8;
+    localparam [27:0] DWELL_RESET = 28'h010_0000;
+    localparam [15:0] SETTLE_RESET = 16'd256;
 
     localparam [6:0] TIMEOUT_LIMIT = 7'd64;
     localparam [3:0] IDLE_LIMIT = 4'd15;
@@ -117,6 +122,7 @@ module eom_ch_control #(
     wire heartbeat_sync;
     wire pointer_lock_sync;
     wire pattern_lock_sync;
+    wire correlator_clean_sync;
 
     eom_sync #(.WIDTH(1), .RESET_VALUE(1)) u_sync_reset (
         .clk   (clk),
@@ -125,11 +131,11 @@ module eom_ch_control #(
         .q     (sample_reset_seen)
     );
 
-    eom_sync #(.WIDTH(3), .RESET_VALUE(0)) u_sync_levels (
+    eom_sync #(.WIDTH(4), .RESET_VALUE(0)) u_sync_levels (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     ({heartbeat, pointer_lock, pattern_lock}),
-        .q     ({heartbeat_sync, pointer_lock_sync, pattern_lock_sync})
+        .d     ({heartbeat, pointer_lock, pattern_lock, correlator_clean}),
+        .q     ({heartbeat_sync, pointer_lock_sync, pattern_lock_sync, correlator_clean_sync})
     );
 
     assign echo = sample_reset_seen;
@@ -212,10 +218,10 @@ module eom_ch_control #(
     end
 
     // Configuration registers
-    reg [CONFIG_BITS-1:0] config_reg;
+    reg [8:0]             config_reg;
     reg [27:0]            dwell_reg;
     reg [15:0]            settle_reg;
-    reg [12:0]            user_len_reg;
+    reg [7:0]             user_words_reg;
     reg [7:0]             pat_addr_reg;
 
     // Pending work for the sample side
@@ -243,9 +249,12 @@ module eom_ch_control #(
     wire [1:0] full_count;
 
     assign ring_empty_wait = clear_q | clear_pending | (in_flight & (req_op == OP_CLEAR));
-    assign dwell_busy = ring_empty_wait | start_q | start_pending | (in_flight & (req_op == OP_START)) | (owed != 2'd0);
+    assign dwell_busy = ring_empty_wait | start_q | start_pending | ((in_flight | acked) & (req_op == OP_START)) | (owed != 2'd0);
     assign ready_now = !link_clear & active;
-    assign launch = !in_flight & !link_clear & (clear_pending | config_dirty | start_pending | pattern_queued);
+    wire start_ready;
+
+    assign start_ready = start_pending & (!start_ref | correlator_clean_sync);
+    assign launch = !in_flight & !link_clear & (clear_pending | config_dirty | start_ready | pattern_queued);
     assign acked = !in_flight & (wait_count != 7'd0);
     assign full_pending = full_seen ^ free_toggle;
     assign full_arrived = full_seen ^ full_last;
@@ -273,14 +282,14 @@ module eom_ch_control #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            config_reg <= {CONFIG_BITS{1'b0}};
-            dwell_reg <= 28'd0;
-            settle_reg <= 16'd0;
-            user_len_reg <= 13'd0;
+            config_reg <= CONFIG_RESET;
+            dwell_reg <= DWELL_RESET;
+            settle_reg <= SETTLE_RESET;
+            user_words_reg <= 8'd0;
             pat_addr_reg <= 8'd0;
         end else begin
             if (write_config & (addr_q == REG_CONFIG)) begin
-                config_reg <= wdata_q[CONFIG_BITS-1:0];
+                config_reg <= {wdata_q[10:8], wdata_q[6:4], wdata_q[2:0]};
             end
             if (write_config & (addr_q == REG_DWELL)) begin
                 dwell_reg <= wdata_q[27:0];
@@ -289,7 +298,7 @@ module eom_ch_control #(
                 settle_reg <= wdata_q[15:0];
             end
             if (write_config & (addr_q == REG_USER_LEN)) begin
-                user_len_reg <= wdata_q[12:0];
+                user_words_reg <= wdata_q[12:5];
             end
             if (write_config & (addr_q == REG_PAT_ADDR)) begin
                 pat_addr_reg <= wdata_q[7:0];
@@ -306,10 +315,10 @@ module eom_ch_control #(
     always @(*) begin
         read_valid = 1'b1;
         case (addr_q)
-            REG_CONFIG:   read_value = {{(32-CONFIG_BITS){1'b0}}, config_reg};
+            REG_CONFIG:   read_value = {21'd0, config_reg[8:6], 1'b0, config_reg[5:3], 1'b0, config_reg[2:0]};
             REG_DWELL:    read_value = {4'd0, dwell_reg};
             REG_SETTLE:   read_value = {16'd0, settle_reg};
-            REG_USER_LEN: read_value = {19'd0, user_len_reg};
+            REG_USER_LEN: read_value = {19'd0, user_words_reg, 5'h1F};
             REG_PAT_ADDR: read_value = {24'd0, pat_addr_reg};
             REG_STATUS:   read_value = {{(24-FLAG_BITS){1'b0}}, last_flags, 2'd0, pattern_lock_sync, pointer_lock_sync, cb_count, cb_busy, cb_ready};
             default: begin
@@ -364,7 +373,7 @@ module eom_ch_control #(
                 req_op <= OP_CLEAR;
             end else if (config_dirty) begin
                 req_op <= OP_CONFIG;
-            end else if (start_pending) begin
+            end else if (start_ready) begin
                 req_op <= OP_START;
             end else begin
                 req_op <= OP_PATTERN;
@@ -375,8 +384,8 @@ module eom_ch_control #(
     // Hold the request data from launch to acknowledge
     always @(posedge clk) begin
         if (launch & !clear_pending & config_dirty) begin
-            req_data <= {config_reg, user_len_reg, settle_reg, dwell_reg};
-        end else if (launch & !clear_pending & start_pending) begin
+            req_data <= {config_reg, user_words_reg, settle_reg, dwell_reg};
+        end else if (launch & !clear_pending & start_ready) begin
             req_data <= {{(REQ_BITS-9){1'b0}}, start_ref, start_code};
         end else if (launch & !clear_pending & pattern_queued) begin
             req_data <= {{(REQ_BITS-40){1'b0}}, pat_addr_reg, pattern_word};
@@ -418,7 +427,7 @@ module eom_ch_control #(
                 start_pending <= 1'b1;
                 start_code <= code_q;
                 start_ref <= ref_q;
-            end else if (launch & !clear_pending & !config_dirty) begin
+            end else if (launch & !clear_pending & !config_dirty & start_ready) begin
                 start_pending <= 1'b0;
             end
 
@@ -430,7 +439,7 @@ module eom_ch_control #(
 
             if (write_pattern) begin
                 pattern_queued <= 1'b1;
-            end else if (launch & !clear_pending & !config_dirty & !start_pending) begin
+            end else if (launch & !clear_pending & !config_dirty & !start_ready) begin
                 pattern_queued <= 1'b0;
             end
         end
@@ -452,7 +461,7 @@ module eom_ch_control #(
             owed <= 2'd0;
         end else begin
             if (free_q & (full_count != 2'd0) & !ring_empty_wait) begin
-                free_toggle[head] <= !free_toggle[head];
+                free_toggle <= free_toggle ^ {head == 2'd2, head == 2'd1, head == 2'd0};
                 head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
             end
             if (acked & (req_op == OP_START) & !clear_pending) begin
@@ -496,9 +505,17 @@ module eom_ch_control #(
     assign bank_read[1] = rd_q & (head == 2'd1);
     assign bank_read[2] = rd_q & (head == 2'd2);
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank <= 2'd0;
+            data_bank <= 2'd0;
+        end else begin
+            read_bank <= head;
+            data_bank <= read_bank;
+        end
+    end
+
     always @(posedge clk) begin
-        read_bank <= head;
-        data_bank <= read_bank;
         case (data_bank)
             2'd0:    cb_rd_data <= bank0_data;
             2'd1:    cb_rd_data <= bank1_data;

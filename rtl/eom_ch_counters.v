@@ -8,11 +8,13 @@ module eom_ch_counters #(
     input  wire               enable,
     input  wire [COUNT*4-1:0] increment,
     input  wire               shift,
-    output wire [31:0]        head
+    output wire [31:0]        head,
+    output wire               overflow
 );
 
     reg  [32*COUNT-1:0] counts;
     wire [32*COUNT-1:0] added;
+    wire [COUNT-1:0]    carry;
     wire [32*COUNT-1:0] shifted;
 
     // Add with saturation
@@ -23,6 +25,7 @@ module eom_ch_counters #(
 
             assign sum = {1'b0, counts[32*i +: 32]} + {29'd0, increment[4*i +: 4]};
             assign added[32*i +: 32] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+            assign carry[i] = sum[32];
         end
     endgenerate
 
@@ -40,5 +43,8 @@ module eom_ch_counters #(
     end
 
     assign head = counts[31:0];
+
+    // Report a saturating add to the record header
+    assign overflow = enable & !clear & !shift & (carry != {COUNT{1'b0}});
 
 endmodule

@@ -1,7 +1,8 @@
 // Sample-side link
 
 module eom_ch_link #(
-    parameter REQ_BITS = 65
+    parameter REQ_BITS = 61,
+    parameter [REQ_BITS-1:0] CONFIG_RESET = {REQ_BITS{1'b0}}
 ) (
     input  wire                clk,
     input  wire                rst_n,
@@ -22,14 +23,12 @@ module eom_ch_link #(
 
     // Sample-side units
     input  wire                init_done,
-    output reg                 run,
     output reg  [2:0]          free_seen,
-    output reg                 config_load,
     output reg                 clear_command,
     output reg                 start_command,
     output reg                 pattern_write,
     input  wire                pattern_done,
-    output wire [REQ_BITS-1:0] command_data,
+    output wire [39:0]         command_data,
     output reg  [REQ_BITS-1:0] config_data,
     input  wire [1:0]          write_bank,
     input  wire [2:0]          full_toggle
@@ -92,6 +91,8 @@ module eom_ch_link #(
 
     // Report reset until the control side has seen it, then wait for its
     // echo to fall before taking requests.
+    reg run;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_reset <= 1'b1;
@@ -106,12 +107,13 @@ module eom_ch_link #(
     end
 
     // Take one request at a time
+    reg       config_load;
     reg [1:0] state;
     reg [1:0] clear_wait;
     wire      request;
 
     assign request = run & (state == STATE_IDLE) & (req_delayed != req_seen);
-    assign command_data = req_data;
+    assign command_data = req_data[39:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -158,7 +160,7 @@ module eom_ch_link #(
     // Keep the configuration of the last request
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            config_data <= {REQ_BITS{1'b0}};
+            config_data <= CONFIG_RESET;
         end else if (request & (req_op == OP_CONFIG)) begin
             config_data <= req_data;
         end
