@@ -13,7 +13,7 @@ module eom_tb_front_end #(
   output logic         dwell,
 
   // Settings from the test
-  input  real          period_ns,
+  input  var real      period_ns,
   input  int           acquire_request,
   input  logic         hold,
   input  logic         mute,

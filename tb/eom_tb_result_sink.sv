@@ -12,7 +12,7 @@ module eom_tb_result_sink #(
   input  logic [31:0] res_data,
 
   // Settings from the test
-  input  real         period_ns,
+  input  var real     period_ns,
   input  int          ready_permille,
   input  logic        stall
 );

@@ -48,7 +48,8 @@ for run in "${runs[@]}"; do
   timeout 300 "$build/obj/shaula_eom_tb" $run +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log")
+  # Verilator's own closing report follows the bench's last line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
     passed=$((passed + 1))

@@ -41,9 +41,9 @@ module shaula_eom_tb;
   logic pclk = 1'b0;
   logic sclk = 1'b0;
   logic [CHANNELS-1:0] rxclk = '0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic [CHANNELS-1:0] rx_rst_n = '0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [CHANNELS-1:0] rx_rst_n = '1;
 
   // APB
   logic        psel = 1'b0;
@@ -75,6 +75,7 @@ module shaula_eom_tb;
 
   string test_name = "workload";
   string case_dir;
+  string case_root = "tests/cases";
   int    seed = 1;
   int    errors = 0;
   real   time_limit_us = 2000.0;
@@ -267,6 +268,10 @@ module shaula_eom_tb;
   int    reset_cycles = 16;
   logic [31:0] fit_words = '0;
   logic [31:0] fit_cycles = '0;
+  longint cclk_cycles = 0;
+
+  always @(posedge cclk)
+    cclk_cycles++;
 
   // Checks that count toward the verdict
   function automatic void fail(input string message);
@@ -363,7 +368,9 @@ module shaula_eom_tb;
   endtask
 
   // Release every reset after a few cycles of each clock
+  // Assert every reset just after time 0, so that the asynchronous resets see an edge
   task automatic power_on_reset();
+    #(0.5);
     rst_n = 1'b0;
     presetn = 1'b0;
     rx_rst_n = '0;
@@ -1048,10 +1055,6 @@ module shaula_eom_tb;
     $display("FIGURE cycles %0d", cclk_cycles);
   endtask
 
-  longint cclk_cycles = 0;
-  always @(posedge cclk)
-    cclk_cycles++;
-
   // Watchdog
   initial begin
     #1;
@@ -1080,6 +1083,7 @@ module shaula_eom_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_root));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     // Map the run to its case
@@ -1088,7 +1092,7 @@ module shaula_eom_tb;
       "apbreset": name = "corereset";
       default: name = test_name;
     endcase
-    case_dir = {"tests/cases/", name};
+    case_dir = {case_root, "/", name};
 
     // Spread the lanes' phases and offsets from the seed
     for (int i = 0; i < CHANNELS; i++) begin
