@@ -15,7 +15,6 @@ module eom_tb_front_end #(
   // Settings from the test
   input  var real      period_ns,
   input  int           acquire_request,
-  input  logic         hold,
   input  logic         mute,
   input  int           settle_min,
   input  int           settle_max,
@@ -263,7 +262,7 @@ module eom_tb_front_end #(
     if ((state == ACQUIRE || state == WINDOW) && left == 0)
       close_window();
 
-    if ((state == ACQUIRE || state == WINDOW) && !hold && !take_gap()) begin
+    if ((state == ACQUIRE || state == WINDOW) && !take_gap()) begin
       next_word = words[position];
       next_dwell = 1'b1;
       position++;

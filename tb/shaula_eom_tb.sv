@@ -78,7 +78,7 @@ module shaula_eom_tb;
   string case_root = "tests/cases";
   int    seed = 1;
   int    errors = 0;
-  real   time_limit_us = 2000.0;
+  real   time_limit_us = 400.0;
 
   shaula_eom dut (
     .rxclk0        (rxclk[0]),
@@ -125,12 +125,10 @@ module shaula_eom_tb;
 
   // Front-end models, one per lane
   int     lane_acquire [CHANNELS] = '{0, 0, 0, 0};
-  logic   lane_hold [CHANNELS] = '{0, 0, 0, 0};
   logic   lane_mute [CHANNELS] = '{0, 0, 0, 0};
   int     lane_settle_min [CHANNELS] = '{2, 2, 2, 2};
   int     lane_settle_max [CHANNELS] = '{6, 6, 6, 6};
   int     lane_gap [CHANNELS] = '{0, 0, 0, 0};
-  logic   lane_restart [CHANNELS] = '{0, 0, 0, 0};
   int     lane_state [CHANNELS];
   int     lane_window [CHANNELS];
   int     lane_done [CHANNELS];
@@ -140,13 +138,12 @@ module shaula_eom_tb;
   for (genvar i = 0; i < CHANNELS; i++) begin : g_lane
     eom_tb_front_end #(.CHANNEL(i)) front_end (
       .rxclk           (rxclk[i]),
-      .in_reset        (!rx_rst_n[i] || !rst_n || lane_restart[i]),
+      .in_reset        (!rx_rst_n[i] || !rst_n),
       .threshold       (rx_threshold[i]),
       .samples         (rx_samples[i]),
       .dwell           (rx_dwell[i]),
       .period_ns       (period_ns),
       .acquire_request (lane_acquire[i]),
-      .hold            (lane_hold[i]),
       .mute            (lane_mute[i]),
       .settle_min      (lane_settle_min[i]),
       .settle_max      (lane_settle_max[i]),
@@ -258,7 +255,6 @@ module shaula_eom_tb;
   // Case description
   int    running_mask = 0;
   int    enable_mask = 0;
-  int    acquire_words = 0;
   int    lane_words [CHANNELS];
   int    lane_dwell [CHANNELS];
   int    lane_settle [CHANNELS];
@@ -410,8 +406,6 @@ module shaula_eom_tb;
       void'($sscanf(line, "%s", word));
       if (word == "enable")
         void'($sscanf(line, "enable %h", enable_mask));
-      else if (word == "acquire")
-        void'($sscanf(line, "acquire %d", acquire_words));
       else if (word == "expected_words")
         void'($sscanf(line, "expected_words %d", expected_words));
       else if (word == "channel") begin
@@ -583,6 +577,7 @@ module shaula_eom_tb;
     logic [31:0] data;
     logic [31:0] readback;
     logic got_error;
+    logic read_error;
     int   tries;
     @(posedge cclk);
     #(1.3);
@@ -595,10 +590,10 @@ module shaula_eom_tb;
     $display("%0t: write in the first cycle after rst_n %s", $time, got_error ? "refused" : "taken");
     tries = 0;
     do begin
-      apb_access(1'b0, REG_CODE_START, 32'h0, EITHER, readback, data[0]);
+      apb_access(1'b0, REG_CODE_START, 32'h0, EITHER, readback, read_error);
       tries++;
-    end while (data[0] && tries < 50);
-    if (data[0])
+    end while (read_error && tries < 50);
+    if (read_error)
       fail("core registers still refused 50 accesses after rst_n");
     else if (!got_error && readback[7:0] !== 8'h5A)
       fail($sformatf("write taken in the first cycle after rst_n reads back as %02h", readback[7:0]));
@@ -1085,6 +1080,10 @@ module shaula_eom_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", case_root));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    // The gate time-out alone takes 419 us
+    if (test_name == "timeout")
+      time_limit_us = 800.0;
 
     // Map the run to its case
     case (test_name)
