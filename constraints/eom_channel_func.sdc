@@ -1,0 +1,77 @@
+# Channel constraints, functional mode
+
+# Clocks
+create_clock -name rxclk -period 6.4 [get_ports rxclk]
+create_clock -name cclk -period 6.4 [get_ports cclk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# Hold test_mode low so that the rxclk multiplexer passes rxclk and every reset comes from its synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low so that every flop loads its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# Hold sclk still, because the top drives it only in test mode.
+set_case_analysis 0 [get_ports sclk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at the ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Front end on the north edge, timed against the rxclk pin
+set rx_inputs [get_ports {rx_samples[*] rx_dwell}]
+set_input_delay -clock rxclk -max 3.3 $rx_inputs
+set_input_delay -clock rxclk -min 1.1 $rx_inputs
+set_output_delay -clock rxclk -max 3.1 [get_ports {rx_threshold[*]}]
+set_output_delay -clock rxclk -min 2.9 [get_ports {rx_threshold[*]}]
+
+# Channel bus on the south edge, counted from the mean cclk arrival at the port registers
+set bus_inputs [get_ports {cb_req cb_write cb_addr[*] cb_wdata[*] cb_start cb_code[*] cb_ref cb_clear cb_free cb_rd cb_rd_addr[*]}]
+set bus_outputs [get_ports {cb_ack cb_err cb_rdata[*] cb_ready cb_busy cb_count[*] cb_rd_data[*]}]
+set cclk_outside [at_mean_arrival cclk]
+set_input_delay {*}$cclk_outside -max 4.0 $bus_inputs
+set_input_delay {*}$cclk_outside -min 0.4 $bus_inputs
+set_output_delay {*}$cclk_outside -max 4.0 $bus_outputs
+set_output_delay {*}$cclk_outside -min 0.0 $bus_outputs
+
+# Scan ports, each on the clock of the tree that its chain runs in
+# Layout stitches the chains, so each port takes the clock of the flop at its end of the chain.
+# A port that reaches no flop yet is left out.
+proc chain_clock {pins} {
+    foreach pin $pins {
+        foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $other is_register_clock]} { return [get_name [lindex [get_property $other clocks] 0]] }
+        }
+    }
+    return ""
+}
+foreach port [get_ports {scan_in[*]}] {
+    set clock [chain_clock [get_fanout -from $port -endpoints_only -flat]]
+    if {$clock eq ""} continue
+    set_input_delay {*}[at_mean_arrival $clock] -max 2.0 $port
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.4 $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set clock [chain_clock [get_fanin -to $port -startpoints_only -flat]]
+    if {$clock eq ""} continue
+    set_output_delay {*}[at_mean_arrival $clock] -max 2.0 $port
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $port
+}
+
+# Asynchronous resets
+set_input_delay -clock cclk 0.0 [get_ports rst_n]
+set_input_delay -clock rxclk 0.0 [get_ports rx_rst_n]
+# Bound the raw resets by one period and drop their hold check, because each is released through a synchronizer of its own domain.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
+# Drop the hold check of the raw resets for the same reason.
+set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
+
+source constraints/eom_channel_crossings.sdc

@@ -1,0 +1,47 @@
+# Channel constraints, scan shift mode
+
+# Clocks
+# The top drives sclk into the channel's sclk port and, through its own test multiplexer, into cclk.
+# Both ports carry the one scan clock, so it is created once on the pair.
+create_clock -name sclk -period 40.0 [get_ports {sclk cclk}]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# Hold test_mode high so that the rxclk multiplexer passes sclk and every reset comes from rst_n.
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high so that every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Hold rxclk and rx_rst_n still, because the test multiplexers shut out the front end in test mode.
+set_case_analysis 0 [get_ports {rxclk rx_rst_n}]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at the ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan ports and every other data port, counted from the mean sclk arrival at the registers
+set shift_inputs [get_ports {scan_in[*] rx_samples[*] rx_dwell cb_req cb_write cb_addr[*] cb_wdata[*] cb_start cb_code[*] cb_ref cb_clear cb_free cb_rd cb_rd_addr[*]}]
+set shift_outputs [all_outputs]
+set sclk_outside [at_mean_arrival sclk]
+set_input_delay {*}$sclk_outside -max 8.0 $shift_inputs
+set_input_delay {*}$sclk_outside -min 1.0 $shift_inputs
+set_output_delay {*}$sclk_outside -max 8.0 $shift_outputs
+set_output_delay {*}$sclk_outside -min 0.0 $shift_outputs
+
+# Asynchronous resets
+set_input_delay -clock sclk 0.0 [get_ports rst_n]
+# Bound the raw reset by one functional period and drop its hold check, because in test mode it
+# reaches the reset synchronizers' own flops asynchronously, and scan_en holds every other reset off.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
+# Drop the hold check of the raw reset for the same reason.
+set_false_path -hold -from [get_ports rst_n]
+
+source constraints/eom_channel_crossings.sdc
