@@ -14,7 +14,7 @@ CHANNEL = {
     "max_utilization_pct": 70.0,
     "min_halo_um": 5.0,
     "min_pin_channel_um": 90.0,
-    "corridor_um": (80.0, 100.0),
+    "corridor_um": (130.0, 140.0),
     "corridor_balance_um": 1.0,
     "macro_orientation": "FS",
     "north_pins": r"^(rxclk|rx_rst_n|rx_samples\[\d+\]|rx_dwell|rx_threshold\[\d+\])$",
@@ -79,11 +79,13 @@ class Design:
             self.pins[words[0]] = (layers, location, "SPECIAL" in words)
 
         self.blockages = []
+        self.soft_blockages = []
         for words in statements(text, "BLOCKAGES"):
             line = " ".join(words)
             box = re.search(r"PLACEMENT.*RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line)
             if box:
-                self.blockages.append([int(v) / self.dbu for v in box.groups()])
+                target = self.soft_blockages if "+ SOFT" in line else self.blockages
+                target.append([int(v) / self.dbu for v in box.groups()])
 
         self.nets = {}
         for words in statements(text, "NETS"):
@@ -141,6 +143,7 @@ def main():
     check(len(macros) == 6, f"six SRAMs ({len(macros)} found)")
 
     # Macro orientation, pin channels and corridors
+    halo = targets["min_halo_um"]
     boxes = {name: box_of(design, sizes, name) for name in macros}
     for name in macros:
         orient = design.components[name][1][2]
@@ -159,9 +162,16 @@ def main():
     low, high = targets["corridor_um"]
     check(low <= west <= high and low <= east <= high, f"corridors of {west:.1f} and {east:.1f} um")
     check(abs(west - east) <= targets["corridor_balance_um"], "SRAM stack centered")
+    stack_south = min(box[1] for box in boxes.values())
+    stack_north = max(box[3] for box in boxes.values())
+    stack_west = min(box[0] for box in boxes.values())
+    stack_east = max(box[2] for box in boxes.values())
+    for side, (x0, x1) in (("west", (core_x0, stack_west)), ("east", (stack_east, core_x1))):
+        kept = any(b[0] <= x0 + halo + 0.01 and b[2] >= x1 - halo - 0.01 and b[1] <= stack_south and b[3] >= stack_north
+                   for b in design.soft_blockages)
+        check(kept, f"{side} corridor kept for routes by a soft blockage")
 
     # Keep-outs round every SRAM
-    halo = targets["min_halo_um"]
     for name, box in boxes.items():
         covered = any(b[0] <= box[0] - halo + 0.01 and b[1] <= box[1] - halo + 0.01 and
                       b[2] >= box[2] + halo - 0.01 and b[3] >= box[3] + halo - 0.01 for b in design.blockages)

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/common/setup.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
+set estimate $::env(FLOW_DIR)/$design/clock_estimate.tcl
+if {[file exists $estimate]} { source $estimate }
 
 # Take capacity off the lower layers as detailed routing will need it
 set_global_routing_layer_adjustment Metal2 0.65
@@ -13,8 +15,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set reports $build/reports
 file mkdir $reports
+# Route without accepting overflow, so that a floorplan that cannot route stops here
 log_step "global route"
-global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_wns.txt
 report_tns -digits 3 >> $reports/grt_wns.txt

@@ -1,13 +1,8 @@
 # Scan flop swap
 
-# Swap every plain flop for the scan flop of the same size and outputs. The scan data input loops back
-# to the flop's own output until the chains are stitched after global placement.
-set scan_of {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
+# Swap every plain flop for its scan twin. The scan data input loops back to the flop's own output
+# until the chains are stitched after global placement.
+set scan_of $scan_twins
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -26,6 +26,14 @@ foreach sram $srams {
 # Keep delay cells for hold and the plain clock gate out of repair
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_IOPad*}
 
+# Scan twin of every plain flop, alike in size class and outputs
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
 proc log_step {text} {
     puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }

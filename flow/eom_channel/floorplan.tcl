@@ -8,28 +8,13 @@ link_design $design
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 
-# Size the outline
-# The outline holds 62% partition utilization for the planned 0.50 mm2 of cells and 0.437 mm2 of SRAM.
 set site_width 0.48
 set row_height 3.78
-set die_width [expr {2709 * $site_width}]
-set die_height [expr {307 * $row_height}]
-set core_margin_x [expr {4 * $site_width}]
-set core_margin_y $row_height
-log_step "initializing a die of $die_width x $die_height um"
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-
-# Lay the routing tracks on the cells' grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
 
 # Find the SRAMs by name
-set block [ord::get_db_block]
 proc find_macro {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -47,9 +32,8 @@ set rows {
     {*u_emap_ram1* *u_corr_ram0*}
     {*u_emap_ram2* *u_corr_ram1*}
 }
-set pin_channel 100.0
+set pin_channel 120.0
 set south_strip 60.48
-set dbu [$block getDefUnits]
 
 set row_widths {}
 foreach row $rows {
@@ -58,11 +42,46 @@ foreach row $rows {
     lappend row_widths $width
 }
 set stack_width [tcl::mathfunc::max {*}$row_widths]
+
+# Size the outline for 62% partition utilization
+# The width holds the SRAM stack and its two corridors. About 600 nets cross the middle of the stack,
+# and a corridor gives about 2.5 tracks per um on Metal2 and Metal4 after the router's reserve, so
+# each corridor is 135 um wide. The height follows from the netlist's cells, counted as scan flops,
+# and the SRAMs, so that the outline tracks the design until it is frozen.
+set utilization 0.62
+set corridor 135.0
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+set die_width [expr {ceil(($stack_width + 2 * $corridor) / $site_width) * $site_width}]
 set stack_west [expr {round(($die_width - $stack_width) / 2 / $site_width) * $site_width}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} { set master [$db findMaster [dict get $scan_twins [$master getName]]] }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+set die_height [expr {($core_rows + 2) * $row_height}]
+log_step [format "cells %.0f um2 with scan flops, SRAMs %.0f um2" $cell_area $macro_area]
 log_step "SRAM stack is $stack_width um wide, corridors of $stack_west um"
+log_step "initializing a die of $die_width x $die_height um"
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# Lay the routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Place the rows from the south strip upwards, aligning the pin edges of each row
 set row_bottom $south_strip
+set pin_channels {}
 foreach row [lreverse $rows] {
     set row_height_um 0
     foreach pattern $row {
@@ -78,6 +97,7 @@ foreach row [lreverse $rows] {
         set x [expr {ceil(($x + $width) / $site_width) * $site_width}]
     }
     set row_bottom [expr {ceil(($pin_edge + $pin_channel) / $row_height) * $row_height}]
+    lappend pin_channels [list $pin_edge $row_bottom]
 }
 
 # Keep cells off the SRAM edges
@@ -91,6 +111,29 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep the corridors beside the stack for north-south routes
+# Global placement leaves them empty, while repair may still put buffers there.
+set stack_south [expr {round(($south_strip - $halo) * $dbu)}]
+set stack_north [expr {round(($pin_edge + $halo) * $dbu)}]
+set west_edge [expr {round(($stack_west - $halo) * $dbu)}]
+set east_edge [expr {round(($stack_west + $stack_width + $halo) * $dbu)}]
+foreach {x0 x1} [list [expr {round($core_margin_x * $dbu)}] $west_edge $east_edge [expr {round(($die_width - $core_margin_x) * $dbu)}]] {
+    set corridor [odb::dbBlockage_create $block $x0 $stack_south $x1 $stack_north]
+    $corridor setSoft
+}
+
+# Keep the pin channels between rows for the SRAMs' own registers
+# Logic that settles in a pin channel sends its routes out through the channel's two mouths, which
+# the SRAM nets already crowd. Global placement uses only a band along the pins, where the read
+# registers, address drivers and tie cells belong, while repair may still put buffers anywhere.
+set register_band 30.0
+foreach channel [lrange $pin_channels 0 end-1] {
+    lassign $channel bottom top
+    set blockage [odb::dbBlockage_create $block $west_edge [expr {round(($bottom + $halo + $register_band) * $dbu)}] \
+        $east_edge [expr {round(($top - $halo) * $dbu)}]]
+    $blockage setSoft
+}
 
 # Place the pins by interface
 # The front end sits north of the channel and the top's logic and channel bus to the south.

@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/eom_channel/clock_estimate.tcl
 
 # Place globally for timing
 log_step "global placement"
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.65
 
 # Stitch the scan chains along the placed flops
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
