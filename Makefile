@@ -113,7 +113,7 @@ IMAGE := doc/images/$(DESIGN)_placed.png
 image: $(BUILD)/place.odb
 	@mkdir -p $(dir $(IMAGE))
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$(IMAGE) \
-	openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/image.tcl > $(LOGS)/image.log 2>&1
+	openroad -exit -no_init -no_splash -threads $(THREADS) $(call stage_script,image) > $(LOGS)/image.log 2>&1
 
 # Floorplan and scan targets held against the placed design
 CHECK := python3 flow/check_floorplan.py --level $(DESIGN) --flow flow/$(DESIGN)
