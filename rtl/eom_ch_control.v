@@ -46,7 +46,7 @@ module eom_ch_control #(
     input  wire [FLAG_BITS-1:0]   record_flags,
     input  wire                   pointer_lock,
     input  wire                   pattern_lock,
-    input  wire                   correlator_clean,
+    input  wire                   sample_clean,
 
     // To the sample side
     output reg                    kill,
@@ -122,7 +122,7 @@ module eom_ch_control #(
     wire heartbeat_sync;
     wire pointer_lock_sync;
     wire pattern_lock_sync;
-    wire correlator_clean_sync;
+    wire sample_clean_sync;
 
     eom_sync #(.WIDTH(1), .RESET_VALUE(1)) u_sync_reset (
         .clk   (clk),
@@ -134,8 +134,8 @@ module eom_ch_control #(
     eom_sync #(.WIDTH(4), .RESET_VALUE(0)) u_sync_levels (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     ({heartbeat, pointer_lock, pattern_lock, correlator_clean}),
-        .q     ({heartbeat_sync, pointer_lock_sync, pattern_lock_sync, correlator_clean_sync})
+        .d     ({heartbeat, pointer_lock, pattern_lock, sample_clean}),
+        .q     ({heartbeat_sync, pointer_lock_sync, pattern_lock_sync, sample_clean_sync})
     );
 
     assign echo = sample_reset_seen;
@@ -253,7 +253,7 @@ module eom_ch_control #(
     assign ready_now = !link_clear & active;
     wire start_ready;
 
-    assign start_ready = start_pending & (!start_ref | correlator_clean_sync);
+    assign start_ready = start_pending & sample_clean_sync;
     assign launch = !in_flight & !link_clear & (clear_pending | config_dirty | start_ready | pattern_queued);
     assign acked = !in_flight & (wait_count != 7'd0);
     assign full_pending = full_seen ^ free_toggle;

@@ -25,8 +25,8 @@ module eom_ch_dwell #(
     output reg  [2:0]  slot_ui,
 
     // Counter array
-    output wire        counter_clear,
     output wire        counter_shift,
+    output wire        flushing,
     input  wire [31:0] counter_head,
     input  wire        counter_overflow,
 
@@ -56,6 +56,7 @@ module eom_ch_dwell #(
     localparam [2:0] DUMP      = 3'd4;
     localparam [2:0] COPY_WAIT = 3'd5;
     localparam [2:0] COPY      = 3'd6;
+    localparam [2:0] FLUSH     = 3'd7;
 
     localparam [7:0] RECORD_LAST = 17 * K;
     localparam [3:0] CLASSES = K;
@@ -122,15 +123,15 @@ module eom_ch_dwell #(
     end
 
     // Control the counters and the correlator copy
-    assign counter_clear = start_command;
-    assign counter_shift = (state == DUMP) & (word_count != 8'd0);
+    assign counter_shift = ((state == DUMP) & (word_count != 8'd0)) | (state == FLUSH);
+    assign flushing = (state == FLUSH);
     assign copy_start = (state == COPY_WAIT) & bank_free;
     assign copy_half = half;
 
     // Run the dwell
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
+            state <= FLUSH;
             code <= 8'h80;
             reference <= 1'b0;
             settle_left <= 16'd0;
@@ -151,7 +152,8 @@ module eom_ch_dwell #(
             write_bank <= 2'd0;
             record_flags <= 4'd0;
         end else if (clear_command) begin
-            state <= IDLE;
+            state <= FLUSH;
+            word_count <= 8'd0;
         end else if (start_command) begin
             state <= RUN;
             code <= start_code;
@@ -245,8 +247,13 @@ module eom_ch_dwell #(
                             write_bank <= (write_bank == 2'd2) ? 2'd0 : write_bank + 2'd1;
                             half <= 1'b1;
                             state <= half ? IDLE : COPY_WAIT;
-                            record_flags <= {counting_seen & !missed & !timed_out, any_enabled, timed_out, saturated};
                         end
+                    end
+                end
+                FLUSH: begin
+                    word_count <= word_count + 8'd1;
+                    if (word_count == RECORD_LAST) begin
+                        state <= IDLE;
                     end
                 end
                 default: begin

@@ -154,6 +154,10 @@ module eom_channel #(
     wire [2:0]          full_toggle;
     wire [3:0]          record_flags;
     wire                correlator_clean;
+    wire                flushing;
+    wire                sample_clean;
+
+    assign sample_clean = correlator_clean & !flushing;
     wire                plock;
     wire                plocked;
 
@@ -173,7 +177,7 @@ module eom_channel #(
         .heartbeat     (heartbeat),
         .ack_toggle    (ack_toggle),
         .ack_status    (ack_status),
-        .init_done     (correlator_clean),
+        .init_done     (sample_clean),
         .free_seen     (free_seen),
         .clear_command (clear_command),
         .start_command (start_command),
@@ -301,7 +305,6 @@ module eom_channel #(
     wire        count_enable6;
     wire        slot6;
     wire [2:0]  slot_ui6;
-    wire        counter_clear;
     wire        counter_shift;
     wire [31:0] counter_head;
     wire        counter_overflow;
@@ -329,7 +332,7 @@ module eom_channel #(
         .count_enable     (count_enable6),
         .slot             (slot6),
         .slot_ui          (slot_ui6),
-        .counter_clear    (counter_clear),
+        .flushing         (flushing),
         .counter_shift    (counter_shift),
         .counter_head     (counter_head),
         .counter_overflow (counter_overflow),
@@ -399,7 +402,7 @@ module eom_channel #(
         .COUNT (COUNTERS)
     ) u_counters (
         .clk       (rx_clk),
-        .clear     (counter_clear),
+        .scan_en   (scan_en),
         .enable    (counted8),
         .increment (increment8),
         .shift     (counter_shift),
@@ -533,7 +536,7 @@ module eom_channel #(
         .record_flags     (record_flags),
         .pointer_lock     (plock),
         .pattern_lock     (plocked),
-        .correlator_clean (correlator_clean),
+        .sample_clean     (sample_clean),
         .kill             (kill),
         .echo             (echo),
         .req_toggle       (req_toggle),
