@@ -55,7 +55,9 @@ set gap [expr {63 * $site_width}]
 set north_strip 20.0
 set die_width [expr {2 * $side_strip + 4 * $channel_width + 3 * $gap}]
 
-# Size the south strip for the top's cells at 60% and the SRAMs with their margins
+# Size the south strip for the top's cells at 50% and the SRAMs with their margins
+# The strip's wires run mostly east and west on Metal3 and Metal5, so its height sets their tracks.
+# At 60% the trial global route overflowed around the hub, where every channel bus meets the fitter.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -70,7 +72,7 @@ foreach inst [list $stage_ram $qtable_ram] {
   set sram_area [expr {$sram_area + ([microns [$master getWidth]] + 10.0) * ([microns [$master getHeight]] + 5.0)}]
   set sram_height [expr {max($sram_height, [microns [$master getHeight]])}]
 }
-set south_rows [expr {int(ceil(($cell_area / 0.60 + $sram_area) / ($die_width * $row_height)))}]
+set south_rows [expr {int(ceil(($cell_area / 0.50 + $sram_area) / ($die_width * $row_height)))}]
 set south_rows [expr {max($south_rows, int(ceil(($sram_height + 20.0) / $row_height)))}]
 set south_strip [expr {$south_rows * $row_height}]
 puts [format "floorplan: %.0f um2 of cells, south strip of %d rows (%.2f um)" $cell_area $south_rows $south_strip]

@@ -33,6 +33,23 @@ foreach sram [$block getInsts] {
 }
 log_step "place: [llength $read_registers] SRAM read registers found"
 
+# Keep the top's logic out of the north strip while it is spread
+# The strip holds only the front-end port buffers. Left open, it takes the overflow of the south
+# strip, and paths then cross the die twice through the gaps between the channels.
+set channel_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eom_channel"} {
+    set channel_top [expr {max($channel_top, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+set north_blockage [odb::dbBlockage_create $block [$die xMin] $channel_top [$die xMax] [$die yMax]]
+
+# Place globally for timing
+log_step "global placement"
+global_placement -timing_driven -density 0.65
+odb::dbBlockage_destroy $north_blockage
+
 # Buffer every port, the clocks and test controls too
 set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell sg13g2_buf_4
@@ -56,9 +73,24 @@ foreach bterm [$block getBTerms] {
 }
 log_step "place: $buffered clock and test inputs buffered besides buffer_ports"
 
-# Place globally for timing
-log_step "global placement"
-global_placement -timing_driven -density 0.65
+# Fence the north strip for the buffers of the front-end ports
+set north [odb::dbRegion_create $block north_ports]
+$north setRegionType EXCLUSIVE
+odb::dbBox_create $north [$die xMin] $channel_top [$die xMax] [$die yMax]
+set fenced 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![string match rx* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      $north addInst [$iterm getInst]
+      incr fenced
+    }
+  }
+}
+log_step "place: $fenced front-end port buffers fenced in the north strip"
 
 # Move the SRAM read registers to the pins that they take, and hold them there
 # The read path has about 1 ns to spare with the early tap, and the placer would draw the registers
