@@ -55,8 +55,14 @@ set_io_pin_constraint -pin_names [get_ports $names] \
   -region bottom:[expr {$centre - 240}]-[expr {$centre - 5}]
 
 # Put the result stream between the SRAMs
-lassign [span [get_full_name [get_cells -hierarchical *u_stage_ram*]]] stage_left stage_right
-lassign [span [get_full_name [get_cells -hierarchical *u_qtable_ram*]]] qtable_left qtable_right
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_stage_ram* [$inst getName]]} {
+    lassign [span [$inst getName]] stage_left stage_right
+  }
+  if {[[$inst getMaster] isBlock] && [string match *u_qtable_ram* [$inst getName]]} {
+    lassign [span [$inst getName]] qtable_left qtable_right
+  }
+}
 set_io_pin_constraint -pin_names [get_ports res_*] -region bottom:[expr {$stage_right + 5}]-[expr {$qtable_left - 5}]
 
 # Put each channel's scan ports below it, and the top's own next to the test controls
