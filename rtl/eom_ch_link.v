@@ -17,12 +17,14 @@ module eom_ch_link #(
 
     // To the control side
     output reg                 sample_reset,
+    output reg  [2:0]          status,
     output reg                 heartbeat,
     output reg                 ack_toggle,
     output reg  [4:0]          ack_status,
 
     // Sample-side units
     input  wire                init_done,
+    input  wire [2:0]          status_in,
     output reg  [2:0]          free_seen,
     output reg                 clear_command,
     output reg                 start_command,
@@ -55,6 +57,15 @@ module eom_ch_link #(
             if (beat_phase) begin
                 heartbeat <= !heartbeat;
             end
+        end
+    end
+
+    // Register the status levels before they cross
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status <= 3'b000;
+        end else begin
+            status <= status_in;
         end
     end
 

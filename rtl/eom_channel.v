@@ -155,6 +155,7 @@ module eom_channel #(
     wire [3:0]          record_flags;
     wire                correlator_clean;
     wire                flushing;
+    wire [2:0]          status;
     wire                sample_clean;
 
     assign sample_clean = correlator_clean & !flushing;
@@ -178,6 +179,8 @@ module eom_channel #(
         .ack_toggle    (ack_toggle),
         .ack_status    (ack_status),
         .init_done     (sample_clean),
+        .status_in     ({sample_clean, plocked, plock}),
+        .status        (status),
         .free_seen     (free_seen),
         .clear_command (clear_command),
         .start_command (start_command),
@@ -534,9 +537,9 @@ module eom_channel #(
         .ack_status       (ack_status),
         .full_toggle      (full_toggle),
         .record_flags     (record_flags),
-        .pointer_lock     (plock),
-        .pattern_lock     (plocked),
-        .sample_clean     (sample_clean),
+        .pointer_lock     (status[0]),
+        .pattern_lock     (status[1]),
+        .sample_clean     (status[2]),
         .kill             (kill),
         .echo             (echo),
         .req_toggle       (req_toggle),
