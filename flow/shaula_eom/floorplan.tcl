@@ -84,12 +84,14 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 
-# Make tracks on the cells' grid
+# Make tracks on the cells' grid, and at the technology's pitch on the top layers
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+foreach layer {TopMetal1 TopMetal2} {
+  set pitch [microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  make_tracks $layer -x_offset [expr {$pitch / 2}] -x_pitch $pitch -y_offset [expr {$pitch / 2}] -y_pitch $pitch
+}
 
 # Place the channels in a row, west to east
 for {set index 0} {$index < 4} {incr index} {
