@@ -14,6 +14,11 @@ The top's runs so far share these conditions, so their figures are estimates:
 - Clocks are ideal. The SRAM clock pins get -0.8 ns of latency, standing in for the early taps.
 - Scan flops are swapped in, but the top's own chains are not stitched. Hold is not repaired.
 
+The channel's runs place it with ideal clocks, the rxclk registers at the planned 2.2 ns of tree
+delay and the SRAM clock pins 0.8 ns earlier, so their figures are estimates too. Their chains are
+stitched, and hold is not repaired. Overflow there counts the tracks above the global router's
+reserve for detailed routing.
+
 .. list-table::
    :header-rows: 1
 
@@ -67,3 +72,133 @@ The top's runs so far share these conditions, so their figures are estimates:
      - not run
      - 538,311
      - top_south_strip.rst
+   * - ch-synth-first
+     - eom_channel
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - 628,700 (before scan)
+     - channel_synthesis.rst
+   * - ch-plan-90
+     - eom_channel
+     - global route
+     - -0.152
+     - -0.152
+     - +0.247
+     - 10,554
+     - not run
+     - not recorded
+     - channel_corridors.rst
+   * - ch-corridor-soft
+     - eom_channel
+     - global route
+     - -0.032
+     - -0.089
+     - +0.276
+     - 10,636
+     - not run
+     - not recorded
+     - channel_corridors.rst
+   * - ch-channel-hard
+     - eom_channel
+     - global route
+     - -8.792
+     - -1006.513
+     - +0.243
+     - 54,891
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-corridor-135
+     - eom_channel
+     - global route
+     - +0.048
+     - 0.000
+     - +0.249
+     - 1,040
+     - not run
+     - not recorded
+     - channel_corridors.rst
+   * - ch-channel-120
+     - eom_channel
+     - global route
+     - +0.033
+     - 0.000
+     - +0.292
+     - 473
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-register-band
+     - eom_channel
+     - global route
+     - +0.109
+     - 0.000
+     - +0.150
+     - 15
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-routability
+     - eom_channel
+     - global route
+     - +0.062
+     - 0.000
+     - +0.222
+     - 21
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-row-alternate
+     - eom_channel
+     - global route
+     - +0.129
+     - 0.000
+     - +0.315
+     - 113
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-strip-80
+     - eom_channel
+     - global route
+     - +0.184
+     - 0.000
+     - +0.125
+     - 40
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-head-d0971b7
+     - eom_channel
+     - global route
+     - +0.062
+     - 0.000
+     - +0.222
+     - 9
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-spread-pins
+     - eom_channel
+     - global route
+     - +0.095
+     - 0.000
+     - +0.211
+     - 58
+     - not run
+     - not recorded
+     - channel_pin_channels.rst
+   * - ch-place
+     - eom_channel
+     - global route
+     - +0.017
+     - 0.000
+     - +0.195
+     - 11
+     - not run
+     - 704,742
+     - channel_place.rst
