@@ -1,6 +1,6 @@
 # Synthesis script
 
-lassign $argv top file_list sdc_file netlist report_dir
+lassign $argv top file_list sdc_file netlist report_dir block_libs
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $pdk/sg13g2_stdcell
@@ -12,6 +12,11 @@ set_thread_count 4
 read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_liberty $srams/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Read the timing views of hardened blocks, which then stand as black boxes
+foreach lib $block_libs {
+    read_liberty $lib
 }
 
 # Read the technology and cell LEF for wire estimates

@@ -6,9 +6,9 @@ THREADS := 4
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
-# Synthesis: $(call synth_run,TOP,FILE_LIST,SDC,NETLIST,REPORT_DIR,LOG)
+# Synthesis: $(call synth_run,TOP,FILE_LIST,SDC,NETLIST,REPORT_DIR,LOG,BLOCK_LIBS)
 synth_run = gatesyn --run-record $(basename $(6)).record.json \
-	tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
+	tools/synth.tcl $(1) $(2) $(3) $(4) $(5) "$(7)" > $(6) 2>&1
 
 # Layout session: $(call pnr_run,SCRIPT,LOG)
 pnr_run = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
