@@ -23,8 +23,12 @@ LOGS := $(BUILD)/logs
 WRAPPERS := $(addprefix rtl/,eom_sync.v eom_reset_sync.v eom_clock_gate.v eom_clock_mux.v \
 	eom_ram_sp256x32.v eom_ram_sp256x16.v eom_ram_tp256x32.v)
 RTL_eom_channel := rtl/eom_channel.v $(sort $(wildcard rtl/eom_ch_*.v)) $(WRAPPERS)
-RTL_shaula_eom := $(sort $(wildcard rtl/*.v))
+RTL_shaula_eom := rtl/shaula_eom.v $(sort $(wildcard rtl/eom_top_*.v)) $(WRAPPERS)
 RTL := $(RTL_$(DESIGN))
+
+# Hardened blocks enter the level above by their placed views
+BLOCK_LIBS_shaula_eom := build/eom_channel/views/eom_channel_slow.lib
+BLOCK_LIBS := $(BLOCK_LIBS_$(DESIGN))
 
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
@@ -51,12 +55,12 @@ endef
 
 # Synthesis
 $(BUILD)/synth.sum: FORCE
-	$(call stamp,$@,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL),$(DESIGN) $(SYNTH_VERSION))
+	$(call stamp,$@,$(RTL) $(BLOCK_LIBS) tools/synth.tcl tools/tools.mk $(SDC_ALL),$(DESIGN) $(SYNTH_VERSION))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@printf '%s\n' $(RTL) > $(BUILD)/rtl.f
 	@echo "synthesis of $(DESIGN), log in $(LOGS)/synth.log"
-	$(call synth_run,$(DESIGN),$(BUILD)/rtl.f,$(SDC_FUNC),$@,$(BUILD)/reports,$(LOGS)/synth.log)
+	$(call synth_run,$(DESIGN),$(BUILD)/rtl.f,$(SDC_FUNC),$@,$(BUILD)/reports,$(LOGS)/synth.log,$(BLOCK_LIBS))
 
 synth: $(BUILD)/synth.v
 

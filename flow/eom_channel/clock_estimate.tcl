@@ -5,7 +5,7 @@
 # tree and the ports none. Every SRAM clock pin is tapped 0.8 ns ahead of the registers around it.
 # The cclk budgets count from the mean arrival at the registers, which therefore stay at zero.
 set tree_latency {rxclk 2.2 cclk 0.0}
-set sram_lead 0.8
+set sram_offset 0.8
 foreach {clock latency} $tree_latency {
     if {![llength [get_clocks -quiet $clock]]} continue
     set registers {}
@@ -16,5 +16,5 @@ foreach {clock latency} $tree_latency {
         if {[[$inst getMaster] isBlock]} { lappend srams $pin } else { lappend registers $pin }
     }
     if {$latency != 0} { set_clock_latency $latency $registers }
-    set_clock_latency [expr {$latency - $sram_lead}] $srams
+    set_clock_latency [expr {$latency - $sram_offset}] $srams
 }
