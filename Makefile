@@ -36,7 +36,7 @@ SDC_ALL := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 
 # Stage scripts: a level's own file wins over the common one
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl)
-COMMON := flow/common/setup.tcl
+FLOW_SCRIPTS := $(sort $(wildcard flow/common/*.tcl flow/$(DESIGN)/*.tcl))
 
 export DESIGN BUILD SDC_FUNC SDC_SHIFT
 export NETLIST := $(BUILD)/synth.v
@@ -64,11 +64,11 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 
 synth: $(BUILD)/synth.v
 
-# One layout stage: database and DEF, rerun when the input database or the scripts change.
+# One layout stage: database and DEF, rerun when the input database, a flow script or the constraints change.
 # $(call pnr_stage,STAGE,INPUT_DB,EXTRA_INPUTS)
 define pnr_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$$@,$(2) $(call stage_script,$(1)) $(COMMON) $(SDC_ALL) $(3),$(PNR_VERSION))
+	$$(call stamp,$$@,$(2) $(FLOW_SCRIPTS) $(SDC_ALL) $(3),$(PNR_VERSION))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(DESIGN), log in $(LOGS)/$(1).log"
@@ -90,8 +90,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
 $(BUILD)/views.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$@,$(BUILD)/place.odb $(call stage_script,views) $(COMMON) $(SDC_ALL) \
-		$(wildcard flow/$(DESIGN)/clock_estimate.tcl),$(PNR_VERSION))
+	$(call stamp,$@,$(BUILD)/place.odb $(FLOW_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))
 
 # Drop the driving cells, which write_timing_model would count into every arc
 $(VIEWS)/$(DESIGN)_func_views.sdc $(VIEWS)/$(DESIGN)_shift_views.sdc: $(VIEWS)/%_views.sdc: $(BUILD)/views.sum
