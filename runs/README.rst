@@ -14,6 +14,9 @@ The top's runs so far share these conditions, so their figures are estimates:
 - Clocks are ideal. The SRAM clock pins get -0.8 ns of latency, standing in for the early taps.
 - Scan flops are swapped in, but the top's own chains are not stitched. Hold is not repaired.
 
+Run top-place is the committed flow of the commit that adds its row, with the TopMetal tracks at the
+pitch of the technology LEF that the flow reads. It made ``doc/images/shaula_eom_placed.png``.
+
 The channel's runs place it with ideal clocks, the rxclk registers at the planned 2.2 ns of tree
 delay and the SRAM clock pins 0.8 ns earlier, so their figures are estimates too. Their chains are
 stitched, and hold is not repaired. Overflow there counts the tracks above the global router's
@@ -62,7 +65,7 @@ reserve for detailed routing.
      - not run
      - 540,105
      - top_sram_place.rst
-   * - top-place
+   * - top-strip-50
      - shaula_eom
      - global route
      - +0.066
@@ -72,6 +75,16 @@ reserve for detailed routing.
      - not run
      - 538,311
      - top_south_strip.rst
+   * - top-place
+     - shaula_eom
+     - global route
+     - +0.066
+     - 0.000
+     - +0.490
+     - 4,436
+     - not run
+     - 538,429
+     - 
    * - ch-synth-first
      - eom_channel
      - synthesis

@@ -35,7 +35,7 @@ The floorplan now sizes the south strip for 50% utilization, which gives 51 rows
      - 18,870
      - 170%
      - 5689.44 x 1481.76
-   * - top-place
+   * - top-strip-50
      - 51 rows, 50%
      - +0.066
      - +0.068
@@ -43,6 +43,5 @@ The floorplan now sizes the south strip for 50% utilization, which gives 51 rows
      - 117%
      - 5689.44 x 1512.00
 
-In top-place the worst placed paths are the front-end threshold outputs (+0.066 ns), and cclk has
-+0.223 ns. The placement is in ``doc/images/shaula_eom_placed.png``. Not run: clock tree, hold repair,
-the top's scan stitching and detailed routing.
+In top-strip-50 the worst placed paths are the front-end threshold outputs (+0.066 ns), and cclk has
++0.223 ns. Not run: clock tree, hold repair, the top's scan stitching and detailed routing.

@@ -35,7 +35,7 @@ still crosses both of their supply pin groups.
      - 22,988
      - 221%
      - 3.55
-   * - top-place
+   * - top-strip-50
      - east end
      - +0.066
      - +0.068

@@ -44,7 +44,7 @@ if {[llength $stage_ram] != 1 || [llength $qtable_ram] != 1} {
 set channel_master [[$block findInst u_channel0] getMaster]
 set channel_width [microns [$channel_master getWidth]]
 set channel_height [microns [$channel_master getHeight]]
-puts "floorplan: channel abstract $channel_width x $channel_height um"
+log_step "floorplan: channel abstract $channel_width x $channel_height um"
 
 # Keep 20 um strips on the north, east and west edges and the top's logic in a south strip.
 # Strips are whole rows and sites, so that every channel edge falls on the placement grid.
@@ -75,11 +75,11 @@ foreach inst [list $stage_ram $qtable_ram] {
 set south_rows [expr {int(ceil(($cell_area / 0.50 + $sram_area) / ($die_width * $row_height)))}]
 set south_rows [expr {max($south_rows, int(ceil(($sram_height + 20.0) / $row_height)))}]
 set south_strip [expr {$south_rows * $row_height}]
-puts [format "floorplan: %.0f um2 of cells, south strip of %d rows (%.2f um)" $cell_area $south_rows $south_strip]
+log_step [format "floorplan: %.0f um2 of cells, south strip of %d rows (%.2f um)" $cell_area $south_rows $south_strip]
 
 set rows [expr {int(ceil(($south_strip + $channel_height + $north_strip) / $row_height))}]
 set die_height [expr {$rows * $row_height}]
-puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+log_step [format "floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -97,7 +97,7 @@ foreach layer {TopMetal1 TopMetal2} {
 for {set index 0} {$index < 4} {incr index} {
   set x [expr {$side_strip + $index * ($channel_width + $gap)}]
   place_macro -macro_name u_channel$index -location [list $x $south_strip] -orientation R0 -exact
-  puts [format "floorplan: u_channel%d at %.2f %.2f" $index $x $south_strip]
+  log_step [format "floorplan: u_channel%d at %.2f %.2f" $index $x $south_strip]
 }
 
 # Place the SRAMs on the south edge at the east end, pins facing north.
@@ -113,7 +113,7 @@ place_macro -macro_name [$stage_ram getName] -location [list $x 0] -orientation 
 foreach inst [list $stage_ram $qtable_ram] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "floorplan: %s at %.2f %.2f to %.2f %.2f" [$inst getName] \
+  log_step [format "floorplan: %s at %.2f %.2f to %.2f %.2f" [$inst getName] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 foreach name $channels {

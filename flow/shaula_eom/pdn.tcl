@@ -15,7 +15,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set channel_top [expr {[[[$block findInst u_channel0] getBBox] yMax] / double($dbu)}]
 
 # Rails and TopMetal1 straps feed the cells of both strips.

@@ -39,7 +39,7 @@ for {set index 0} {$index < 4} {incr index} {
     incr placed
   }
 }
-puts "pins: $placed front-end pins placed above their channel pins"
+log_step "pins: $placed front-end pins placed above their channel pins"
 
 # Keep every other front-end port above its channel
 for {set index 0} {$index < 4} {incr index} {
@@ -66,24 +66,27 @@ foreach inst [$block getInsts] {
 set_io_pin_constraint -pin_names [get_ports res_*] -region bottom:[expr {$stage_right + 5}]-[expr {$qtable_left - 5}]
 
 # Put each channel's scan ports below it, and the top's own next to the test controls
-set chains [expr {[llength [get_ports scan_in*]] / 4 - 1}]
-for {set index 0} {$index < 4} {incr index} {
-  lassign [span u_channel$index] left right
-  set ports {}
-  foreach port [get_ports {scan_in* scan_out*}] {
-    if {[regexp {\[(\d+)\]} [get_full_name $port] -> bit] && $bit / 10 == $index} {
-      lappend ports $port
+set own_scan {}
+set channel_scan {0 {} 1 {} 2 {} 3 {}}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set owner ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      regexp {^u_channel(\d)$} [[$iterm getInst] getName] -> owner
     }
   }
-  set_io_pin_constraint -pin_names $ports -region bottom:[expr {$left + 20}]-[expr {$right - 20}]
-}
-set ports {}
-foreach port [get_ports {scan_in* scan_out*}] {
-  if {[regexp {\[(\d+)\]} [get_full_name $port] -> bit] && $bit >= 40} {
-    lappend ports $port
+  if {$owner eq ""} {
+    lappend own_scan $port
+  } else {
+    dict lappend channel_scan $owner $port
   }
 }
-set_io_pin_constraint -pin_names $ports -region bottom:[expr {$centre - 300}]-[expr {$centre - 245}]
+dict for {index ports} $channel_scan {
+  lassign [span u_channel$index] left right
+  set_io_pin_constraint -pin_names $ports -region bottom:[expr {$left + 20}]-[expr {$right - 20}]
+}
+set_io_pin_constraint -pin_names $own_scan -region bottom:[expr {$centre - 300}]-[expr {$centre - 245}]
 
 # Keep pins off the SRAMs' edge
 place_pins -hor_layers Metal3 -ver_layers Metal4 -exclude left:* -exclude right:* \
