@@ -5,22 +5,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are the placed figures 
 in func mode. Overflow is the trial global route's total, and cell area counts standard cells only.
 A run that decided something has a record beside this file.
 
-The top's runs so far share these conditions, so their figures are estimates:
+The top's runs so far are estimates, for these reasons:
 
-- The top's netlist comes from synthesis of the top RTL at commit ec2127a with eom_channel as a black
-  box, run by hand, because the make target for the top does not yet leave the channel out.
-- The channels are timed by their first placed views (LEF and slow Liberty, written from the channel
-  at commit c1d97cf with its clock tree stand-in).
 - Clocks are ideal. The SRAM clock pins get -0.8 ns of latency, standing in for the early taps.
+- The channels are timed by their placed views, which rest on the channel's own clock stand-in.
 - Scan flops are swapped in, but the top's own chains are not stitched. Hold is not repaired.
 
-Run top-place is the committed flow of the commit that adds its row, with the TopMetal tracks at the
-pitch of the technology LEF that the flow reads. It made ``doc/images/shaula_eom_placed.png``.
-
-The channel's runs place it with ideal clocks, the rxclk registers at the planned 2.2 ns of tree
-delay and the SRAM clock pins 0.8 ns earlier, so their figures are estimates too. Their chains are
-stitched, and hold is not repaired. Overflow there counts the tracks above the global router's
-reserve for detailed routing.
+Runs top-north-open, top-strip-60, top-sram-centre and top-strip-50 took a netlist of the top RTL
+at commit ec2127a, synthesized by hand with eom_channel as a black box, and the channel's first
+placed views. Run top-place is ``make place grt image LEVEL=top`` at commit 4593598, with the
+channel's views built from commit a4542aa. It made ``doc/images/shaula_eom_placed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -78,140 +72,10 @@ reserve for detailed routing.
    * - top-place
      - shaula_eom
      - global route
-     - +0.066
+     - +0.092
      - 0.000
      - +0.490
-     - 4,436
+     - 3,176
      - not run
-     - 538,429
+     - 540,285
      - 
-   * - ch-synth-first
-     - eom_channel
-     - synthesis
-     - -
-     - -
-     - -
-     - -
-     - not run
-     - 628,700 (before scan)
-     - channel_synthesis.rst
-   * - ch-plan-90
-     - eom_channel
-     - global route
-     - -0.152
-     - -0.152
-     - +0.247
-     - 10,554
-     - not run
-     - not recorded
-     - channel_corridors.rst
-   * - ch-corridor-soft
-     - eom_channel
-     - global route
-     - -0.032
-     - -0.089
-     - +0.276
-     - 10,636
-     - not run
-     - not recorded
-     - channel_corridors.rst
-   * - ch-channel-hard
-     - eom_channel
-     - global route
-     - -8.792
-     - -1006.513
-     - +0.243
-     - 54,891
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-corridor-135
-     - eom_channel
-     - global route
-     - +0.048
-     - 0.000
-     - +0.249
-     - 1,040
-     - not run
-     - not recorded
-     - channel_corridors.rst
-   * - ch-channel-120
-     - eom_channel
-     - global route
-     - +0.033
-     - 0.000
-     - +0.292
-     - 473
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-register-band
-     - eom_channel
-     - global route
-     - +0.109
-     - 0.000
-     - +0.150
-     - 15
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-routability
-     - eom_channel
-     - global route
-     - +0.062
-     - 0.000
-     - +0.222
-     - 21
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-row-alternate
-     - eom_channel
-     - global route
-     - +0.129
-     - 0.000
-     - +0.315
-     - 113
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-strip-80
-     - eom_channel
-     - global route
-     - +0.184
-     - 0.000
-     - +0.125
-     - 40
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-head-d0971b7
-     - eom_channel
-     - global route
-     - +0.062
-     - 0.000
-     - +0.222
-     - 9
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-spread-pins
-     - eom_channel
-     - global route
-     - +0.095
-     - 0.000
-     - +0.211
-     - 58
-     - not run
-     - not recorded
-     - channel_pin_channels.rst
-   * - ch-place
-     - eom_channel
-     - global route
-     - +0.017
-     - 0.000
-     - +0.195
-     - 11
-     - not run
-     - 704,742
-     - channel_place.rst
