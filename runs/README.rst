@@ -13,8 +13,8 @@ The top's runs so far are estimates, for these reasons:
 
 Runs top-north-open, top-strip-60, top-sram-centre and top-strip-50 took a netlist of the top RTL
 at commit ec2127a, synthesized by hand with eom_channel as a black box, and the channel's first
-placed views. Run top-place is ``make place grt image LEVEL=top`` at commit 4593598, with the
-channel's views built from commit a4542aa. It made ``doc/images/shaula_eom_placed.png``.
+placed views. Run top-place is ``make place grt image LEVEL=top`` at commit 8782959, with the
+channel's views built from commit af0d911. It made ``doc/images/shaula_eom_placed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +72,10 @@ channel's views built from commit a4542aa. It made ``doc/images/shaula_eom_place
    * - top-place
      - shaula_eom
      - global route
-     - +0.092
+     - +0.071
      - 0.000
      - +0.490
-     - 3,176
+     - 3,978
      - not run
-     - 540,285
+     - 540,766
      - 
