@@ -20,8 +20,8 @@ foreach lib $block_libs {
 }
 
 # Read the technology and cell LEF for wire estimates
-read_lef -tech $cells/lef/sg13g2_tech.lef
-read_lef $cells/lef/sg13g2_stdcell.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_lef $srams/lef/$macro.lef
 }
