@@ -74,4 +74,7 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
 # Drop the hold check of the raw resets for the same reason.
 set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 
+# Crossings
+set control_clock cclk
+set sample_clock rxclk
 source constraints/eom_channel_crossings.sdc

@@ -44,4 +44,7 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of the raw reset for the same reason.
 set_false_path -hold -from [get_ports rst_n]
 
+# Crossings
+set control_clock sclk
+set sample_clock sclk
 source constraints/eom_channel_crossings.sdc

@@ -11,8 +11,10 @@ set sram_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m5
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # Read the technology, cells and SRAMs
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The technology and cell LEF are the flow platform's, which sign-off reads too. The kit's own copy
+# names its via rules otherwise, and a DEF written with those cannot be read back there.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
     read_lef $pdk/sg13g2_sram/lef/$sram.lef
 }

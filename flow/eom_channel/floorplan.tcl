@@ -76,7 +76,8 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+set top_pitch [expr {[[[ord::get_db_tech] findLayer TopMetal1] getPitch] / double($dbu)}]
+make_tracks TopMetal1 -x_offset [expr {$top_pitch / 2}] -x_pitch $top_pitch -y_offset [expr {$top_pitch / 2}] -y_pitch $top_pitch
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Place the rows from the south strip upwards, aligning the pin edges of each row
