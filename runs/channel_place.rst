@@ -55,3 +55,19 @@ same DEF with one SRAM turned to face south.
 Not run or not met here: clock tree synthesis, hold repair, detailed routing and its DRC count. In
 shift mode the placed channel meets setup with 5.853 ns to spare and misses hold by 0.605 ns on ideal
 clocks; shift hold is left to the clock tree stage, where the trees' real latencies decide it.
+
+The flow then moved to the flow platform's technology and cell LEF (commit c322493), because the
+DEF written with the kit's own via rules could not be read by sign-off. The same RTL placed again
+with identical figures. The early sign-off run on that placed DEF passed lock, constrained and
+exceptions in both modes, and failed sdc only because the configuration gives no port budget for the
+scan ports in func mode::
+
+    FAIL  sdc  22 of 24 items passed
+          fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 7 more: no [[timing.port]] gives input_ns
+
+The exceptions check also notes that in shift mode the crossing bounds lie inside the one clock sclk,
+so they need the project's proof or assertion; none is written yet.
+
+The channel RTL of a4542aa has 5,888 registers. Its rxclk tree then needs 10 chains of at most 600
+flops and cclk one more, while the channel has 10 scan ports, so stitching stops and that RTL is not
+placed here.
