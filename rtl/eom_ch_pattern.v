@@ -115,18 +115,19 @@ module eom_ch_pattern (
         endcase
     end
 
-    // Keep pattern words in a four-word queue indexed by a running count
-    reg  [31:0] queue [0:3];
+    // Keep pattern words in an eight-word queue indexed by a running count.
+    // A word is usable three cycles after its fetch, and a scan takes one
+    // word on every valid word, so the fetch must run five words ahead.
+    reg  [31:0] queue [0:7];
     reg  [7:0]  fetch_addr;
-    reg  [2:0]  fetch_count;
-    reg  [2:0]  arrive_count;
-    reg  [2:0]  head_count;
-    reg  [1:0]  issue_slot [0:1];
+    reg  [3:0]  fetch_count;
+    reg  [3:0]  head_count;
+    reg  [2:0]  issue_slot [0:1];
     reg  [1:0]  issue_live;
     wire        fetch;
     wire [63:0] window;
 
-    assign window = {queue[head_count[1:0] + 2'd1], queue[head_count[1:0]]};
+    assign window = {queue[head_count[2:0] + 3'd1], queue[head_count[2:0]]};
 
     // Track the checker state
     reg         write_pending;
@@ -409,7 +410,7 @@ module eom_ch_pattern (
 
     // Fetch ahead, and give the port to pattern writes
 
-    assign fetch = !write_pending & ((fetch_count - head_count) < 3'd4) & !queue_restart;
+    assign fetch = !write_pending & ((fetch_count - head_count) < 4'd8) & !queue_restart;
     assign ram_enable = write_pending | fetch;
     assign ram_write = write_pending;
     assign ram_addr = write_pending ? write_addr : fetch_addr;
@@ -435,35 +436,30 @@ module eom_ch_pattern (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_addr <= 8'd0;
-            fetch_count <= 3'd0;
-            arrive_count <= 3'd0;
-            head_count <= 3'd0;
+            fetch_count <= 4'd0;
+            head_count <= 4'd0;
             issue_live <= 2'b00;
         end else begin
             issue_live <= {issue_live[0], fetch};
             if (queue_restart) begin
                 fetch_addr <= queue_start;
-                fetch_count <= 3'd0;
-                arrive_count <= 3'd0;
-                head_count <= 3'd0;
+                fetch_count <= 4'd0;
+                head_count <= 4'd0;
                 issue_live <= 2'b00;
             end else begin
                 if (fetch) begin
                     fetch_addr <= (fetch_addr == last_word) ? 8'd0 : fetch_addr + 8'd1;
-                    fetch_count <= fetch_count + 3'd1;
-                end
-                if (issue_live[1]) begin
-                    arrive_count <= arrive_count + 3'd1;
+                    fetch_count <= fetch_count + 4'd1;
                 end
                 if (queue_advance) begin
-                    head_count <= head_count + 3'd1;
+                    head_count <= head_count + 4'd1;
                 end
             end
         end
     end
 
     always @(posedge clk) begin
-        issue_slot[0] <= fetch_count[1:0];
+        issue_slot[0] <= fetch_count[2:0];
         issue_slot[1] <= issue_slot[0];
         if (issue_live[1]) begin
             queue[issue_slot[1]] <= ram_rdata;
