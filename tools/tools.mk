@@ -13,8 +13,13 @@ synth_run = gatesyn --run-record $(basename $(6)).record.json \
 # Layout session: $(call pnr_run,SCRIPT,LOG)
 pnr_run = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
-# Simulation: $(call sim_run,FILE_LIST,TOP,SEED,LOG)
-sim_run = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+# Simulation, four-state: $(call sim_run,FILE_LIST,TOP,SEED,LOG)
+sim_run = poppy sim --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps \
+	-f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# Netlist simulation with the cells' timing paths and checks off: $(call netsim_run,FILE_LIST,TOP,SEED,LOG,INCLUDE_DIR)
+netsim_run = poppy sim -nospecify --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps +incdir+$(5) \
+	-f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # Equivalence: $(call equiv_run,JOB,LOG), run in the job's own folder
 equiv_run = cd $(dir $(1)) && eqcheck --config $(notdir $(1)) > $(abspath $(2)) 2>&1
