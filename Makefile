@@ -133,3 +133,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Verification beside the testbench
+include tests/tests.mk
