@@ -13,9 +13,9 @@ synth_run = gatesyn --run-record $(basename $(6)).record.json \
 # Layout session: $(call pnr_run,SCRIPT,LOG)
 pnr_run = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
-# Simulation, four-state: $(call sim_run,FILE_LIST,TOP,SEED,LOG)
-sim_run = poppy sim --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps \
-	-f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+# Simulation, four-state, with the SRAM models' timing checks off: $(call sim_run,FILE_LIST,TOP,SEED,LOG,PLUSARGS)
+sim_run = poppy sim -nospecify --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps \
+	-f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1
 
 # Netlist simulation with the cells' timing paths and checks off: $(call netsim_run,FILE_LIST,TOP,SEED,LOG,INCLUDE_DIR)
 netsim_run = poppy sim -nospecify --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps +incdir+$(5) \
