@@ -62,3 +62,37 @@ scan-sim-bad: scan-sim
 	$(call scan_shift,$(SCAN_BUILD)/netlist.v,$(SCAN_BUILD)/short_chains.txt,$(SCAN_BUILD)/short)
 	@$(call scan_failed_one,$(SCAN_BUILD)/short) && echo "scan-sim failed the report one flop short, as it must" \
 	  || { echo "scan-sim did not fail the short chain alone"; exit 1; }
+
+# Control outputs known after reset, in four-state simulation of the RTL
+# Run with every reset asserted at power-up, and with the front-end resets left high
+XCHECK_BUILD := build/verif/xcheck
+XCHECK_ORDERS := all core
+
+# $(call xcheck_run,RTL_DIR,RUN_DIR,ORDER)
+define xcheck_run
+	@mkdir -p $(2)
+	@{ echo tests/xcheck/xcheck_tb.sv; ls $(1)/*.v; printf '%s\n' tb/kit_cells.v $(KIT_SRAM_MODELS); } > $(2)/files.f
+	@echo "four-state run with reset order $(3), log in $(2)/$(3).log"
+	@$(call sim_run,$(2)/files.f,xcheck_tb,1,$(2)/$(3).log,+order=$(3)); echo $$? > $(2)/$(3).status; \
+	grep -e 'checked from' -e 'alone' -e 'ERROR' -e '^XCHECK' $(2)/$(3).log || tail -5 $(2)/$(3).log
+endef
+
+xcheck:
+	$(call xcheck_run,rtl,$(XCHECK_BUILD)/good,all)
+	$(call xcheck_run,rtl,$(XCHECK_BUILD)/good,core)
+	@for order in $(XCHECK_ORDERS); do \
+	  test "$$(cat $(XCHECK_BUILD)/good/$$order.status)" = 0 && grep -q '^XCHECK PASS' $(XCHECK_BUILD)/good/$$order.log \
+	    || { echo "xcheck failed with reset order $$order"; exit 1; }; \
+	done
+
+# Show the check failing on a copy of the RTL whose APB port leaves pready and pslverr out of reset
+xcheck-bad:
+	rm -rf $(XCHECK_BUILD)/bad && mkdir -p $(XCHECK_BUILD)/bad
+	cp -r rtl $(XCHECK_BUILD)/bad/rtl
+	patch -s -p1 -d $(XCHECK_BUILD)/bad < tests/xcheck/apb_ready_no_reset.patch
+	$(call xcheck_run,$(XCHECK_BUILD)/bad/rtl,$(XCHECK_BUILD)/bad,all)
+	@log=$(XCHECK_BUILD)/bad/all.log; \
+	test "$$(cat $(XCHECK_BUILD)/bad/all.status)" != 0 && grep -q '^XCHECK FAIL: 2 outputs' $$log \
+	  && grep -q 'ERROR.* pready is unknown' $$log && grep -q 'ERROR.* pslverr is unknown' $$log \
+	  && echo "xcheck failed the RTL without the pready and pslverr reset, as it must" \
+	  || { echo "xcheck did not fail the missing reset alone"; exit 1; }

@@ -77,6 +77,7 @@ module scan_tb;
   endtask
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     $display("%s: scan shift of %0d chains, test_mode and scan_en high", LEVEL, CHAINS);
     for (int chain = 0; chain < CHAINS; chain++)
       $display("chain %0d: %0d flops on %s", chain, lengths[chain], roots[chain]);
