@@ -41,6 +41,9 @@ module eom_tb_result_sink #(
   longint stalled_cycles = 0;
   longint ready_low_cycles = 0;
 
+  // Last fit header of each channel in the running sweep
+  logic [31:0] last_fit [4];
+
   // Figures of the fit packets
   longint compared_uis [4];
   int  fit_packets [4];
@@ -106,6 +109,8 @@ module eom_tb_result_sink #(
     limit = first + count;
     abort_allowed = abort;
     packet_word = 0;
+    for (int i = 0; i < 4; i++)
+      last_fit[i] = '0;
   endfunction
 
   function automatic int length_of(input logic [31:0] word);
@@ -149,6 +154,8 @@ module eom_tb_result_sink #(
     if (packet_word == 0) begin
       header = word;
       packet_length = length_of(word);
+      if (word[31:28] == 4'h1)
+        last_fit[word[27:26]] = word;
       if (word[31:28] == 4'h2)
         ddj_packets++;
       if (word[31:28] == 4'hF) begin

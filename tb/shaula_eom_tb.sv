@@ -579,9 +579,23 @@ module shaula_eom_tb;
     logic got_error;
     logic read_error;
     int   tries;
-    @(posedge cclk);
-    #(1.3);
-    rst_n = 1'b0;
+    if (test_name == "corereset") begin
+      // Assert rst_n in the cycle that a status read is passed to the core, which must then end with pslverr
+      fork
+        apb_access(1'b0, REG_STATUS, 32'h0, MUST_FAIL, data, got_error);
+        begin
+          wait (psel === 1'b1);
+          @(posedge pclk);
+          #(1.0);
+          rst_n = 1'b0;
+        end
+      join
+      $display("%0t: status read in flight at rst_n ended with pslverr %b", $time, got_error);
+    end else begin
+      @(posedge cclk);
+      #(1.3);
+      rst_n = 1'b0;
+    end
     $display("%0t: rst_n low for %0d cycles", $time, cycles);
     wait_cclk(cycles);
     #(2.2);
@@ -783,6 +797,23 @@ module shaula_eom_tb;
     if (status[7:4] !== sink.end_word[7:4])
       fail($sformatf("dropped mask %h in status, %h in the end-of-sweep word", status[7:4], sink.end_word[7:4]));
     read_fit_figures();
+    check_channel_status(sink.end_word);
+  endtask
+
+  // Every channel that ran the sweep to its end is ready, idle, with no bank held, and shows its last record's flags
+  task automatic check_channel_status(input logic [31:0] end_word);
+    logic [31:0] status;
+    for (int i = 0; i < CHANNELS; i++) begin
+      if (!end_word[8 + i] || end_word[4 + i])
+        continue;
+      apb_read(channel_register(i, CH_STATUS), status);
+      if ($isunknown(status) || status[3:0] !== 4'b0001 || status[31:12] !== '0 || status[7:6] !== '0)
+        fail($sformatf("CH_STATUS of channel %0d after the sweep is %08h, expected ready, idle and no full bank",
+                       i, status));
+      if (sink.last_fit[i][31:28] == 4'h1 && status[11:8] !== sink.last_fit[i][15:12])
+        fail($sformatf("CH_STATUS of channel %0d shows record flags %h, its last fit packet %08h has %h",
+                       i, status[11:8], sink.last_fit[i], sink.last_fit[i][15:12]));
+    end
   endtask
 
   // Conflict rules, tried while a user-pattern sweep replays
@@ -980,6 +1011,79 @@ module shaula_eom_tb;
     wait_ready(4'h8);
   endtask
 
+  // Start a sweep that gets no valid words and abort it, at once and then after refused CTRL writes
+  task automatic abort_sweeps();
+    logic [31:0] status;
+    logic [31:0] expected;
+    int aborts;
+    real deadline;
+
+    for (int i = 0; i < CHANNELS; i++)
+      lane_mute[i] = 1'b1;
+    expected = {4'hF, 16'd0, 4'(running_mask & enable_mask), 4'h0, 4'b0010};
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      aborts = sink.aborts;
+      sink.expect_range(sink.index, 0, 1'b1);
+      apb_write(REG_CTRL, (enable_mask << 4) | 1);
+      if (attempt == 1) begin
+        wait_cclk(400);
+        apb_write(REG_CTRL, (enable_mask ^ 4'h1) << 4, MUST_FAIL);
+        apb_write(REG_CTRL, enable_mask << 4, MUST_FAIL);
+        apb_write(REG_CODE_STEP, 32'h0000_0002, MUST_FAIL);
+      end
+      apb_write(REG_CTRL, (enable_mask << 4) | 2);
+      $display("%0t: abort written %s", $time, attempt ? string'("in the reference dwell") : string'("right after the start"));
+      deadline = $realtime + 20000.0;
+      while (sink.aborts == aborts && $realtime < deadline)
+        wait_cclk(16);
+      if (sink.aborts == aborts)
+        fail("no end-of-sweep word after the abort");
+      else if (sink.end_word !== expected)
+        fail($sformatf("end-of-sweep word after the abort is %08h, expected %08h", sink.end_word, expected));
+      read_status(status);
+      if (!status[STATUS_ABORTED] || status[STATUS_BUSY] || status[STATUS_DONE] || status[7:4] !== 4'h0)
+        fail($sformatf("status after the abort is %08h, expected aborted, not busy, none dropped", status));
+    end
+
+    // An abort while idle starts nothing
+    apb_write(REG_CTRL, (enable_mask << 4) | 2);
+    wait_cclk(50);
+    read_status(status);
+    if (status[STATUS_BUSY])
+      fail($sformatf("status %08h after an abort while idle is busy", status));
+    apb_expect(REG_CODE_STEP, config_value(REG_CODE_STEP), 32'hFF);
+  endtask
+
+  // Assert presetn while the core waits on a pattern write; the write stays done and the next accesses are served
+  task automatic apb_reset_during_channel_write();
+    apb_write(channel_register(0, CH_PAT_ADDR), 32'h0000_0020);
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = channel_register(0, CH_PAT_DATA);
+    pwdata = 32'hC3A5_5A3C;
+    expect_error = 1'b0;
+    expect_any = 1'b1;
+    @(posedge pclk);
+    #(1.0);
+    penable = 1'b1;
+    @(posedge pclk);
+    #(1.0);
+    presetn = 1'b0;
+    $display("%0t: presetn low while a pattern write waits on channel 0", $time);
+    wait_pclk(4);
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    presetn = 1'b1;
+    apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0021);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(channel_register(0, CH_PAT_DATA), 32'h0000_FFFF);
+    apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0022);
+  endtask
+
   // Checks made on the stream as received
   task automatic check_no_lock_beyond_swing();
     int checked;
@@ -1130,6 +1234,8 @@ module shaula_eom_tb;
       "smallrj": check_small_rj_invalid();
       "timeout": check_gate_timeout();
       "userpat": check_unchanged();
+      "corereset": abort_sweeps();
+      "apbreset": apb_reset_during_channel_write();
       "stoppedclk": begin
         pattern_write_loses_rxclk();
         sweep_with_reset_held();
