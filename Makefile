@@ -32,13 +32,14 @@ BLOCK_LIBS := $(BLOCK_LIBS_$(DESIGN))
 
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_VIEWS := constraints/$(DESIGN)_views.sdc
 SDC_ALL := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 
 # Stage scripts: a level's own file wins over the common one
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl)
 FLOW_SCRIPTS := $(sort $(wildcard flow/common/*.tcl flow/$(DESIGN)/*.tcl))
 
-export DESIGN BUILD SDC_FUNC SDC_SHIFT
+export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
@@ -85,31 +86,26 @@ $(eval $(call pnr_stage,floorplan,$(BUILD)/synth.v,flow/common/scan_swap.tcl $(w
 $(eval $(call pnr_stage,place,$(PLACE_INPUT),flow/common/scan_stitch.tcl))
 $(eval $(call pnr_stage,grt,$(BUILD)/place.odb,))
 
-# Abstract views for the level above: LEF, and Liberty by mode and corner, each in a session of its own
+# Abstract views for the level above: LEF, and Liberty per corner, each corner in a session of its own.
+# One view serves both modes, from constraints that clock every clock port and leave the mode free.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
+VIEW_INPUT ?= $(BUILD)/place.odb
 
-$(BUILD)/views.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$@,$(BUILD)/place.odb $(FLOW_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))
+$(BUILD)/views.sum: $(VIEW_INPUT) FORCE
+	$(call stamp,$@,$(VIEW_INPUT) $(FLOW_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))
 
-# Drop the driving cells, which write_timing_model would count into every arc
-$(VIEWS)/$(DESIGN)_func_views.sdc $(VIEWS)/$(DESIGN)_shift_views.sdc: $(VIEWS)/%_views.sdc: $(BUILD)/views.sum
-	@mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' constraints/$*.sdc > $@
-
-view_run = STAGE=views INPUT_DB=$(BUILD)/place.odb VIEW_DIR=$(VIEWS) $(call pnr_run,$(call stage_script,views),$(1))
+view_run = STAGE=views INPUT_DB=$(VIEW_INPUT) VIEW_DIR=$(VIEWS) $(call pnr_run,$(call stage_script,views),$(1))
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	VIEW=lef $(call view_run,$(LOGS)/views_lef.log)
 
-$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_shift_views.sdc
-	VIEW=lib VIEW_MODE=shift CORNER=$* VIEW_SDC=$< $(call view_run,$(LOGS)/views_shift_$*.log)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW=lib CORNER=$* VIEW_SDC=$(SDC_VIEWS) $(call view_run,$(LOGS)/views_$*.log)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func_views.sdc
-	VIEW=lib VIEW_MODE=func CORNER=$* VIEW_SDC=$< $(call view_run,$(LOGS)/views_func_$*.log)
-
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib)
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 # Picture of the placed level, drawn by OpenROAD from the DEF
 IMAGE := doc/images/$(DESIGN)_placed.png

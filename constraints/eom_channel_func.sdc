@@ -30,7 +30,9 @@ source /opt/signoff/sdc.tcl
 set rx_inputs [get_ports {rx_samples[*] rx_dwell}]
 set_input_delay -clock rxclk -max 3.3 $rx_inputs
 set_input_delay -clock rxclk -min 1.1 $rx_inputs
-set_output_delay -clock rxclk -max 3.1 [get_ports {rx_threshold[*]}]
+# Ask 0.2 ns more of the threshold outputs than the top's buffers need, because the top's late derate
+# scales the channel's arc again, and the arc must stay near 2.9 ns for the top's 2.9 ns output delay.
+set_output_delay -clock rxclk -max 3.3 [get_ports {rx_threshold[*]}]
 set_output_delay -clock rxclk -min 2.9 [get_ports {rx_threshold[*]}]
 
 # Channel bus on the south edge, counted from the mean cclk arrival at the port registers
@@ -42,29 +44,12 @@ set_input_delay {*}$cclk_outside -min 0.4 $bus_inputs
 set_output_delay {*}$cclk_outside -max 4.0 $bus_outputs
 set_output_delay {*}$cclk_outside -min 0.0 $bus_outputs
 
-# Scan ports, each on the clock of the tree that its chain runs in
-# Layout stitches the chains, so each port takes the clock of the flop at its end of the chain.
-# A port that reaches no flop yet is left out.
-proc chain_clock {pins} {
-    foreach pin $pins {
-        foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
-            if {[get_property $other is_register_clock]} { return [get_name [lindex [get_property $other clocks] 0]] }
-        }
-    }
-    return ""
-}
-foreach port [get_ports {scan_in[*]}] {
-    set clock [chain_clock [get_fanout -from $port -endpoints_only -flat]]
-    if {$clock eq ""} continue
-    set_input_delay {*}[at_mean_arrival $clock] -max 2.0 $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.4 $port
-}
-foreach port [get_ports {scan_out[*]}] {
-    set clock [chain_clock [get_fanin -to $port -startpoints_only -flat]]
-    if {$clock eq ""} continue
-    set_output_delay {*}[at_mean_arrival $clock] -max 2.0 $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $port
-}
+# Scan ports, on the clock of their chain's end flop
+set scan_input_min 0.4
+set scan_input_max 2.0
+set scan_output_min 0.0
+set scan_output_max 2.0
+source constraints/eom_channel_scan.sdc
 
 # Asynchronous resets
 set_input_delay -clock cclk 0.0 [get_ports rst_n]

@@ -56,9 +56,13 @@ foreach inst [$block getInsts] {
     dict set trees $root $edge [linsert $members end $inst]
 }
 
-# Share the chains out between trees, at most max_chain_length flops each
+# Count this level's own scan ports, from the first one that it stitches
+# A level whose lower scan ports serve hardened blocks sets scan_first_port before sourcing this file.
+set first_port [expr {[info exists scan_first_port] ? $scan_first_port : 0}]
 set chain_ports 0
-while {[$block findBTerm "scan_in\[$chain_ports\]"] ne "NULL"} { incr chain_ports }
+while {[$block findBTerm "scan_in\[[expr {$first_port + $chain_ports}]\]"] ne "NULL"} { incr chain_ports }
+
+# Share the chains out between trees, at most max_chain_length flops each
 set chain_counts {}
 set total_chains 0
 dict for {root edges} $trees {
@@ -135,7 +139,7 @@ proc drop_if_idle {net} {
 }
 
 # Wire each chain from its scan input through its flops to its scan output
-set index 0
+set index $first_port
 foreach entry $chains {
     lassign $entry root chain
     set input [$block findBTerm "scan_in\[$index\]"]

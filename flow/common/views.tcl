@@ -14,13 +14,24 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # Time this corner alone, from constraints without driving cells
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-set estimate $::env(FLOW_DIR)/$design/clock_estimate.tcl
-if {[file exists $estimate]} { source $estimate }
-estimate_parasitics -placement
 
-set mode $::env(VIEW_MODE)
-set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+# Take the built trees and extracted wires of a routed level, else the placed level's stand-in
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    set estimate $::env(FLOW_DIR)/$design/clock_estimate.tcl
+    if {[file exists $estimate]} { source $estimate }
+    estimate_parasitics -placement
+}
+
+set name ${design}_$corner
 write_timing_model -library_name $name -cell_name $design $view_dir/$name.lib
-log_step "wrote $view_dir/$name.lib"
+log_step "wrote $view_dir/$name.lib from a [expr {$routed ? "routed" : "placed"}] level"

@@ -12,6 +12,15 @@ source $::env(FLOW_DIR)/eom_channel/clock_estimate.tcl
 log_step "global placement"
 global_placement -timing_driven -routability_driven -density 0.65
 
+# Stand the rxclk test multiplexer at the rxclk pin
+# The front-end budgets count from that pin, so a long rxclk leg ahead of the tree would come out of
+# the threshold outputs' margin. The sclk leg from the south edge is long instead, at 40 ns.
+set block [ord::get_db_block]
+set mux [$block findInst u_rxclk_mux.u_cell]
+set pin_box [[lindex [[$block findBTerm rxclk] getBPins] 0] getBBox]
+$mux setLocation [expr {[$pin_box xMin] - [[$mux getMaster] getWidth] / 2}] [expr {[$pin_box yMin] - round(20 * [$block getDefUnits])}]
+$mux setPlacementStatus PLACED
+
 # Stitch the scan chains along the placed flops
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
