@@ -16,6 +16,7 @@ module eom_tb_front_end #(
   input  var real      period_ns,
   input  int           acquire_request,
   input  logic         mute,
+  input  logic         babble,
   input  int           settle_min,
   input  int           settle_max,
   input  int           gap_permille,
@@ -190,9 +191,10 @@ module eom_tb_front_end #(
     next_word = noise();
     next_dwell = 1'b0;
 
-    // Offer junk with a random gate while the sample side is in reset
-    if (mute) begin
+    // Offer junk with the gate low when muted, or high when babbling, whatever the code
+    if (mute || babble) begin
       code_seen = threshold;
+      next_dwell = babble;
       return;
     end
 

@@ -126,6 +126,7 @@ module shaula_eom_tb;
   // Front-end models, one per lane
   int     lane_acquire [CHANNELS] = '{0, 0, 0, 0};
   logic   lane_mute [CHANNELS] = '{0, 0, 0, 0};
+  logic   lane_babble [CHANNELS] = '{0, 0, 0, 0};
   int     lane_settle_min [CHANNELS] = '{2, 2, 2, 2};
   int     lane_settle_max [CHANNELS] = '{6, 6, 6, 6};
   int     lane_gap [CHANNELS] = '{0, 0, 0, 0};
@@ -145,6 +146,7 @@ module shaula_eom_tb;
       .period_ns       (period_ns),
       .acquire_request (lane_acquire[i]),
       .mute            (lane_mute[i]),
+      .babble          (lane_babble[i]),
       .settle_min      (lane_settle_min[i]),
       .settle_max      (lane_settle_max[i]),
       .gap_permille    (lane_gap[i]),
@@ -262,6 +264,7 @@ module shaula_eom_tb;
   string steps [$];
   int    sweeps_started = 0;
   int    reset_cycles = 16;
+  int    abort_delay = 960;
   logic [31:0] fit_words = '0;
   logic [31:0] fit_cycles = '0;
   longint cclk_cycles = 0;
@@ -1011,39 +1014,15 @@ module shaula_eom_tb;
     wait_ready(4'h8);
   endtask
 
-  // Start a sweep that gets no valid words and abort it, at once and then after refused CTRL writes
+  // Abort three sweeps: in the reference dwell after refused CTRL and code writes, while the first
+  // reference bank is read, and while the ring clear waits on a channel that lost rxclk
   task automatic abort_sweeps();
     logic [31:0] status;
     logic [31:0] expected;
+    logic [31:0] reference;
+    string where [3] = '{"in the reference dwell", "in the first bank read", "in the ring clear"};
     int aborts;
     real deadline;
-
-    for (int i = 0; i < CHANNELS; i++)
-      lane_mute[i] = 1'b1;
-    expected = {4'hF, 16'd0, 4'(running_mask & enable_mask), 4'h0, 4'b0010};
-    for (int attempt = 0; attempt < 2; attempt++) begin
-      aborts = sink.aborts;
-      sink.expect_range(sink.index, 0, 1'b1);
-      apb_write(REG_CTRL, (enable_mask << 4) | 1);
-      if (attempt == 1) begin
-        wait_cclk(400);
-        apb_write(REG_CTRL, (enable_mask ^ 4'h1) << 4, MUST_FAIL);
-        apb_write(REG_CTRL, enable_mask << 4, MUST_FAIL);
-        apb_write(REG_CODE_STEP, 32'h0000_0002, MUST_FAIL);
-      end
-      apb_write(REG_CTRL, (enable_mask << 4) | 2);
-      $display("%0t: abort written %s", $time, attempt ? string'("in the reference dwell") : string'("right after the start"));
-      deadline = $realtime + 20000.0;
-      while (sink.aborts == aborts && $realtime < deadline)
-        wait_cclk(16);
-      if (sink.aborts == aborts)
-        fail("no end-of-sweep word after the abort");
-      else if (sink.end_word !== expected)
-        fail($sformatf("end-of-sweep word after the abort is %08h, expected %08h", sink.end_word, expected));
-      read_status(status);
-      if (!status[STATUS_ABORTED] || status[STATUS_BUSY] || status[STATUS_DONE] || status[7:4] !== 4'h0)
-        fail($sformatf("status after the abort is %08h, expected aborted, not busy, none dropped", status));
-    end
 
     // An abort while idle starts nothing
     apb_write(REG_CTRL, (enable_mask << 4) | 2);
@@ -1051,6 +1030,63 @@ module shaula_eom_tb;
     read_status(status);
     if (status[STATUS_BUSY])
       fail($sformatf("status %08h after an abort while idle is busy", status));
+
+    expected = {4'hF, 16'd0, 4'(running_mask & enable_mask), 4'h0, 4'b0010};
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        lane_mute[i] = attempt != 1;
+        lane_babble[i] = attempt == 1;
+      end
+      aborts = sink.aborts;
+      sink.expect_range(sink.index, 0, 1'b1);
+      case (attempt)
+        0: begin
+          apb_write(REG_CTRL, (enable_mask << 4) | 1);
+          wait_cclk(400);
+          apb_write(REG_CTRL, (enable_mask ^ 4'h1) << 4, MUST_FAIL);
+          apb_write(REG_CTRL, enable_mask << 4, MUST_FAIL);
+          apb_write(REG_CODE_STEP, 32'h0000_0002, MUST_FAIL);
+        end
+
+        // Junk words end the reference dwell, and the first bank is read from about 850 to 1,100 cycles
+        // after the code moves, so the abort lands in the middle of that read
+        1: begin
+          reference = config_value(REG_CODE_REF);
+          apb_write(REG_CTRL, (enable_mask << 4) | 1);
+          wait (rx_threshold[0] === reference[7:0]);
+          $display("%0t: reference dwell on junk words", $time);
+          wait_cclk(abort_delay);
+        end
+
+        // Stop rxclk3 as the start goes out, so that the ring clear waits on channel 3
+        default: begin
+          fork
+            apb_write(REG_CTRL, (enable_mask << 4) | 1);
+            begin
+              wait (psel === 1'b1);
+              rx_run[3] = 1'b0;
+            end
+          join
+        end
+      endcase
+      apb_write(REG_CTRL, (enable_mask << 4) | 2);
+      $display("%0t: abort written %s", $time, where[attempt]);
+
+      deadline = $realtime + 20000.0;
+      while (sink.aborts == aborts && $realtime < deadline)
+        wait_cclk(16);
+      if (sink.aborts == aborts)
+        fail($sformatf("no end-of-sweep word after the abort %s", where[attempt]));
+      else if (sink.end_word !== expected)
+        fail($sformatf("end-of-sweep word after the abort %s is %08h, expected %08h", where[attempt],
+                       sink.end_word, expected));
+      read_status(status);
+      if (!status[STATUS_ABORTED] || status[STATUS_BUSY] || status[STATUS_DONE] || status[7:4] !== 4'h0)
+        fail($sformatf("status after the abort %s is %08h, expected aborted, not busy, none dropped",
+                       where[attempt], status));
+      rx_run[3] = 1'b1;
+      wait_ready(4'hF);
+    end
     apb_expect(REG_CODE_STEP, config_value(REG_CODE_STEP), 32'hFF);
   endtask
 
@@ -1082,6 +1118,28 @@ module shaula_eom_tb;
     apb_expect(REG_ID, ID_VALUE);
     apb_write(channel_register(0, CH_PAT_DATA), 32'h0000_FFFF);
     apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0022);
+  endtask
+
+  // Channel 3 finishes its reference dwell on junk and loses rxclk while its first bank is read, so it is dropped
+  task automatic sweep_drops_in_reference_read();
+    int packets;
+    lane_mute[3] = 1'b0;
+    lane_babble[3] = 1'b1;
+    packets = sink.ddj_packets;
+    fork
+      replay_sweep(32'hF000_0F81, 4'hF);
+      // The third DDJ packet leaves as the reader starts on channel 3, whose first bank takes 256 cycles
+      begin
+        wait (sink.ddj_packets == packets + 3);
+        wait_cclk(64);
+        rx_run[3] = 1'b0;
+        $display("%0t: rxclk3 stops while the first bank of channel 3 is read", $time);
+      end
+    join
+    lane_babble[3] = 1'b0;
+    lane_mute[3] = 1'b1;
+    rx_run[3] = 1'b1;
+    wait_ready(4'h8);
   endtask
 
   // Checks made on the stream as received
@@ -1183,6 +1241,7 @@ module shaula_eom_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("abort_delay=%d", abort_delay));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     // The gate time-out alone takes 419 us
@@ -1240,6 +1299,7 @@ module shaula_eom_tb;
         pattern_write_loses_rxclk();
         sweep_with_reset_held();
         sweep_loses_rxclk();
+        sweep_drops_in_reference_read();
       end
       default: ;
     endcase
