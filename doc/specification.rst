@@ -548,47 +548,57 @@ listed as offset, with that reason.
 Floorplan
 ---------
 
-Areas
-~~~~~
+Outline
+~~~~~~~
+
+The die is long and narrow, at 4:1. A strip of about 20 um along the north
+edge holds the top's port buffers. Below it the four channels stand in a row
+with 30.24 um gaps between them and 20.16 um strips at the east and west ends,
+and the top's own logic fills a strip along the south edge. For a channel of
+width *W* and height *H* the die is therefore
+
+* 4 *W* + 3 x 30.24 + 2 x 20.16 = 4 *W* + 131.04 um wide, and
+* *H* + *S* + about 22 um high, where *S* is the south strip.
+
+The south strip holds the top's cells at 50% utilization and its two SRAMs
+with their margins, about 0.50 / 0.50 + 0.083 = 1.08 mm2, so it is about
+200 um high for a die near 5,400 um wide. A die of 4:1 then needs
+4 *W* + 131 = 4 (*H* + 225), that is *W* = *H* + 192 um.
+
+Partition utilization is standard-cell and macro area over the partition's
+core area, and a channel is sized for 62%. The channel's area follows from its
+netlist, and its width from the SRAM stack and the two corridors beside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Cells
-     - Standard cells
-     - SRAM
-   * - channel
-     - about 27,000
-     - 0.50 mm2
-     - 3 x 0.0495 + 3 x 0.0963 = 0.437 mm2
-   * - top, own logic
-     - about 27,000
-     - 0.40 mm2
-     - 0.0281 + 0.0495 = 0.078 mm2
+   * - Figure
+     - Value
+   * - Standard cells, with scan flops
+     - 466,364 um2
+   * - SRAMs
+     - 437,265 um2
+   * - Core at 62%
+     - 1.457 mm2
+   * - SRAM stack
+     - 1,119.47 um wide
+   * - Corridors
+     - 100 um on each side
+   * - Channel
+     - 1,319.52 x 1,118.88 um
+   * - Die
+     - 5,409.12 x 1,345.68 um, 4.02:1
 
-Partition utilization is standard-cell and macro area over the partition's
-core area. At 62% a channel needs (0.50 + 0.437) / 0.62 = 1.51 mm2.
+The channel's width and height must satisfy *W* x *H* = 1.46 mm2 plus its
+margins and *W* = *H* + 192 um together, which gives *W* = 1,313 um and
+*H* = 1,121 um. The stack then leaves 97 um on each side, and the floorplan
+rounds the corridors up to 100 um. The height follows from 62% of the
+channel's netlist, so the figures above hold for the netlist at K = 1 and move
+slightly with the netlist until the outline is frozen.
 
-The channel's width follows from its SRAM stack. Each row of the stack pairs a
-two-port and a single-port macro, 702.8 + 416.6 = 1,119 um, and a corridor of
-90 um on each side gives 1,300 um. The height is then 1.51 mm2 / 1,300 um,
-about 1,160 um.
-
-The outline is long and narrow at 4:1. A 20 um strip along the north edge
-holds the top's port buffers. Below it the four channels stand in a row with
-30 um gaps between them, and the top's logic fills a strip along the south
-edge. The width is 4 x 1,300 + 3 x 30 = 5,290 um, and 20 um at each end makes
-5,330 um.
-
-The south strip is sized for the top's own cells at 60% utilization plus its
-two SRAMs with their margins. For 0.40 mm2 of cells that is
-0.40 / 0.60 + 0.083 = 0.75 mm2, or about 140 um over the 5,330 um width, and
-never less than the SRAM height plus 20 um. The height is then about
-20 + 1,160 + 145 = 1,325 um. The die is therefore about 5,330 x 1,330 um, 4:1.
-
-These are estimates. The outline is fixed at RTL freeze from the measured
-placed area.
+These figures come from the K = 1 channel netlist (26,423 cells) and the top's
+netlist with 500,549 um2 of cells. They were checked by a trial global route
+of the channel (run ch-outline-4to1), which had no overflow.
 
 Channel
 ~~~~~~~
@@ -599,27 +609,27 @@ rows can be entered only from its ends.
 
 The SRAMs form a stack in the south of the channel, centered, in three rows of
 one two-port macro to the west and one single-port macro to the east. Every
-row is flipped so that its pins face north into a pin channel of its own. The
-depth of a pin channel follows from its track count. A row brings about 160
-signal nets to its pins, and the pin channel is entered on Metal3 and Metal5,
-each with a 0.42 um pitch. A 60 um channel shared by two rows would offer about
-2 x 60 / 0.42 = 286 tracks for over 320 nets. A channel of its own must be at
-least 90 um deep, which gives about 430 tracks for 160 nets, and the floorplan
-uses 100 um. With 137.0 um rows the stack stands about
-3 x (137.0 + 100) = 711 um tall.
+row is flipped so that its pins face north into a pin channel of its own. A
+row brings about 160 signal nets to its pins, and the pin channel is entered
+on Metal3 and Metal5, each with a 0.42 um pitch. A 60 um channel shared by two
+rows would offer about 2 x 60 / 0.42 = 286 tracks for over 320 nets. Each pin
+channel is 120 um deep, and only a 30 um band along the pins takes cells (the
+read registers, address drivers and tie cells), so that other logic does not
+crowd the channel's mouths. With 137.0 um rows the stack stands about
+60 + 3 x 137.0 + 2 x 120 = 711 um tall, above a 60 um strip for the cclk-side
+logic next to the channel bus pins.
 
-The stack leaves a corridor of about 90 um on each side for north-south
-routing. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a corridor
-offers about 2 x 90 / 0.48 = 375 tracks. Two corridors share the roughly 490
-north-south nets that one corridor had to carry in a stack placed against the
-east edge, about 245 a side, or two thirds of the raw tracks. The corridors
-are kept free of the cclk-side logic, which sits in a strip of about 60 um
-along the south edge, below the stack and next to the channel bus pins.
+The stack leaves a corridor of 100 um on each side for north-south routing,
+kept free of cells. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a
+corridor offers about 2 x 100 / 0.48 = 415 tracks, or about 330 after the
+router's reserve. At K = 4 about 590 nets crossed the middle of the stack and
+needed corridors of 135 um. The K = 1 channel has fewer, and its trial global
+route has no overflow with 100 um corridors.
 
 The capture, pointer, recovery and pattern logic lies under the north pins,
-and the counters and correlator fill the about 385 um between them and the
-stack. A global-route trial of the channel comes before the outline is
-frozen.
+and the counters and correlator fill the space between them and the stack.
+The rxclk test multiplexer stands at the rxclk pin, so that the front-end
+budgets, which count from that pin, see no long wire ahead of the tree.
 
 Top
 ~~~

@@ -14,7 +14,7 @@ CHANNEL = {
     "max_utilization_pct": 70.0,
     "min_halo_um": 5.0,
     "min_pin_channel_um": 90.0,
-    "corridor_um": (130.0, 140.0),
+    "corridor_um": (95.0, 105.0),
     "corridor_balance_um": 1.0,
     "macro_orientation": "FS",
     "north_pins": r"^(rxclk|rx_rst_n|rx_samples\[\d+\]|rx_dwell|rx_threshold\[\d+\])$",

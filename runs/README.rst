@@ -79,3 +79,43 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - not run
      - 540,766
      - 
+   * - ch-k1-135
+     - eom_channel
+     - global route
+     - -0.012
+     - -0.012
+     - +0.176
+     - 0
+     - not run
+     - 494,252
+     - channel_outline.rst
+   * - ch-corridor-98
+     - eom_channel
+     - global route
+     - +0.073
+     - 0.000
+     - +0.147
+     - 6
+     - not run
+     - 496,975
+     - channel_outline.rst
+   * - ch-density-60
+     - eom_channel
+     - global route
+     - +0.073
+     - 0.000
+     - +0.147
+     - 6
+     - not run
+     - 496,975
+     - channel_outline.rst
+   * - ch-outline-4to1
+     - eom_channel
+     - global route
+     - +0.032
+     - 0.000
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - channel_outline.rst

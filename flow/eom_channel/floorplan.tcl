@@ -44,12 +44,11 @@ foreach row $rows {
 set stack_width [tcl::mathfunc::max {*}$row_widths]
 
 # Size the outline for 62% partition utilization
-# The width holds the SRAM stack and its two corridors. About 600 nets cross the middle of the stack,
-# and a corridor gives about 2.5 tracks per um on Metal2 and Metal4 after the router's reserve, so
-# each corridor is 135 um wide. The height follows from the netlist's cells, counted as scan flops,
-# and the SRAMs, so that the outline tracks the design until it is frozen.
+# The width holds the SRAM stack and its two corridors of 100 um, which makes the die 4:1 once four
+# channels stand in a row above the top's south strip. The height follows from the netlist's cells,
+# counted as scan flops, and the SRAMs.
 set utilization 0.62
-set corridor 135.0
+set corridor 100.0
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 set die_width [expr {ceil(($stack_width + 2 * $corridor) / $site_width) * $site_width}]
