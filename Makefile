@@ -43,7 +43,7 @@ export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place views grt image check check_bad clean FORCE
+.PHONY: all synth floorplan place views grt cts repair shift_hold route final gds image check check_bad clean FORCE
 all: place
 
 # Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
@@ -86,11 +86,27 @@ $(eval $(call pnr_stage,floorplan,$(BUILD)/synth.v,flow/common/scan_swap.tcl $(w
 $(eval $(call pnr_stage,place,$(PLACE_INPUT),flow/common/scan_stitch.tcl))
 $(eval $(call pnr_stage,grt,$(BUILD)/place.odb,))
 
+# Clock trees, timing repair in both modes, routing and the final database
+$(eval $(call pnr_stage,cts,$(BUILD)/place.odb,))
+$(eval $(call pnr_stage,repair,$(BUILD)/cts.odb,))
+$(eval $(call pnr_stage,shift_hold,$(BUILD)/repair.odb,))
+$(eval $(call pnr_stage,route,$(BUILD)/shift_hold.odb,))
+$(eval $(call pnr_stage,final,$(BUILD)/route.odb,))
+
+# GDS of the routed level, merged from the cells' layouts by KLayout
+PYTHON_EXE ?= python3
+GDS_BLOCKS_shaula_eom := build/eom_channel/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.py
+	@echo "GDS of $(DESIGN), log in $(LOGS)/gds.log"
+	$(PYTHON_EXE) flow/common/gds.py --def $(BUILD)/final.def --gds $@ $(addprefix --block ,$(GDS_BLOCKS_$(DESIGN))) > $(LOGS)/gds.log 2>&1
+
+gds: $(BUILD)/final.gds
+
 # Abstract views for the level above: LEF, and Liberty per corner, each corner in a session of its own.
 # One view serves both modes, from constraints that clock every clock port and leave the mode free.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_INPUT ?= $(BUILD)/place.odb
+VIEW_INPUT ?= $(BUILD)/final.odb
 
 $(BUILD)/views.sum: $(VIEW_INPUT) FORCE
 	$(call stamp,$@,$(VIEW_INPUT) $(FLOW_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))

@@ -19,10 +19,20 @@ foreach sram $srams {
     read_lef $pdk/sg13g2_sram/lef/$sram.lef
 }
 
-# Read the timing views of one corner
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-foreach sram $srams {
-    read_liberty $pdk/sg13g2_sram/lib/${sram}_[dict get $sram_corner_names $corner].lib
+# Read the timing views of one corner, or of each corner that a stage names in timing_corners
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach name $timing_corners {
+        read_liberty -corner $name $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $name].lib
+        foreach sram $srams {
+            read_liberty -corner $name $pdk/sg13g2_sram/lib/${sram}_[dict get $sram_corner_names $name].lib
+        }
+    }
+} else {
+    read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+    foreach sram $srams {
+        read_liberty $pdk/sg13g2_sram/lib/${sram}_[dict get $sram_corner_names $corner].lib
+    }
 }
 
 # Keep delay cells for hold and the plain clock gate out of repair

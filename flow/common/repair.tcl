@@ -1,0 +1,47 @@
+# Timing repair behind the clock trees
+
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+set level_views $::env(FLOW_DIR)/$design/block_views.tcl
+if {[file exists $level_views]} { source $level_views }
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mend slew and capacitance that the trees left, then setup
+log_step "design repair"
+repair_design
+detailed_placement
+estimate_parasitics -placement
+log_step "setup repair"
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+
+# Pad hold at the slow and fast corners, with delay cells allowed
+# The margin stands in for the routed wires to come, and covers the SRAM pins, whose hold is near 1 ns.
+estimate_parasitics -placement
+log_step "hold repair"
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Report the repaired design
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/repair_wns.txt
+report_tns -digits 3 >> $reports/repair_wns.txt
+report_worst_slack -min -digits 3 >> $reports/repair_wns.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/repair_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/repair_hold_paths.txt
+report_clock_latency > $reports/repair_latency.txt
+report_design_area > $reports/repair_area.txt
+log_step "repaired: [exec cat $reports/repair_wns.txt]"
+
+log_step "writing $::env(OUTPUT_DB)"
+write_db $::env(OUTPUT_DB)
