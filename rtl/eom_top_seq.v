@@ -129,10 +129,13 @@ module eom_top_seq #(
     wire       command_final = command_ref ? no_eye : (command_next > {1'b0, code_stop});
     wire       reader_final  = reader_ref ? no_eye : (reader_next > {1'b0, code_stop});
 
-    // Watch for lost channels outside the clear phases
-    wire clearing = (command_state == C_CLEAR) || (command_state == C_SETTLE)
-                    || (reader_state == R_ABORT) || (reader_state == R_ABORT_WAIT);
-    wire monitor  = sweep_busy && !clearing;
+    // Watch for lost channels outside the clear phases and before the end word
+    // A drop seen while draining would reach STATUS but not the end word, which is
+    // already being formed, so the drain counts as quiet too.
+    wire quiet   = (command_state == C_CLEAR) || (command_state == C_SETTLE)
+                   || (reader_state == R_ABORT) || (reader_state == R_ABORT_WAIT)
+                   || (reader_state == R_DRAIN);
+    wire monitor = sweep_busy && !quiet;
 
     // Decide whether the head bank of the reader's channel can be read now
     reg  [1:0] head_count;
