@@ -124,10 +124,10 @@ module eom_ch_pattern (
     reg  [3:0]  head_count;
     reg  [2:0]  issue_slot [0:1];
     reg  [1:0]  issue_live;
+    reg         restart_late;
+    reg  [7:0]  restart_addr;
+    reg  [63:0] window;
     wire        fetch;
-    wire [63:0] window;
-
-    assign window = {queue[head_count[2:0] + 3'd1], queue[head_count[2:0]]};
 
     // Track the checker state
     reg         write_pending;
@@ -410,10 +410,15 @@ module eom_ch_pattern (
 
     // Fetch ahead, and give the port to pattern writes
 
-    assign fetch = !write_pending & ((fetch_count - head_count) < 4'd8) & !queue_restart;
+    wire [7:0] fetch_now;
+    wire [7:0] fetch_step;
+
+    assign fetch = !write_pending & (restart_late | ((fetch_count - head_count) < 4'd8));
+    assign fetch_now = restart_late ? restart_addr : fetch_addr;
+    assign fetch_step = (fetch_now == last_word) ? 8'd0 : fetch_now + 8'd1;
     assign ram_enable = write_pending | fetch;
     assign ram_write = write_pending;
-    assign ram_addr = write_pending ? write_addr : fetch_addr;
+    assign ram_addr = write_pending ? write_addr : fetch_now;
     assign ram_wdata = write_data;
 
     always @(posedge clk or negedge rst_n) begin
@@ -441,14 +446,14 @@ module eom_ch_pattern (
             issue_live <= 2'b00;
         end else begin
             issue_live <= {issue_live[0], fetch};
-            if (queue_restart) begin
-                fetch_addr <= queue_start;
-                fetch_count <= 4'd0;
-                head_count <= 4'd0;
-                issue_live <= 2'b00;
+            if (restart_late) begin
+                fetch_addr <= fetch ? fetch_step : restart_addr;
+                fetch_count <= {3'd0, fetch};
+                head_count <= {3'd0, queue_advance};
+                issue_live <= {1'b0, fetch};
             end else begin
                 if (fetch) begin
-                    fetch_addr <= (fetch_addr == last_word) ? 8'd0 : fetch_addr + 8'd1;
+                    fetch_addr <= fetch_step;
                     fetch_count <= fetch_count + 4'd1;
                 end
                 if (queue_advance) begin
@@ -458,8 +463,44 @@ module eom_ch_pattern (
         end
     end
 
+    // Restart the queue one cycle after the decision, to keep the scan
+    // compare out of the path to the memory's address. The restart cycle
+    // fetches the first word itself, so that a scan from word 0 still finds
+    // both head words after four back-to-back valid words.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_late <= 1'b1;
+            restart_addr <= 8'd0;
+        end else begin
+            restart_late <= queue_restart;
+            restart_addr <= queue_start;
+        end
+    end
+
+    // Keep the two head words in a register of their own, taking a word
+    // that arrives in the same cycle straight from the memory
+    wire [2:0]  window_base;
+    wire [31:0] word0;
+    wire [31:0] word1;
+    wire [31:0] word2;
+    wire [2:0]  slot0;
+    wire [2:0]  slot1;
+    wire [2:0]  slot2;
+
+    assign window_base = restart_late ? 3'd0 : head_count[2:0];
+    assign slot0 = window_base;
+    assign slot1 = window_base + 3'd1;
+    assign slot2 = window_base + 3'd2;
+    assign word0 = (issue_live[1] & (issue_slot[1] == slot0)) ? ram_rdata : queue[slot0];
+    assign word1 = (issue_live[1] & (issue_slot[1] == slot1)) ? ram_rdata : queue[slot1];
+    assign word2 = (issue_live[1] & (issue_slot[1] == slot2)) ? ram_rdata : queue[slot2];
+
     always @(posedge clk) begin
-        issue_slot[0] <= fetch_count[2:0];
+        window <= queue_advance ? {word2, word1} : {word1, word0};
+    end
+
+    always @(posedge clk) begin
+        issue_slot[0] <= restart_late ? 3'd0 : fetch_count[2:0];
         issue_slot[1] <= issue_slot[0];
         if (issue_live[1]) begin
             queue[issue_slot[1]] <= ram_rdata;
