@@ -20,8 +20,9 @@ srams = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "
 # Read the DEF with the same LEF as layout, and the kit's layer map
 lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lef_files += [os.path.join(pdk, "sg13g2_sram", "lef", sram + ".lef") for sram in srams]
+# A relative path would count from the DEF's folder
 for block in args.block:
-    lef_files.append(os.path.join(os.path.dirname(block), "views", "eom_channel.lef"))
+    lef_files.append(os.path.abspath(os.path.join(os.path.dirname(block), "views", "eom_channel.lef")))
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -36,7 +37,7 @@ config.dbu = 0.001
 # Take every cell's layout from its GDS rather than from its LEF
 cell_gds = [os.path.join(pdk, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
 cell_gds += [os.path.join(pdk, "sg13g2_sram", "gds", sram + ".gds") for sram in srams]
-cell_gds += args.block
+cell_gds += [os.path.abspath(block) for block in args.block]
 config.macro_layout_files = cell_gds
 config.macro_resolution_mode = 2
 

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # Mend slew and capacitance that the trees left, then setup
 log_step "design repair"
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 estimate_parasitics -placement
 log_step "setup repair"

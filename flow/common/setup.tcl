@@ -35,6 +35,11 @@ if {[info exists timing_corners]} {
     }
 }
 
+# Take the layout tool's own options, which its folder keeps
+set repair_design_options {}
+set cts_options {}
+if {[file exists tools/layout_options.tcl]} { source tools/layout_options.tcl }
+
 # Keep delay cells for hold and the plain clock gate out of repair
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_IOPad*}
 

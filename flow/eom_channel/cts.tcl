@@ -37,9 +37,8 @@ log_step "[llength $rxclk_srams] SRAM clock pins on rxclk and [llength $cclk_sra
 # Build the register trees
 # The views' constraints clock rxclk, sclk and cclk at once with test_mode free, so the tree behind
 # the multiplexer serves both modes and the sclk leg from the south edge is buffered too.
-# The skew bound keeps the builder from spending skew on paths.
 log_step "clock tree synthesis"
-clock_tree_synthesis -max_skew 0.25 -sink_clustering_size 8 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -27,7 +27,7 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # Buffer high fanout nets, scan_en among them
 log_step "design repair"
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 
 # Repair setup on the placement

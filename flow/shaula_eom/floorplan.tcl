@@ -1,7 +1,7 @@
 # Floorplan of the top
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_verilog $::env(INPUT_DB)
 link_design shaula_eom
 read_sdc $::env(SDC_FUNC)
@@ -74,6 +74,12 @@ foreach inst [list $stage_ram $qtable_ram] {
 }
 set south_rows [expr {int(ceil(($cell_area / 0.50 + $sram_area) / ($die_width * $row_height)))}]
 set south_rows [expr {max($south_rows, int(ceil(($sram_height + 20.0) / $row_height)))}]
+
+# Take the rest of a 4:1 die into the south strip
+# The channels are sized at 62% partition utilization, so the strip's height is what sets the
+# aspect. The room left over goes to the hub's east-west wires, which crowd the strip.
+set aspect_rows [expr {round(($die_width / 4.0 - $channel_height - $north_strip) / $row_height)}]
+set south_rows [expr {max($south_rows, $aspect_rows)}]
 set south_strip [expr {$south_rows * $row_height}]
 log_step [format "floorplan: %.0f um2 of cells, south strip of %d rows (%.2f um)" $cell_area $south_rows $south_strip]
 
@@ -123,9 +129,21 @@ foreach name $channels {
 # Remove rows under the macros, with a margin around the SRAMs
 cut_rows -halo_width_x 5 -halo_width_y 5
 
-# Keep cells out of the channel band, so that the top's logic stays in its strips
+# Remove row pieces left in the strips beside the channels' margins, which no strap pair can reach
+set short_rows 0
 set band_bottom [expr {round($south_strip * $dbu)}]
 set band_top [expr {round(($south_strip + $channel_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+  if {[$box xMax] - [$box xMin] < round(60.0 * $dbu)} {
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+log_step "floorplan: $short_rows row pieces under 60 um removed"
+
+# Keep cells out of the channel band, so that the top's logic stays in its strips
 odb::dbBlockage_create $block 0 $band_bottom [[$block getDieArea] xMax] $band_top
 
 # Save the floorplan

@@ -1,7 +1,7 @@
 # Trial global route of the top
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl

@@ -1,7 +1,7 @@
 # Power grid of the top
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_db $::env(INPUT_DB)
 
 # Connect every supply pin
@@ -21,15 +21,14 @@ set channel_top [expr {[[[$block findInst u_channel0] getBBox] yMax] / double($d
 # TopMetal2 straps run the whole length. One pair is set over the north strip,
 # whose rails have no other way to the grid.
 # Offsets count to the centre of the first strap.
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set top1_offset [expr {($die_width - 30.0 * floor(($die_width - 20.0) / 30.0)) / 2.0}]
+source $::env(FLOW_DIR)/$::env(DESIGN)/straps.tcl
 set top2_pitch 40.0
 set top2_width 6.0
 set top2_spacing 4.0
 set top2_offset [expr {fmod($channel_top + 2.0 + $top2_width / 2.0, $top2_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 26.0 -pitch 60.0 -offset $top1_offset
+add_pdn_stripe -grid top -layer TopMetal1 -width $top1_width -spacing $top1_spacing -pitch $top1_pitch -offset $top1_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $top2_width -spacing $top2_spacing \
   -pitch $top2_pitch -offset $top2_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -1,7 +1,7 @@
 # Pins of the top
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FUNC)
 
@@ -88,10 +88,17 @@ dict for {index ports} $channel_scan {
 }
 set_io_pin_constraint -pin_names $own_scan -region bottom:[expr {$centre - 300}]-[expr {$centre - 245}]
 
+# Keep pins off the grid's via stacks on the bottom rail, under every TopMetal1 strap
+source $::env(FLOW_DIR)/$::env(DESIGN)/straps.tcl
+set strap_gaps {}
+for {set x $top1_offset} {$x < [expr {[$die xMax] / double($dbu)}]} {set x [expr {$x + $top1_pitch / 2.0}]} {
+  lappend strap_gaps -exclude bottom:[expr {$x - $top1_width}]-[expr {$x + $top1_width}]
+}
+
 # Keep pins off the SRAMs' edge
 place_pins -hor_layers Metal3 -ver_layers Metal4 -exclude left:* -exclude right:* \
   -exclude bottom:[expr {$stage_left - 2}]-[expr {$stage_right + 2}] \
-  -exclude bottom:[expr {$qtable_left - 2}]-[expr {$qtable_right + 2}]
+  -exclude bottom:[expr {$qtable_left - 2}]-[expr {$qtable_right + 2}] {*}$strap_gaps
 
 # Save the pins
 write_db $::env(OUTPUT_DB)

@@ -1,7 +1,7 @@
 # Placement of the top
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/channel.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -107,7 +107,7 @@ foreach entry $read_registers {
 # Buffer high fanout nets, scan_en among them
 log_step "design repair"
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 
 # Repair setup on the placement
@@ -128,7 +128,6 @@ report_checks -path_delay max -group_path_count 20 -digits 3 -fields {fanout cap
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold_paths.txt
 report_design_area > $reports/place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_failing_paths -max_count 40 -format tsv -file $reports/place_failing.tsv
 log_step "placed: [exec cat $reports/place_wns.txt]"
 
 # Save the placement, with a DEF for the picture and for sign-off
