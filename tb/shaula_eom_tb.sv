@@ -1142,6 +1142,133 @@ module shaula_eom_tb;
     wait_ready(4'h8);
   endtask
 
+  // In test mode only rst_n resets, and not while scan_en is high
+  task automatic test_mode_resets();
+    logic [7:0] codes [CHANNELS];
+    int moved;
+
+    for (int i = 0; i < CHANNELS; i++)
+      lane_mute[i] = 1'b1;
+    moved = 0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      codes[i] = rx_threshold[i];
+      if (codes[i] !== 8'h80)
+        moved++;
+    end
+    if (moved == 0)
+      fail("every threshold is at its reset code, so a reset in test mode cannot be seen");
+
+    @(negedge sclk);
+    test_mode = 1'b1;
+    $display("%0t: test mode, front-end resets and presetn asserted", $time);
+    rx_rst_n = '0;
+    presetn = 1'b0;
+    repeat (4) @(posedge sclk);
+    check_codes(codes, "front-end resets in test mode");
+    rx_rst_n = '1;
+    presetn = 1'b1;
+
+    // The APB side runs on sclk in test mode
+    repeat (4) @(posedge sclk);
+    sclk_id_read();
+
+    @(negedge sclk);
+    scan_en = 1'b1;
+    rst_n = 1'b0;
+    $display("%0t: rst_n asserted while scan_en is high", $time);
+    repeat (4) @(posedge sclk);
+    check_codes(codes, "rst_n with scan_en high");
+
+    @(negedge sclk);
+    scan_en = 1'b0;
+    $display("%0t: rst_n asserted with scan_en low", $time);
+    repeat (2) @(posedge sclk);
+    for (int i = 0; i < CHANNELS; i++)
+      codes[i] = 8'h80;
+    check_codes(codes, "rst_n in test mode");
+    if (res_valid !== 1'b0)
+      fail($sformatf("res_valid is %b with rst_n asserted in test mode", res_valid));
+
+    @(negedge sclk);
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    wait_pclk(4);
+  endtask
+
+  task automatic sclk_id_read();
+    int cycles;
+    #(1.0);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = REG_ID;
+    expect_any = 1'b1;
+    @(posedge sclk);
+    #(1.0);
+    penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge sclk);
+      cycles++;
+    end while (pready !== 1'b1 && cycles < 8);
+    if (pready !== 1'b1 || prdata !== ID_VALUE)
+      fail($sformatf("ID read on sclk in test mode: pready %b after %0d cycles, prdata %08h", pready, cycles, prdata));
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    expect_any = 1'b0;
+    @(posedge sclk);
+  endtask
+
+  // Reset lanes 0 and 1 with their rxclk stopped, since every reset is asserted asynchronously
+  task automatic resets_without_clock();
+    for (int i = 0; i < CHANNELS; i++)
+      lane_mute[i] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      if (rx_threshold[i] === 8'h80)
+        fail($sformatf("rx%0d_threshold is at its reset code, so its reset cannot be seen", i));
+      rx_run[i] = 1'b0;
+      #(2 * period_ns);
+      rx_rst_n[i] = 1'b0;
+      #(1.0);
+      if (rx_threshold[i] !== 8'h80)
+        fail($sformatf("rx%0d_threshold is %02h with rx%0d_rst_n low and rxclk%0d stopped", i, rx_threshold[i], i, i));
+      $display("%0t: rx%0d_rst_n acts with rxclk%0d stopped", $time, i, i);
+      rx_rst_n[i] = 1'b1;
+      rx_run[i] = 1'b1;
+    end
+  endtask
+
+  function automatic void check_codes(input logic [7:0] codes [CHANNELS], input string what);
+    for (int i = 0; i < CHANNELS; i++)
+      if (rx_threshold[i] !== codes[i])
+        fail($sformatf("rx%0d_threshold is %02h after %s, expected %02h", i, rx_threshold[i], what, codes[i]));
+  endfunction
+
+  // An ID read whose setup phase lasts two cycles, and an ID write
+  task automatic slow_setup_access();
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = REG_ID;
+    expect_error = 1'b0;
+    expect_any = 1'b0;
+    wait_pclk(2);
+    #(1.0);
+    penable = 1'b1;
+    do
+      @(posedge pclk);
+    while (pready !== 1'b1);
+    if (prdata !== ID_VALUE || pslverr !== 1'b0)
+      fail($sformatf("ID read with a long setup phase gave %08h, pslverr %b", prdata, pslverr));
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_end_time = $realtime;
+    apb_write(REG_ID, 32'h1234_5678, MUST_FAIL);
+    apb_expect(REG_ID, ID_VALUE);
+  endtask
+
   // Checks made on the stream as received
   task automatic check_no_lock_beyond_swing();
     int checked;
@@ -1289,7 +1416,12 @@ module shaula_eom_tb;
         if (real'(fit_words) < real'(fit_cycles))
           fail($sformatf("fitter took %0d words in %0d cycles with banks back to back", fit_words, fit_cycles));
       end
-      "thresholds": check_no_lock_beyond_swing();
+      "thresholds": begin
+        check_no_lock_beyond_swing();
+        slow_setup_access();
+        resets_without_clock();
+        test_mode_resets();
+      end
       "smallrj": check_small_rj_invalid();
       "timeout": check_gate_timeout();
       "userpat": check_unchanged();
