@@ -315,7 +315,7 @@ number of consecutive bits ``e[k-1], e[k-2], ...`` equal to ``e[k-1]``, at most 
 
 ``class(k) = min(r, K) - 1``
 
-So with ``K = 4`` the classes are runs of 1, 2, 3 and 4 or more. ``K = 1`` gives one class. The
+So with ``K = 4`` the classes would be runs of 1, 2, 3 and 4 or more. ``K = 1``, as built, gives one class. The
 class needs the last ``K`` expected bits, which a 5-bit history across words provides for any
 ``K`` up to 5.
 
@@ -331,7 +331,7 @@ and an error counter never exceeds the UI counter of its class.
 Eye-map record
 --------------
 
-An eye dwell writes one record of ``16 * K + K + 1`` words (69 at ``K = 4``) from word 0 of a bank.
+An eye dwell writes one record of ``16 * K + K + 1`` words (18 at ``K = 1`` as built, 86 at ``K = 5``) from word 0 of a bank.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ An eye dwell writes one record of ``16 * K + K + 1`` words (69 at ``K = 4``) fro
    * - Bits
      - Field
    * - [31]
-     - every counting word was enabled
+     - the dwell ran to its last counting word and every counting word was enabled (never set with a gate time-out)
    * - [30]
      - at least one counting word was enabled
    * - [29]

@@ -535,7 +535,7 @@ Bank contents
 ~~~~~~~~~~~~~
 
 ``cb_rd_data`` returns words of the head bank. An eye dwell's bank holds a
-record of 16K + K + 1 words, 69 at K = 4, from word 0:
+record of 16K + K + 1 words, 18 at K = 1 as built, from word 0:
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +557,7 @@ record of 16K + K + 1 words, 69 at K = 4, from word 0:
    * - Bits
      - Field
    * - [31]
-     - every counting word was enabled
+     - the dwell ran to its last counting word and every counting word was enabled (never with a gate time-out)
    * - [30]
      - at least one counting word was enabled
    * - [29]

@@ -58,8 +58,9 @@ placed four times in the top, ``shaula_eom``, as ``u_channel0`` to
 ``u_channel3`` from west to east, all in R0. Channel *i* serves lane *i*, and
 its front-end ports ``rx<i>_*`` lie on the north edge directly above it.
 
-The channel has one sizing parameter, ``K``, the number of error classes. It is
-4 and can be set from 1 to 5. It is a default parameter of ``eom_channel`` and
+The channel has one sizing parameter, ``K``, the number of error classes. It can
+be set from 1 to 5 and is built at 1, the value that brings the channel nearest
+its planned 27,000 cells (4 was planned). It is a default parameter of ``eom_channel`` and
 is never overridden at instantiation, so the four placements are one hardened
 view.
 
@@ -279,7 +280,7 @@ The sample side runs on rxclk. Its pipeline, from the pins, is as follows.
    together with the compared-UI count of each class.
 7. Dump. At the end of a dwell the counters are written into a free eye-map
    bank, one word per cycle, behind a header, and then cleared. A record holds
-   16K + K + 1 words, 69 at K = 4 and at most 86 at K = 5, so one bank of 256
+   16K + K + 1 words, 18 at K = 1 and at most 86 at K = 5, so one bank of 256
    words holds one threshold step for any K.
 8. Jitter correlator. Edge positions are accumulated by the 8 preceding bits
    in ``u_corr_ram0`` (edge count) and ``u_corr_ram1`` (signed position sum).

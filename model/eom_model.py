@@ -39,7 +39,7 @@ def lfsr_step(state):
 
 class ChannelConfig:
     def __init__(self, pattern=5, gain_p=7, gain_i=6, dwell=1 << 20, settle=256,
-                 user_pattern=None, k_classes=4):
+                 user_pattern=None, k_classes=1):
         self.pattern = pattern
         self.gain_p = gain_p
         self.gain_i = gain_i
@@ -140,7 +140,7 @@ class SampleSide:
             return self.copy_correlator()
         k = self.k
         header = (dwell['code'] << 16) | k
-        if dwell['counting_words'] > 0 and dwell['enabled_words'] == dwell['counting_words']:
+        if not timeout and dwell['counting_words'] > 0 and dwell['enabled_words'] == dwell['counting_words']:
             header |= 1 << 31
         if dwell['enabled_words'] > 0:
             header |= 1 << 30

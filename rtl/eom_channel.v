@@ -1,7 +1,7 @@
 // Eye capture channel
 
 module eom_channel #(
-    parameter K = 4
+    parameter K = 1
 ) (
     // North edge
     input  wire         rxclk,

@@ -48,7 +48,7 @@ module shaula_eom (
 );
 
     // Classes per channel, the default of eom_channel, which sets the record length
-    localparam K = 4;
+    localparam K = 1;
 
     // Select the test clock at the pins and release each domain's reset
     wire core_clk;
