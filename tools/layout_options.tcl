@@ -6,3 +6,6 @@ set repair_design_options {-case_ports}
 
 # Bound the tree builder's skew, which it would else spend on data paths
 set cts_options {-max_skew 0.3}
+
+# Keep a buffer of its own at every port through all repairs
+set_opt_config -keep_port_buffers 1
