@@ -8,4 +8,4 @@ set repair_design_options {-case_ports}
 set cts_options {-max_skew 0.3}
 
 # Keep a buffer of its own at every port through all repairs
-set_opt_config -keep_port_buffers 1
+set opt_config_options {-keep_port_buffers 1}
