@@ -1,0 +1,85 @@
+# Channel partition sign-off
+
+include = "signoff/eom_channel.limits.toml"
+design = "designs/eom_channel.json"
+
+[files]
+synth = "build/eom_channel/synth.v"
+def = "build/eom_channel/final.def"
+gds = "build/eom_channel/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The top's Q table, which the channel's bench builds with the rest of the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eom_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eom_channel_shift.sdc"]
+
+# Front end, timed at the pins since rxclk arrives with the data
+[[timing.port]]
+name = ["rx_samples*", "rx_dwell"]
+modes = ["func"]
+input_ns = [1.1, 3.3]
+against = "pin"
+
+[[timing.port]]
+name = "rx_threshold*"
+modes = ["func"]
+output_ns = [2.9, 3.1]
+against = "pin"
+
+# Channel bus, from the mean cclk arrival at the port registers
+[[timing.port]]
+name = ["cb_req", "cb_write", "cb_addr*", "cb_wdata*", "cb_start", "cb_code*", "cb_ref", "cb_clear", "cb_free", "cb_rd", "cb_rd_addr*"]
+modes = ["func"]
+input_ns = [0.4, 4.0]
+
+[[timing.port]]
+name = ["cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Scan ports in functional mode, on the clock of their chain's end flop
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.4, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan shift
+[[timing.port]]
+name = ["scan_in*", "rx_samples*", "rx_dwell", "cb_req", "cb_write", "cb_addr*", "cb_wdata*", "cb_start", "cb_code*", "cb_ref", "cb_clear", "cb_free", "cb_rd", "cb_rd_addr*"]
+modes = ["shift"]
+input_ns = [1.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*", "rx_threshold*", "cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
