@@ -148,3 +148,6 @@ FORCE:
 
 # Verification beside the testbench
 include tests/tests.mk
+
+# Continuous integration and sign-off
+include ci.mk
