@@ -45,3 +45,44 @@ set_output_delay {*}$sclk_outside -min 0.0 $strobed_outputs
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of rst_n for the same reason.
 set_false_path -hold -from [get_ports rst_n]
+
+# APB bridge crossings
+# scan_en makes every flop load its scan input in this mode, so no path of the bridge between the
+# pclk and cclk trees is ever taken. The kit's scan flops keep their D checks, so each crossing keeps
+# its functional bound, and ends at functional inputs so that the scan paths into the same flops
+# keep their hold checks.
+proc functional_ends {} {
+    set ends {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] ni {SCD SCE RESET_B}} { lappend ends $pin }
+    }
+    return $ends
+}
+# Bound the request toggle into its synchronizer.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.req_toggle*}] -to [get_pins {u_apb.u_regs.u_req_sync.stage1*/D}]
+# Drop the hold check of the request toggle for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.req_toggle*}] -to [get_pins {u_apb.u_regs.u_req_sync.stage1*/D}]
+# Bound the APB side's link level into its synchronizer.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.u_alive_sync.stage2*}] -to [get_pins {u_apb.u_regs.u_link_sync.stage1*/D}]
+# Drop the hold check of the link level for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.u_alive_sync.stage2*}] -to [get_pins {u_apb.u_regs.u_link_sync.stage1*/D}]
+# Bound the held request, which the core side reads only after the toggle.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_apb.u_port.req_write* u_apb.u_port.req_addr* u_apb.u_port.req_wdata*}] -to [functional_ends]
+# Drop the hold check of the held request for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_port.req_write* u_apb.u_port.req_addr* u_apb.u_port.req_wdata*}] -to [functional_ends]
+# Bound the acknowledge toggle into its synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.ack_toggle*}] -to [get_pins {u_apb.u_port.u_ack_sync.stage1*/D}]
+# Drop the hold check of the acknowledge toggle for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.ack_toggle*}] -to [get_pins {u_apb.u_port.u_ack_sync.stage1*/D}]
+# Bound the core's alive level into its synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.alive_stretch[7]*}] -to [get_pins {u_apb.u_port.u_alive_sync.stage1*/D}]
+# Drop the hold check of the alive level for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.alive_stretch[7]*}] -to [get_pins {u_apb.u_port.u_alive_sync.stage1*/D}]
+# Bound the sweep busy level into its synchronizer.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_seq.sweep_busy*}] -to [get_pins {u_apb.u_port.u_busy_sync.stage1*/D}]
+# Drop the hold check of the busy level for the same reason.
+set_false_path -hold -from [get_cells {u_seq.sweep_busy*}] -to [get_pins {u_apb.u_port.u_busy_sync.stage1*/D}]
+# Bound the held answer, which the APB side reads only after the acknowledge.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_apb.u_regs.ack_rdata* u_apb.u_regs.ack_err*}] -to [functional_ends]
+# Drop the hold check of the held answer for the same reason.
+set_false_path -hold -from [get_cells {u_apb.u_regs.ack_rdata* u_apb.u_regs.ack_err*}] -to [functional_ends]

@@ -1,4 +1,4 @@
-# Early SRAM clock taps
+# Early clock taps
 
 # Late arrival of a clock pin's active edge
 # The earlier of the two edges is the one that the source's rising edge causes, so inverted clock
@@ -22,9 +22,9 @@ proc register_arrival {root_name} {
     return [expr {$total / $count}]
 }
 
-# Hang SRAM clock pins on a branch of their own from the tree's root net
+# Hang clock pins on a branch of their own from the tree's root net
 # The branch buffer stands at the middle of the pins. Delay cells then go either in front of the
-# register tree or in front of the branch, until the SRAMs lead the registers by the offset.
+# register tree or in front of the branch, until the pins lead the registers by the offset.
 proc tap_early {root_name pins offset name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -55,7 +55,7 @@ proc tap_early {root_name pins offset name} {
         set registers [register_arrival $root_name]
         set srams [tcl::mathfunc::max {*}[lmap pin $sram_pins { clock_arrival $pin }]]
         set lead [expr {$registers - $srams}]
-        log_step [format "%s: registers at %.3f ns, SRAMs at %.3f ns, lead %.3f ns" $name $registers $srams $lead]
+        log_step [format "%s: registers at %.3f ns, tapped pins at %.3f ns, lead %.3f ns" $name $registers $srams $lead]
         if {abs($lead - $offset) <= 0.15} return
 
         # Delay the registers when the lead is short, else the SRAM branch
@@ -78,5 +78,5 @@ proc tap_early {root_name pins offset name} {
         detailed_placement
         estimate_parasitics -placement
     }
-    error "$name: SRAM lead did not settle near $offset ns"
+    error "$name: lead did not settle near $offset ns"
 }

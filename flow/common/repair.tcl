@@ -6,6 +6,7 @@ set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
 
 read_db $::env(INPUT_DB)
+apply_tool_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -18,7 +19,7 @@ repair_design {*}$repair_design_options
 detailed_placement
 estimate_parasitics -placement
 log_step "setup repair"
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 
 # Pad hold at the slow and fast corners, with delay cells allowed

@@ -6,6 +6,7 @@ set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
 
 read_db $::env(INPUT_DB)
+apply_tool_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -34,7 +35,7 @@ log_step "globally routed: [exec cat $reports/route_grt_wns.txt]"
 # Repair timing on the global routes
 log_step "setup and hold repair on global routes"
 unset_dont_use sg13g2_dlygate*
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental

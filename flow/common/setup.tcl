@@ -38,7 +38,13 @@ if {[info exists timing_corners]} {
 # Take the layout tool's own options, which its folder keeps
 set repair_design_options {}
 set cts_options {}
+set opt_config_options {}
 if {[file exists tools/layout_options.tcl]} { source tools/layout_options.tcl }
+
+# Apply the tool's own repair settings, once a design is loaded
+proc apply_tool_settings {} {
+    if {[llength $::opt_config_options]} { set_opt_config {*}$::opt_config_options }
+}
 
 # Keep delay cells for hold and the plain clock gate out of repair
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_IOPad*}

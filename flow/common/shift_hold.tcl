@@ -6,6 +6,7 @@ set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
 
 read_db $::env(INPUT_DB)
+apply_tool_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
 source $platform/setRC.tcl

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 
 read_db $::env(INPUT_DB)
+apply_tool_settings
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 
@@ -23,6 +24,18 @@ $mux setPlacementStatus PLACED
 
 # Stitch the scan chains along the placed flops
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# Buffer every port, the clocks and test controls too
+# buffer_ports leaves out clocks and inputs under case analysis, which get one by hand.
+buffer_ports -buffer_cell sg13g2_buf_4
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+}
 
 # Buffer high fanout nets, scan_en among them
 log_step "design repair"

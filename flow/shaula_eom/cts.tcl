@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 source $::env(FLOW_DIR)/common/clock_taps.tcl
 
 read_db $::env(INPUT_DB)
+apply_tool_settings
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 read_db $::env(INPUT_DB)
+apply_tool_settings
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -51,7 +52,6 @@ global_placement -timing_driven -density 0.65
 odb::dbBlockage_destroy $north_blockage
 
 # Buffer every port, the clocks and test controls too
-set_opt_config -keep_port_buffers 1
 buffer_ports -buffer_cell sg13g2_buf_4
 set buffered 0
 foreach bterm [$block getBTerms] {
