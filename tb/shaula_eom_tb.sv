@@ -1105,7 +1105,9 @@ module shaula_eom_tb;
     @(posedge pclk);
     #(1.0);
     penable = 1'b1;
-    @(posedge pclk);
+
+    // Wait two cycles, so that the core has surely taken the write, which lasts over 80 ns at the channel
+    wait_pclk(2);
     #(1.0);
     presetn = 1'b0;
     $display("%0t: presetn low while a pattern write waits on channel 0", $time);
