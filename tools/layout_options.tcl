@@ -4,8 +4,9 @@
 # their loads
 set repair_design_options {-case_ports}
 
-# Bound the tree builder's skew, which it would else spend on data paths
-set cts_options {-max_skew 0.3}
+# Build balanced trees with no skew on purpose, which later timing repairs then keep as built, so
+# that the early clock taps set after the tree keep their lead
+set cts_options {-max_skew 0}
 
 # Keep a buffer of its own at every port through all repairs
 set opt_config_options {-keep_port_buffers 1}
