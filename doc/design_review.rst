@@ -5,14 +5,17 @@ The plan was reviewed before any design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below comes with the case that fails, and the
-specification carries every fix. No requirement was eased. A second reading of the plan
-later added the cases DR2-1 to DR2-6, and the changes made since the plan
-are listed at the end with their reasons.
+specification carries every fix. No requirement was eased. A second reading of
+the plan added the cases DR2-1 to DR2-6. Every later change of the
+architecture was checked in the same way, and the changes are listed at the
+end with the case that was worked through for each.
 
-The last column names the check that covers each finding: a testbench run
-(``+test=NAME``), the model self-test, or a stage or run of the flow. Whether
-it passes is recorded with the runs, not here. A finding without a check says
-so.
+The last column names the check that covers each finding and says whether it
+passes. A bench run is named by its ``+test`` argument. All twelve runs of the
+testbench pass at commit 3529258 and at every later commit, and the model
+self-test passes. A flow run is named as in the table of runs, where its
+record gives the figures. Where no check exists, or a check has not run, the
+row says so.
 
 Findings
 --------
@@ -35,8 +38,8 @@ Findings
      - The error ratio is formed in the log domain with no division per word.
        A divider pipelined for one division per cycle solves a record while
        the next one is read.
-     - Bench runs ``workload`` and ``b2b``, which print
-       ``fit_words_per_cycle``.
+     - Bench runs ``workload`` and ``b2b`` pass, each with
+       ``fit_words_per_cycle`` of 1.000.
    * - DR-2
      - A stepped threshold moves rising edges late and falling edges early.
        Summed over a sweep, the correlator reports about 40 ps of DDJ on a
@@ -46,17 +49,17 @@ Findings
        falling edges weigh equally in the phase detector. Counting needs
        pointer and pattern lock after a settle interval, and the record
        header reports lock.
-     - Bench run ``thresholds`` (no ISI, codes beyond the swing on both
-       sides, DDJ equal to the model's, no lock beyond the swing).
+     - Bench run ``thresholds`` passes (no ISI, codes beyond the swing on
+       both sides, DDJ equal to the model's, no lock beyond the swing).
    * - DR-3
      - The correlator's rotating UI index repeats every 128 bits, so with an
        8192-bit user pattern at 0 ppm only 144 of 256 histories are ever
        sampled.
      - serious
      - The UI is chosen by an LFSR, with the same rule in the model.
-     - Bench run ``userpat`` (8192, 1024 and 96 bits at 0 ppm). It compares
-       the DDJ packets, which carry the histories seen and used, and not
-       each history's count.
+     - Bench run ``userpat`` passes (8192, 1024 and 96 bits at 0 ppm). It
+       compares the DDJ packets, which carry the histories seen and used, and
+       not the count of each history.
    * - DR-4
      - At 50 ps per phase a tail of 5 ps RJ holds at most one usable point.
        The least-squares denominator is then zero, and a meaningless RJ and
@@ -65,15 +68,16 @@ Findings
      - A tail with fewer than two points or a zero denominator is flagged
        invalid. The specification states the resolvable range, 38 to 134 ps
        at the reset dwell.
-     - Bench run ``smallrj``. Model self-test "5 ps RJ flagged invalid".
+     - Bench run ``smallrj`` and the model self-test "5 ps RJ flagged
+       invalid" pass.
    * - DR-5
      - A correlator copy uses all 256 words of a bank, so a header would
        overwrite the count of history 00000000.
      - minor
      - Correlator banks carry no header, and the sequencer knows them by
        their order.
-     - DDJ packets of every bench run against the model. History 00000000
-       is not checked on its own.
+     - The DDJ packets of every bench run match the model. History 00000000
+       has no check of its own.
    * - DR-6
      - A reset of one end of a toggle handshake puts the two ends out of
        step. ``rx1_rst_n`` alone in mid-sweep makes the top count a phantom
@@ -85,8 +89,10 @@ Findings
        reset by ``rx_rst_n`` or ``rst_n``, the control side clears its ring
        and handshake state while its sample side is in reset, and the APB and
        core sides pair the same way.
-     - Bench runs ``rxreset``, ``corereset`` and ``apbreset``, each with an
-       access in the first cycle after the reset ends.
+     - Bench runs ``rxreset``, ``corereset`` and ``apbreset`` pass, each with
+       an access in the first cycle after the reset ends. The four-state
+       check, which asserts ``rx1_rst_n``, ``rst_n`` and ``presetn`` each
+       alone, passes at commit 776eeb0.
    * - DR-7
      - A request to a sample side in reset, or whose rxclk has stopped, never
        completes. A pattern write to channel 2 before ``rxclk2`` starts holds
@@ -96,8 +102,8 @@ Findings
        an rxclk activity detector. A request to a channel that is not ready,
        or silent for 64 cclk cycles, ends at once with ``pslverr``, and the
        sequencer drops the channel.
-     - Bench run ``stoppedclk`` (``rxclk3`` stopped, a pattern write that
-       loses its rxclk, ``rx3_rst_n`` held during a sweep).
+     - Bench run ``stoppedclk`` passes (``rxclk3`` stopped, a pattern write
+       that loses its rxclk, ``rx3_rst_n`` held during a sweep).
    * - DR-8
      - In test mode the bypassed reset synchronizers hand reset to the pins,
        and ``rx<i>_rst_n`` is driven by the front end. A front end holding it
@@ -105,8 +111,11 @@ Findings
      - serious
      - In test mode every domain takes its reset from ``rst_n``, and while
        ``scan_en`` is high every reset is held inactive.
-     - Scan shift simulation through every chain with the rx resets
-       asserted. Not written yet.
+     - The scan shift simulation of the placed channel, with the front-end
+       resets held low and then toggled, passes all 10 chains at commit
+       776eeb0. Bench run ``thresholds`` checks the test-mode resets and
+       passes. At the top the scan shift simulation fails, because the top's
+       own chains are not stitched yet.
    * - DR-9
      - A 32-bit compared-UI count saturates first. At K = 1 it fills in
        3.4 s at 1.25 Gb/s while errors keep counting, so a 10 s dwell reads a
@@ -114,18 +123,21 @@ Findings
      - minor
      - The dwell length register is 28 bits, so no compared-UI count can
        saturate.
-     - None yet. A directed model test at the longest dwell is still to be
-       written.
+     - None. No directed test at the longest dwell exists, in the model
+       self-test or in the testbench.
    * - DR-10
      - The first channel floorplan put two SRAM rows on one 60 um pin channel
        entered only from its east end: about 324 nets into some 280 tracks,
        and about 490 nets on some 374 tracks in the east column.
      - serious
      - Every SRAM row faces north into a pin channel of its own, at least
-       90 um deep, with the stack centered between corridors of about 90 um.
-       A global-route trial comes before the outline is frozen.
-     - Channel global route (``grt`` stage, run in CI) with no overflow, and
-       the floorplan check of the placed channel. No run is recorded yet.
+       90 um deep, with the stack centered between corridors. A global-route
+       trial comes before the outline is frozen. The depths and widths as
+       built are in change CH-7.
+     - The trial global route of run ch-outline-4to1 has no overflow. Run
+       ch-rtl-final routes the committed channel with no router violation.
+       The floorplan check passes on the placed channel of run ch-place, at
+       K = 4.
    * - DR-11
      - In shift mode sclk reaches the registers at the top's scan ports
        spread over about 3.5 ns, beyond the 0.8 ns that the sign-off clock
@@ -134,8 +146,8 @@ Findings
      - The sclk legs into the test multiplexers are padded so that every
        tree's shift latency falls within 0.8 ns, or the scan-port registers
        are listed as offset with that reason.
-     - Sign-off timing of the top in shift mode. Not run yet, because the
-       clock trees are not built.
+     - None yet. The committed flow does not pad the sclk legs, and sign-off
+       timing of the top in shift mode has not run.
    * - DR-12
      - The 5.7 ns logic budget ignored the scan flop's clock to output and
        its setup through the scan multiplexer. About 5.1 ns remains, so a
@@ -143,15 +155,18 @@ Findings
      - minor
      - The budget is about 5.1 ns, and the pointer loop and correlator bypass
        are sized to it.
-     - Placed timing of the channel at the slow corner (``place`` stage and
-       the early sign-off run on its DEF).
+     - Met by the flow's own timing: +0.032 ns placed in run ch-outline-4to1,
+       and +0.482 ns at the slow corner after routing in run ch-rtl-final.
+       Sign-off timing of the routed channel (run ch-signoff-1) failed on the
+       threshold outputs and a reset recovery, not on these paths, and has
+       not been run again since their fix.
    * - DR-13
      - The result stream's 2.6 ns output delay, taken against the cclk pin,
        would cap cclk latency far below 5.1 ns.
      - none
      - No fault. South-edge budgets count from the mean clock arrival at the
        port registers, and the specification says so.
-     - Sign-off timing of the top. Not run yet.
+     - None yet. Sign-off timing of the top has not run.
 
 Second reading
 --------------
@@ -173,8 +188,8 @@ Second reading
      - serious
      - A constant seed is rejected, and both locks need at least 64 edges in
        every window of 64 valid words, so both fall when the edges stop.
-     - Bench run ``thresholds``. Model self-test "constant ..., never
-       locks".
+     - Bench run ``thresholds`` and the model self-test "constant ..., never
+       locks" pass.
    * - DR2-2
      - A request that times out when rxclk stops leaves the handshake out of
        step. When rxclk resumes the sample side may still execute the old
@@ -185,8 +200,9 @@ Second reading
      - On a time-out or a loss of rxclk the control side resets the sample
        side and clears its own ring and handshake state, holding both until
        rxclk runs again. The activity detector lies outside that reset.
-     - Bench run ``stoppedclk`` (a pattern write that loses its rxclk, then
-       writes and a read-back after it resumes).
+     - Bench run ``stoppedclk`` passes (a pattern write that loses its rxclk,
+       then writes and a read-back after it resumes). The time-out with rxclk
+       running has no test, because the sample side always answers.
    * - DR2-3
      - An asynchronous partner reset clears ring flops that feed cclk logic
        still running, which can go metastable, and a toggle falling with the
@@ -196,9 +212,10 @@ Second reading
      - The partner's reset is stretched, synchronized into the receiving
        domain and used there as a synchronous clear, and incoming toggles
        pass one flop more, so the clear always acts first.
-     - Bench runs ``rxreset``, ``corereset`` and ``apbreset`` for the
+     - Bench runs ``rxreset``, ``corereset`` and ``apbreset`` pass for the
        outcome. The race itself is not visible in simulation and rests on
-       the sign-off crossing check.
+       the sign-off crossing check, which has not run in full on either
+       level.
    * - DR2-4
      - Without lock the end of a dwell is undefined. If the dwell length
        advanced only in lock, a user pattern that never locks would hang
@@ -207,18 +224,18 @@ Second reading
      - The dwell length advances on every valid word and lock only enables
        the counters. The gate marks valid words, and a gate held low for
        65,536 words ends the dwell with a time-out flag.
-     - Bench runs ``timeout`` and ``thresholds``.
+     - Bench runs ``timeout`` and ``thresholds`` pass.
    * - DR2-5
      - A short sample-side reset in mid-dwell had two stated outcomes
        (sweep aborted, or channel dropped). Depending on when ready was
        sampled, the sequencer either waited forever for a bank or let the
        channel rejoin with a step missing.
      - serious
-     - Any fall of ready during a sweep drops the channel until the next
-       start, its unread records are discarded, and the other channels go
-       on.
-     - Bench run ``rxreset`` (channel 1 dropped from the first sweep, all
-       four in the second).
+     - Any fall of ready while the sweep's records are being produced drops
+       the channel until the next start, its unread records are discarded,
+       and the other channels go on.
+     - Bench run ``rxreset`` passes (channel 1 dropped from the first sweep,
+       all four in the second).
    * - DR2-6
      - After shift, one sclk pulse captures in every domain at once. Tree
        latencies may differ by 0.8 ns, so a short crossing path of about
@@ -232,13 +249,17 @@ Second reading
 Changes since the plan
 ----------------------
 
+Each change below was checked against the budgets and rules that it could
+break. The fourth column gives the case that was worked through.
+
 .. list-table::
    :header-rows: 1
-   :widths: 7 40 33 20
+   :widths: 6 24 22 28 20
 
    * - ID
      - Change
      - Reason
+     - Case checked
      - Test or run
    * - CH-1
      - A user pattern is a multiple of 32 bits long, from 32 to 8,192. A
@@ -246,31 +267,147 @@ Changes since the plan
        not fit 8,192 bits (an odd length above 256) cannot be replayed.
      - Replay and search wrap on a memory word, which saves a funnel shifter
        and a wrapped search window of about 4,000 cells.
-     - Bench run ``userpat`` (8192, 1024 and 96 bits).
+     - An 8,192-bit pattern fed with valid words back to back. A fetched word
+       is usable three cycles after its address, so the pattern queue holds
+       eight words to keep up with one word per cycle.
+     - Bench run ``userpat`` passes, with gaps between valid words. No bench
+       run feeds a user pattern back to back.
    * - CH-2
      - A word at the pins reaches the pointer register on the fourth rising
        edge after its launch instead of the third.
      - The edge histogram and the phase error for all 16 pointer values do
-       not fit one stage of about 5.1 ns. Four cycles are still within the
-       requirement, and the loop's own feedback still closes in one cycle.
-     - Bench run ``ssc`` (5,000 ppm down-spread with pointer wraps).
+       not fit one stage of about 5.1 ns.
+     - 5,000 ppm down-spread moves the center by 0.64 phase per cycle. The
+       loop's own feedback still closes in one cycle and each word still
+       uses the pointer left by the previous one, so the loop is the model's,
+       and four cycles are within the requirement.
+     - Bench run ``ssc`` and the model self-test "loop holds -5000 ppm"
+       pass. The channel meets setup in run ch-rtl-final.
    * - CH-3
      - One pipelined divider, ``u_div``, serves both the fitter and the DDJ
        reduction.
-     - The DDJ reduction finishes before the first eye record is read, so
-       the two never divide at the same time and the fitter keeps one word
-       per cycle.
-     - Bench runs ``workload`` and ``b2b``.
+     - It saves a second divider.
+     - A sweep's DDJ packets come first, and the reader starts an eye record
+       only after ``u_ddj`` has finished, so the two never divide at the same
+       time and the fitter keeps one word per cycle.
+     - Bench runs ``workload`` and ``b2b`` pass with
+       ``fit_words_per_cycle`` of 1.000.
    * - CH-4
      - The top's two SRAMs stand at the east end of the south strip instead
-       of near its center.
+       of near its center, with their read registers at their pins.
      - Every channel bus runs along the south strip from the center, and an
        SRAM leaves only Metal5 above it. At the center the trial global route
        of the top overflowed far more.
-     - Top global route (``grt`` stage). No run is recorded yet.
+     - The longer way to the fitter falls on register-to-register paths,
+       which have time for it. Placed slack stays at +0.066 ns, and the
+       overflow falls from 22,988 to 4,324.
+     - Runs top-sram-centre and top-strip-50. Detailed routing of the top has
+       no record yet.
    * - CH-5
-     - Open. A gate time-out in the reference dwell is not flagged in the
-       DDJ packet, so a DDJ reduced from a short dwell cannot be told apart.
-     - The packet format is kept as it is for now, and the time-out is
-       seen only through the short DDJ.
+     - A gate time-out in the reference dwell is not flagged in the DDJ
+       packet.
+     - The packet format is kept as it is for now.
+     - A front end that holds its gate low in the reference dwell gives a DDJ
+       reduced from a short dwell, which cannot be told apart in the stream.
+       This is open.
      - None.
+   * - CH-6
+     - The channel is built with K = 1 error class instead of 4.
+     - Synthesis at K = 1, 2, 4 and 5 gave 26,423, 30,389, 38,540 and 42,888
+       cells (run ch-k-size), and K = 1 comes nearest the planned 27,000.
+     - Area: 2% under the plan. A record shrinks to 18 words, and DR-1 was
+       already worked at K = 1. DR-9 holds, because a 28-bit dwell compares
+       at most 2.42e9 UIs in the one class. The result stream does not
+       depend on K. Given up: error counts are no longer split by the run
+       length of the preceding bits, so the eye map shows no data-dependent
+       split. DDJ is still measured by the correlator.
+     - All twelve bench runs pass at K = 1.
+   * - CH-7
+     - The channel has corridors of 100 um beside the SRAM stack, kept free
+       of cells, and pin channels of 120 um in which only a 30 um band along
+       the pins takes cells. The cclk-side logic lies in a 60 um strip below
+       the stack. The outline is sized from the netlist at 62% partition
+       utilization, and its width from the stack and the corridors, so that
+       four channels make a 4:1 die.
+     - At 90 um the corridors and the 100 um pin channels overflowed by
+       10,554 tracks (run ch-plan-90). The width of 135 um that K = 4 needed
+       gave a 4.45:1 die at K = 1 (run ch-k1-135).
+     - Routing: no overflow at 100 um (run ch-outline-4to1), against 6 tracks
+       at 97.9 um. Area: 62% at the floorplan and 64% placed. Outline: a die
+       near 5,409 x 1,346 um, 4.02:1. The gaps between channels are 30.24 um
+       (63 sites), 0.24 um more than the 30 um allowed. This is open, and
+       62 sites would meet it.
+     - Runs ch-corridor-135, ch-register-band, ch-outline-4to1 and
+       ch-rtl-final. The gap has no check.
+   * - CH-8
+     - The top's north strip is fenced for the front-end port buffers alone.
+       The south strip holds the top's cells at no more than 50%
+       utilization and is then made as high as a 4:1 die allows.
+     - With an open north strip, global placement spread the full south
+       strip's cells into it, and a path crossed the die twice (-1.209 ns).
+       At 60% the south strip overflowed around the hub.
+     - Timing: +0.057 ns placed with the fence (run top-strip-60). Routing:
+       the overflow falls from 18,870 to 4,324 at 50% (run top-strip-50).
+       The height left by the 4:1 rule goes to the hub's east-west wires.
+     - Runs top-north-open, top-strip-60 and top-strip-50. The top has not
+       been recorded at the 4:1 outline.
+   * - CH-9
+     - The sequencer sends the next dwell command only after every bank of
+       the previous dwell has been read.
+     - A channel dropped in mid-sweep would otherwise lose records still
+       waiting in its ring from earlier dwells, which the result stream does
+       not allow.
+     - Throughput: reading four 18-word records takes about 100 cclk cycles
+       against a reset dwell of 2\ :sup:`20` words, so the sweep slows by
+       under 0.01%, and the samples compared per cycle are unchanged.
+     - Bench runs ``rxreset``, ``stoppedclk`` and ``backpressure`` pass, and
+       ``workload`` gives 128 samples per cycle.
+   * - CH-10
+     - A record that ends in a gate time-out no longer sets the header bit
+       that says every counting word was enabled.
+     - The bit now means that the dwell ran to its last counting word with
+       every word enabled, which a time-out never does.
+     - Bench outcome: only the ``timeout`` run's expected stream changed, in
+       the flag of its fit packet, and it was regenerated from the model.
+     - Bench run ``timeout`` passes.
+   * - CH-11
+     - A channel that loses ready while the sequencer drains towards the end
+       word, or while an abort clears the rings, is not marked as dropped.
+     - A drop marked there reached ``STATUS`` but not the end word, which is
+       formed at that time.
+     - With ``rxclk3`` stopped at a start and an abort during the ring clear,
+       ``STATUS`` read dropped 8 against 0 in the end word. Both now read 0.
+       Every record of such a channel was already read, so no result is
+       lost. Its ready bit in ``STATUS`` still shows the loss.
+     - Bench run ``corereset`` passes.
+   * - CH-12
+     - The counters are cleared by shifting zeros through them after a reset
+       and after a ring clear, and the control side holds every dwell command
+       until that flush and the correlator clear have finished.
+     - It removes the clear logic from every counter bit.
+     - The start's 255-cycle settle waits only for the ring clear's
+       acknowledge, about 12 cclk cycles. The held reference command keeps
+       ``cb_busy`` high and the sequencer waits on it, so no channel is
+       dropped for the clear.
+     - Every bench run's first sweep. Bench run ``rxreset`` sweeps again on
+       all four channels after a reset and passes.
+   * - CH-13
+     - Every port of the channel has a buffer of its own, and the threshold
+       output flops are clocked about 0.35 ns ahead of the other rxclk
+       registers.
+     - Sign-off timing of the routed channel (run ch-signoff-1) failed on 223
+       unbuffered ports and on the threshold outputs by 0.18 ns.
+     - The lead stays within the 0.5 ns that the sign-off clock check allows
+       port registers in a block with SRAMs. The paths into those flops lose
+       the same 0.35 ns of setup.
+     - Not rerun since the fix. Sign-off timing of the channel is the next
+       check.
+   * - CH-14
+     - The pattern lock and clean levels cross to cclk from flops of their
+       own on the sample side.
+     - They were decoded from several flops, which a synchronizer must never
+       take directly.
+     - Crossings: each level now leaves from one flop. The levels reach cclk
+       one rxclk cycle later, which only lengthens the wait for a clean sample
+       side by that cycle.
+     - Bench runs pass. The sign-off crossing check has not run in full.
