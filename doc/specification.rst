@@ -60,9 +60,11 @@ its front-end ports ``rx<i>_*`` lie on the north edge directly above it.
 
 The channel has one sizing parameter, ``K``, the number of error classes. It can
 be set from 1 to 5 and is built at 1, the value that brings the channel nearest
-its planned 27,000 cells (4 was planned). It is a default parameter of ``eom_channel`` and
-is never overridden at instantiation, so the four placements are one hardened
-view.
+its planned 27,000 cells (26,423 cells at K = 1 against 38,540 at the planned 4,
+run ch-k-size). At K = 1 the error counts are not split by the preceding bits,
+so data-dependent jitter is measured by the correlator alone. ``K`` is a
+default parameter of ``eom_channel`` and is never overridden at instantiation,
+so the four placements are one hardened view.
 
 Each level has its own sign-off configuration, ``eom_channel`` and
 ``shaula_eom``, which includes the locked limits of that level. There are two
@@ -115,7 +117,8 @@ through their wrappers (``eom_clock_mux``, ``eom_clock_gate``, ``eom_sync``,
 
 Every channel port other than clocks, resets and test controls is registered
 inside the channel. The channel bus is a plain cclk interface, and no crossing
-lies on the partition boundary.
+lies on the partition boundary. Every port of both levels has a buffer of its
+own between the pin and the logic behind it, as the sign-off port check asks.
 
 
 Resets
@@ -170,7 +173,10 @@ What a reset of one domain alone does:
    counters, correlator state, dwell command and ring toggles, and
    ``rx<i>_threshold`` returns to 8'h80. The control side of that channel
    clears its ring and handshake state and lowers its ready level, and keeps
-   its configuration. A pending request to that channel ends with an error. If
+   its configuration, which it sends to the sample side again before any
+   other request once the sample side is back. Until then the sample side
+   works with the reset values. A pending request to that channel ends with
+   an error. If
    a sweep runs, the channel is dropped from it (see `Losing a channel during
    a sweep`_) and the other channels go on.
 
@@ -348,6 +354,11 @@ detector sees rxclk running. The activity detector lies outside every reset
 that it causes. A ring clear keeps ready high and holds the busy level
 instead, so that a clear never drops the channel from a sweep.
 
+After a reset and after a ring clear the sample side clears the correlator
+memories (256 rxclk cycles) and flushes its counters by shifting zeros through
+them. The control side holds any dwell command, with busy high, until both
+have finished, so a dwell never starts on stale counts.
+
 A request that needs the sample side ends at once with an error when ready is
 low, and ends with an error when the sample side does not answer within 64
 cclk cycles (410 ns). A time-out or a loss of activity cannot be undone at one
@@ -423,10 +434,11 @@ record being read finish, and clears the rings of the running channels.
 Losing a channel during a sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel whose ready level falls at any point during a sweep is dropped for
-the rest of that sweep, even if it becomes ready again before the sweep ends.
-A channel that has not finished its ring clear in time at the start is
-dropped in the same way. Its records that were not completely read are
+A channel whose ready level falls after the ring clear at the start of a sweep
+and before the last dwell's records have all been read is dropped for the rest
+of that sweep, even if it becomes ready again before the sweep ends. A channel
+that has not finished its ring clear within 255 cclk cycles of the start is dropped
+in the same way. Its records that were not completely read are
 discarded, it receives no further commands, and its bit in the dropped mask
 is set until the next sweep starts. It therefore has results for every dwell
 before the one in which it was dropped and none from that dwell on. The other
@@ -436,6 +448,12 @@ This one rule covers a sample-side reset, a stopped rxclk and a request
 time-out, and it gives a short reset in mid-dwell a single outcome. The
 channel never rejoins at a later step with a step missing, and the sequencer
 never waits for a bank that will not be filled.
+
+A fall of ready after the last records have been read, while the sequencer
+drains towards the end-of-sweep word, or while an abort clears the rings, is
+not marked. Every result of that channel is then already out, and the
+dropped mask in ``STATUS`` stays equal to the one in the end-of-sweep word.
+The ready bits of ``STATUS`` still show the loss.
 
 Fitter
 ~~~~~~
@@ -532,11 +550,12 @@ cclk chain, and the top has cclk and pclk chains. Falling-edge flops stand at
 the head of their chain. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``.
 
-A channel has about 4,500 scan flops, which needs at least eight chains of
-600. It has C = 10 chains, about 450 flops each, and the top has 4 of its own,
-so the top's scan ports are S = 4C + 4 = 44 wide. Channel *i* uses scan bits
-``10i`` to ``10i + 9`` and the top's own chains use bits 40 to 43. C and S are
-set again from the flop count of the first synthesis.
+A channel has C = 10 scan ports. At K = 1 its rxclk flops fill eight chains of
+435 or 436 and its cclk flops two chains of 231 and 232, as stitched by the
+placement of the RTL at commit 776eeb0. The top has 4 chains of its own, so its
+scan ports are S = 4C + 4 = 44 wide. Channel *i* uses scan bits ``10i`` to
+``10i + 9`` and the top's own chains use bits 40 to 43. The top's own chains
+are not stitched yet.
 
 In shift mode sclk reaches the roots of the cclk, pclk and four rxclk trees,
 whose latencies differ by several nanoseconds. The sclk leg into each test
@@ -625,7 +644,7 @@ kept free of cells. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a
 corridor offers about 2 x 100 / 0.48 = 415 tracks, or about 330 after the
 router's reserve. At K = 4 about 590 nets crossed the middle of the stack and
 needed corridors of 135 um. The K = 1 channel has fewer, and its trial global
-route has no overflow with 100 um corridors.
+route has no overflow with 100 um corridors (run ch-outline-4to1).
 
 The capture, pointer, recovery and pattern logic lies under the north pins,
 and the counters and correlator fill the space between them and the stack.
@@ -641,7 +660,14 @@ Every channel bus runs east or west along the south strip from the center,
 and an SRAM leaves only Metal5 above it for those wires, so the SRAMs stand
 where only part of one channel's bus passes. The APB block lies near its pins
 at the south center, where the cclk tree enters. The north strip holds a
-buffer for every front-end port, directly above its channel.
+buffer for every front-end port, directly above its channel. It is kept free
+during global placement and fenced for those buffers afterwards, because the
+placer otherwise spreads the south strip's cells into it (run top-north-open,
+-1.209 ns).
+
+The channels stand 30.24 um (63 sites) apart, which is 0.24 um more than the
+30 um allowed between partitions. This is open, and a gap of 62 sites
+(29.76 um) would meet it.
 
 Pins
 ~~~~
@@ -698,9 +724,11 @@ Capture window
 The samples and the dwell gate change 1.2 to 3.2 ns after the rxclk edge at
 the pins, so a word is stable from 3.2 ns after its edge to 6.4 + 1.2 = 7.6 ns,
 a window of 4.4 ns centered at 5.4 ns. A falling-edge flop clocks at 3.2 ns
-plus the tree's insertion delay. At the designed insertion of 2.2 ns that is
+plus the tree's insertion delay. At the planned insertion of 2.2 ns that is
 5.4 ns, the center of the window, and any insertion from about 0.5 ns to 4 ns
-keeps it inside with room for setup and hold.
+keeps it inside with room for setup and hold. The tree as built has about
+1.8 ns (see below), which puts the capture at 5.0 ns, 1.8 ns after the window
+opens and 2.6 ns before it closes.
 
 A rising-edge capture at 2.2 ns insertion would sit 1.0 ns past the end of the
 previous word's window and would need about 1.5 ns of hold delay on each of
@@ -720,9 +748,20 @@ The threshold code leaves from a rising-edge flop and has a 2.9 ns output
 delay against the rxclk pin. It must reach its pin within
 6.4 - 2.9 - 0.2 = 3.3 ns of the edge at the rxclk pin. The flop's clock to
 output, the port buffer and the wire to the pin take about 0.9 ns, which caps
-the rxclk insertion at about 2.4 ns. The rxclk tree is designed for 2.2 ns,
+the rxclk insertion at about 2.4 ns. The rxclk tree was planned at 2.2 ns,
 below both that cap and the 2.7 ns target, with at most 0.5 ns of skew per
-partition.
+partition. The test multiplexer stands at the rxclk pin, and the tree from it
+has about 1.8 ns of its own. Padding its root towards 2.2 ns slowed the delay
+cells under the root's load and failed setup at the fast corner (run
+ch-rxclk-pad), so the tree is left at its own delay.
+
+The eight threshold flops are clocked from a tap of their own, about 0.35 ns
+ahead of the other rxclk registers, because sign-off timing of the routed
+channel left these outputs 0.18 ns short (run ch-signoff-1). The lead stays
+within the 0.5 ns that the sign-off clock check allows port registers in a
+block with SRAMs. The channel's constraints ask 0.2 ns more of these outputs
+than the top's buffers need (3.3 ns of output delay), because the top's derate
+scales the channel's arc again.
 
 South edge and cclk
 ~~~~~~~~~~~~~~~~~~~
@@ -750,13 +789,22 @@ from registers with little logic and keep several nanoseconds of slack. Skew
 targets are measured over register clock pins, and the SRAM offsets are
 reported beside them.
 
+The trees are built with no skew on purpose, so that later repair keeps them,
+and the taps are hung from each tree's root in a stage of their own. In the
+routed channel the SRAMs lead their registers by 0.805 ns on rxclk and
+0.817 ns on cclk (run ch-rtl-final).
+
 Crossings
 ~~~~~~~~~
 
 Every crossing is constrained by itself, never per clock pair. Every Gray or
 multi-bit crossing has its own ``set_max_delay -ignore_clock_latency`` of one
 destination period together with ``set_false_path -hold``, and the timing
-report shows each bound applied and met. A clock-group exception would act as
+report shows each bound applied and met. Each bound ends at the functional
+inputs of its first stage (D pins and SRAM inputs), never at a clock, so that
+the scan paths through the same flops keep their own checks. In shift mode
+the channel's ``cclk`` and ``sclk`` ports carry clocks of their own, because
+the top brings sclk to them through different trees. A clock-group exception would act as
 a false path on the pair and silently outrank these bounds, as *A CDC Sign-Off
 Plan for Your Block* shows in its cross-question "The Max Delay That Did
 Nothing". Pair-wide releases are the first mistake listed in *Constraint
@@ -769,6 +817,8 @@ Hold budget
 Hold buffers may take at most 2% of standard-cell area per level and in total:
 about 10,000 um2 in a channel (2% of 0.50 mm2), 8,000 um2 at the top, and
 48,000 um2 in all. A channel's share is about 610 delay cells of 16.3 um2.
+The routed channel at K = 1 has 440 hold cells with 4,560 um2, 0.87% of its
+521,689 um2 of standard cells (run ch-rtl-final).
 
 The design keeps the large groups of paths out of hold fixing. The falling-edge
 capture removes the 512 sample inputs, the early SRAM taps remove the SRAM
