@@ -187,7 +187,8 @@ Test
      - 0 to 8.0 ns output delay in shift mode
 
 Scan bits ``10i`` to ``10i + 9`` are the chains of channel *i*, and bits 40 to
-43 are the top's own chains. In functional mode the scan ports are not timed.
+43 are the top's own chains. In functional mode the scan ports carry only a
+bound of one cclk period with no hold check, because nothing samples them there.
 In shift mode the functional inputs are held steady by the tester, with the
 same input delays as ``scan_in``, and the functional outputs are strobed like
 ``scan_out``.
@@ -199,7 +200,7 @@ Channel ports
 The channel's front-end ports lie on its north edge and everything else on its
 south edge. Every port other than a clock, a reset or a test control is
 registered inside the channel: inputs on entry, and outputs leave from a flop.
-Nothing on the channel bus crosses a clock domain.
+Every port has a buffer of its own next to its pin. Nothing on the channel bus crosses a clock domain.
 
 The channel's budgets are derived from the top's. On the north edge the top's
 port buffers and wires take 0.1 ns of the input window and 0.2 ns of the
@@ -265,7 +266,9 @@ to the first flop and from its last flop to its output pins.
      - in, out
      - 10
      - sclk
-     - south
+     - south. In shift mode 1.0 to 8.0 ns input and 0 to 8.0 ns output
+       delay. In functional mode 0.4 to 2.0 ns and 0 to 2.0 ns on the clock
+       of the flop at the port's end of the chain.
    * - ``cb_*``
      - in, out
      -
@@ -352,13 +355,14 @@ Sweep commands
    * - ``cb_ready``
      - out
      - 1
-     - level, the sample side is out of reset, its rxclk runs and no clear is
-       in progress
+     - level, the sample side is out of reset and its rxclk runs. It stays
+       high through a ring clear.
    * - ``cb_busy``
      - out
      - 1
-     - level, a dwell is in progress, from ``cb_start`` until its last bank is
-       full
+     - level, a dwell or a ring clear is in progress, from ``cb_start`` until
+       the dwell's last bank is full, or from ``cb_clear`` until the clear has
+       finished
    * - ``cb_count[1:0]``
      - out
      - 2
@@ -382,6 +386,46 @@ Sweep commands
 
 Banks fill in ring order and are read in the same order, so neither side
 names a bank. An eye dwell fills one bank and a reference dwell two.
+
+Bus timing
+~~~~~~~~~~
+
+Cycle *n* is the cclk cycle in which an input is at the channel's pins. The
+top relies on the bounds in the last column, and the channel as built meets
+them with the timing in the middle one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Input
+     - Response
+     - Bound the top relies on
+   * - ``cb_req``, register read or configuration write
+     - ``cb_ack`` with ``cb_err`` and ``cb_rdata`` in cycle *n* + 2
+     - exactly one ``cb_ack``
+   * - ``cb_req``, ``CH_PAT_DATA`` write taken
+     - ``cb_ack`` once the sample side has written the word, and ``cb_err``
+       if the link is lost first, at most 64 cycles after the request is
+       launched
+     - exactly one ``cb_ack``
+   * - ``cb_start`` while ready
+     - ``cb_busy`` high from cycle *n* + 2
+     - within 8 cycles
+   * - ``cb_clear``
+     - ``cb_busy`` high and ``cb_count`` 0 from cycle *n* + 2 until the clear
+       has finished (about 12 cycles)
+     - within 8 cycles
+   * - ``cb_free``
+     - ``cb_count`` one lower from cycle *n* + 3
+     - within 8 cycles
+   * - ``cb_rd``, ``cb_rd_addr``
+     - ``cb_rd_data`` in cycle *n* + 4
+     - exactly 4 cycles
+
+After a reset and after a ring clear, a dwell command is held with
+``cb_busy`` high until the sample side has cleared its correlator (256 rxclk
+cycles) and flushed its counters.
 
 
 Channel registers
@@ -488,10 +532,12 @@ The algorithm fields are defined in *Shaula-EOM algorithms* (section
      - RO
      - [11:8]
      - 0
-     - header bits [31:28] of the last record written
+     - header bits [31:28] of the last eye record. A reference dwell leaves
+       them unchanged.
 
-Unused bits read 0. A read of ``CH_PAT_DATA``, and any access to an index
-outside the table, ends with ``cb_err``.
+Unused bits read 0, so ``CH_CONFIG`` reads 0x0000_0670 after reset. A read of
+``CH_PAT_DATA``, a write to ``CH_STATUS``, and any access to an index outside
+the table end with ``cb_err``.
 
 A configuration write reaches the sample side by a handshake a few cycles
 later and acts from the next valid word after it arrives. Write the
@@ -530,6 +576,12 @@ Requests at the channel
        has finished.
    * - ``cb_free`` with no full bank
      - Ignored.
+   * - Configuration write or register read while ready is low and no dwell
+       is in progress
+     - Taken by the control side. The configuration reaches the sample side
+       once it is ready again, before any other request. The top never sends
+       such an access, because it refuses every access to a channel that is
+       not ready.
 
 Bank contents
 ~~~~~~~~~~~~~
@@ -658,7 +710,8 @@ a read of the broadcast range all end with ``pslverr`` and read 0.
      - RO
      - [7:4]
      - 0
-     - channels dropped during the last sweep
+     - channels dropped during the last sweep, the same mask as in its
+       end-of-sweep word
    * -
      -
      - RO
@@ -792,7 +845,9 @@ Abort
 An abort (the ``CTRL`` abort bit, or ``presetn`` during a sweep) starts no new
 dwell and no new record. A record being read is read to its end and its packet
 is sent. The sequencer then clears the ring of every channel still running
-and sends the end-of-sweep word with aborted = 1 and done = 0.
+and sends the end-of-sweep word with aborted = 1 and done = 0. A channel that
+loses ready while the rings are cleared is not marked as dropped, because no
+further result of the sweep follows.
 
 A ``rst_n`` during a sweep clears the sequencer and the staging buffer. No
 end-of-sweep word is sent for that sweep, and ``STATUS.aborted`` reads 1
@@ -857,7 +912,8 @@ algorithms* (section "Tail fitter").
      - threshold code of the dwell
    * -
      - [15]
-     - every counting word was enabled (lock held throughout)
+     - the dwell ran to its last counting word with every counting word
+       enabled (never with a gate time-out)
    * -
      - [14]
      - at least one counting word was enabled
