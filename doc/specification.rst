@@ -545,8 +545,8 @@ Scan
 
 Scan is full. Flops are swapped for scan flops after the floorplan, and chains
 are stitched by location after global placement. A chain holds at most 600
-flops and never leaves its clock tree, so each channel has rxclk chains and a
-cclk chain, and the top has cclk and pclk chains. Falling-edge flops stand at
+flops and never leaves its clock tree, so each channel has rxclk chains and
+cclk chains, and the top has cclk and pclk chains. Falling-edge flops stand at
 the head of their chain. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``.
 
