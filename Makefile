@@ -43,7 +43,7 @@ export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place views grt cts repair shift_hold route final gds image check check_bad clean FORCE
+.PHONY: all synth floorplan place views grt cts taps repair shift_hold route final gds image check check_bad clean FORCE
 all: place
 
 # Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
@@ -88,7 +88,8 @@ $(eval $(call pnr_stage,grt,$(BUILD)/place.odb,))
 
 # Clock trees, timing repair in both modes, routing and the final database
 $(eval $(call pnr_stage,cts,$(BUILD)/place.odb,))
-$(eval $(call pnr_stage,repair,$(BUILD)/cts.odb,))
+$(eval $(call pnr_stage,taps,$(BUILD)/cts.odb,))
+$(eval $(call pnr_stage,repair,$(BUILD)/taps.odb,))
 $(eval $(call pnr_stage,shift_hold,$(BUILD)/repair.odb,))
 $(eval $(call pnr_stage,route,$(BUILD)/shift_hold.odb,))
 $(eval $(call pnr_stage,final,$(BUILD)/route.odb,))

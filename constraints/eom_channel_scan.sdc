@@ -10,7 +10,9 @@ proc chain_clock {pins} {
     foreach pin $pins {
         foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
             if {![get_property $other is_register_clock]} continue
-            set clock [get_name [lindex [get_property $other clocks] 0]]
+            set clocks [get_property $other clocks]
+            if {![llength $clocks]} continue
+            set clock [get_name [lindex $clocks 0]]
             # Find a falling-edge flop by its rising clock edge, which comes half a period after its falling one.
             if {[get_property $other arrival_max_rise] > [get_property $other arrival_max_fall]} {
                 return [list $clock -clock_fall]

@@ -23,29 +23,67 @@ proc register_arrival {root_name} {
 }
 
 # Hang clock pins on a branch of their own from the tree's root net
-# The branch buffer stands at the middle of the pins. Delay cells then go either in front of the
-# register tree or in front of the branch, until the pins lead the registers by the offset.
+# The branch buffer stands at the root's driver, so that the root sees one short stub, and drives a
+# leaf buffer at each group of pins within 60 um, so that every pin gets a sharp edge. Delay cells
+# then go either in front of the register tree or in front of the branch, until the pins lead the
+# registers by the offset.
 proc tap_early {root_name pins offset name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set dbu [$block getDefUnits]
     set root [$block findNet $root_name]
     if {$root eq "NULL"} { error "no clock root net $root_name" }
 
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $pins {
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Place the branch buffer at the root's driver, a cell or a port
+    set origin ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { set origin [[$iterm getInst] getLocation] }
     }
+    foreach bterm [$root getBTerms] {
+        set box [$bterm getBBox]
+        set origin [list [$box xMin] [$box yMin]]
+    }
+    if {$origin eq ""} { error "no driver on clock root net $root_name" }
     set branch [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_branch]
-    $branch setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $branch setLocation {*}$origin
     $branch setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$branch findITerm A] connect $root
     [$branch findITerm X] connect $net
-    foreach iterm $pins { $iterm connect $net }
+
+    # Group the pins by distance and give each group a leaf buffer at its middle
+    set groups {}
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy members
+            if {abs($gx - $x) + abs($gy - $y) <= round(60 * $dbu)} {
+                lappend members $iterm
+                lset groups $index [list $gx $gy $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+    }
+    set count 0
+    foreach group $groups {
+        lassign $group x y members
+        set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${name}_leaf_$count]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block ${name}_leaf_$count]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        foreach iterm $members { $iterm connect $leaf_net }
+        incr count
+    }
+    log_step "$name: [llength $pins] pins in $count groups"
     detailed_placement
     estimate_parasitics -placement
 
@@ -58,7 +96,7 @@ proc tap_early {root_name pins offset name} {
         log_step [format "%s: registers at %.3f ns, tapped pins at %.3f ns, lead %.3f ns" $name $registers $srams $lead]
         if {abs($lead - $offset) <= 0.15} return
 
-        # Delay the registers when the lead is short, else the SRAM branch
+        # Delay the registers when the lead is short, else the branch
         if {$lead < $offset} {
             set loads {}
             foreach iterm [$root getITerms] {
@@ -70,7 +108,7 @@ proc tap_early {root_name pins offset name} {
             insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${name}_register_delay -net_name ${name}_register_delay
         } else {
             set cell [expr {$lead - $offset > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-            insert_buffer -buffer_cell $cell -load_pins [get_pins [$entry getName]/A] -buffer_name ${name}_sram_delay -net_name ${name}_sram_delay
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$entry getName]/A] -buffer_name ${name}_branch_delay -net_name ${name}_branch_delay
             foreach iterm [[[$entry findITerm A] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} { set entry [$iterm getInst] }
             }

@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
-source $::env(FLOW_DIR)/common/clock_taps.tcl
 
 read_db $::env(INPUT_DB)
 apply_tool_settings
@@ -17,7 +16,7 @@ set mux [$block findInst u_cclk_mux.u_cell]
 if {$mux eq "NULL"} { error "no cclk test multiplexer u_cclk_mux.u_cell" }
 set cclk_root [[[$mux findITerm X] getNet] getName]
 
-# Take the SRAM clock pins off the cclk tree, to hang them on an early tap afterwards
+# Take the SRAM clock pins off the cclk tree, to hang them on an early tap in a later session
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "eom_channel"} continue
@@ -39,9 +38,6 @@ clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Lead the SRAMs by 0.8 ns on the cclk tree, which pays for their hold on address and data
-tap_early $cclk_root $srams 0.8 cclk_sram
-
 # Protect the gates at the channels' edges, now that the trees have their cells
 source $::env(FLOW_DIR)/$::env(DESIGN)/block_antennas.tcl
 
@@ -49,7 +45,6 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/block_antennas.tcl
 set reports $build/reports
 file mkdir $reports
 report_clock_latency -include_internal_latency > $reports/cts_latency.txt
-log_step [format "cclk registers at %.3f ns mean" [register_arrival $cclk_root]]
 check_placement
 
 log_step "writing $::env(OUTPUT_DB)"

@@ -1,0 +1,52 @@
+# Channel early clock taps
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clock_taps.tcl
+
+# Time the built trees afresh, from the functional constraints
+read_db $::env(INPUT_DB)
+apply_tool_settings
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/eom_channel/clock_roots.tcl
+
+# Find the clock pins that the tree stage held back
+set rxclk_srams {}
+set cclk_srams {}
+set threshold_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach pin {A_CLK B_CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+            if {$pin eq "A_CLK"} { lappend rxclk_srams $iterm } else { lappend cclk_srams $iterm }
+        }
+    } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        lappend threshold_clocks [$inst findITerm CLK]
+    }
+}
+log_step "[llength $rxclk_srams] rxclk and [llength $cclk_srams] cclk SRAM clock pins, [llength $threshold_clocks] threshold flops to tap"
+
+# Lead every SRAM by 0.8 ns on its own tree, which pays for the SRAMs' hold on address and data
+tap_early $rxclk_root $rxclk_srams 0.8 rxclk_sram
+tap_early $cclk_root $cclk_srams 0.8 cclk_sram
+
+# Clock the threshold output flops about 0.3 ns ahead of the other rxclk registers
+tap_early $rxclk_root $threshold_clocks 0.3 rxclk_threshold
+
+# Report the trees with their taps
+set reports $build/reports
+file mkdir $reports
+report_clock_latency > $reports/taps_latency.txt
+foreach {clock root} [list rxclk $rxclk_root cclk $cclk_root] {
+    log_step [format "%s registers at %.3f ns mean" $clock [register_arrival $root]]
+}
+check_placement
+
+log_step "writing $::env(OUTPUT_DB)"
+write_db $::env(OUTPUT_DB)
