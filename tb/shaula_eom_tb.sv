@@ -1120,6 +1120,11 @@ module shaula_eom_tb;
     apb_expect(REG_ID, ID_VALUE);
     apb_write(channel_register(0, CH_PAT_DATA), 32'h0000_FFFF);
     apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0022);
+
+    // Only a pattern write moves the pattern address, never a configuration write
+    apb_write(channel_register(0, CH_SETTLE), lane_settle[0]);
+    apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0022);
+    apb_expect(channel_register(0, CH_SETTLE), lane_settle[0]);
   endtask
 
   // Channel 3 finishes its reference dwell on junk and loses rxclk while its first bank is read, so it is dropped
