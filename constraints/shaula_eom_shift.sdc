@@ -12,6 +12,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks sclk]
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high so that every flop loads its scan input and every reset is held inactive.
 set_case_analysis 1 [get_ports scan_en]
+# Hold the front-end clocks and resets still, because each channel's test multiplexer and reset logic shut them out in test mode.
+set_case_analysis 0 [get_ports {rxclk0 rxclk1 rxclk2 rxclk3 rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -14,9 +14,10 @@ if {[info exists ::env(CHANNEL_LEF)] && [file exists $::env(CHANNEL_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Draw cells and pins over the outline, without the power grid and routing
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 1200 $::env(IMAGE)
+# Draw cells, macros and pins without the power grid
+# The settings go to save_image, since display controls need a window.
+save_image -width 1200 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
+    $::env(IMAGE)
 puts "wrote $::env(IMAGE)"

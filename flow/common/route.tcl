@@ -35,7 +35,7 @@ log_step "globally routed: [exec cat $reports/route_grt_wns.txt]"
 # Repair timing on the global routes
 log_step "setup and hold repair on global routes"
 unset_dont_use sg13g2_dlygate*
-pad_sram_hold 0.2
+pad_block_hold 0.2
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

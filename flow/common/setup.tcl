@@ -61,15 +61,18 @@ proc log_step {text} {
     puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }
 
-# Ask hold repair for more margin at the SRAM clock pins
-# The SRAMs need about 1 ns of hold, and their paths read some 0.15 ns better on estimated wires
-# than after extraction, so repair pads them further than the rest.
-proc pad_sram_hold {extra} {
+# Ask hold repair for more margin at the clock pins of SRAMs and hardened blocks
+# The SRAMs need about 1 ns of hold, and their paths, like those into a block's view, read some
+# 0.15 ns better on estimated wires than after extraction, so repair pads them further than the rest.
+proc pad_block_hold {extra} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
-        foreach pin {A_CLK B_CLK} {
-            if {[$inst findITerm $pin] ne "NULL"} { set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins [$inst getName]/$pin] }
+        if {![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {A_CLK B_CLK cclk rxclk sclk}} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins [$inst getName]/[$mterm getName]]
         }
     }
 }
