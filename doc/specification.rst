@@ -580,10 +580,13 @@ width *W* and height *H* the die is therefore
 * 4 *W* + 3 x 30.24 + 2 x 20.16 = 4 *W* + 131.04 um wide, and
 * *H* + *S* + about 22 um high, where *S* is the south strip.
 
-The south strip holds the top's cells at 50% utilization and its two SRAMs
-with their margins, about 0.50 / 0.50 + 0.083 = 1.08 mm2, so it is about
-200 um high for a die near 5,400 um wide. A die of 4:1 then needs
-4 *W* + 131 = 4 (*H* + 225), that is *W* = *H* + 192 um.
+The south strip must hold the top's cells at no more than 50% utilization
+and its two SRAMs with their margins, about 0.46 / 0.50 + 0.083 = 1.0 mm2,
+so it is at least about 185 um high for a die near 5,400 um wide. It is then
+made as high as a 4:1 die allows, and the room left over goes to the
+east-west wires of the hub, where the channel buses meet. With a strip near
+205 um a die of 4:1 needs 4 *W* + 131 = 4 (*H* + 228), that is
+*W* = *H* + 195 um.
 
 Partition utilization is standard-cell and macro area over the partition's
 core area, and a channel is sized for 62%. The channel's area follows from its
@@ -595,30 +598,33 @@ netlist, and its width from the SRAM stack and the two corridors beside it.
    * - Figure
      - Value
    * - Standard cells, with scan flops
-     - 466,364 um2
+     - 469,365 um2
    * - SRAMs
      - 437,265 um2
    * - Core at 62%
-     - 1.457 mm2
+     - 1.462 mm2
    * - SRAM stack
      - 1,119.47 um wide
    * - Corridors
      - 100 um on each side
    * - Channel
-     - 1,319.52 x 1,118.88 um
+     - 1,319.52 x 1,122.66 um
+   * - South strip
+     - 55 rows, 207.90 um
    * - Die
-     - 5,409.12 x 1,345.68 um, 4.02:1
+     - 5,409.12 x 1,353.24 um, 4.00:1
 
 The channel's width and height must satisfy *W* x *H* = 1.46 mm2 plus its
-margins and *W* = *H* + 192 um together, which gives *W* = 1,313 um and
-*H* = 1,121 um. The stack then leaves 97 um on each side, and the floorplan
-rounds the corridors up to 100 um. The height follows from 62% of the
-channel's netlist, so the figures above hold for the netlist at K = 1 and move
-slightly with the netlist until the outline is frozen.
+margins and *W* = *H* + 195 um together, which gives *W* = 1,315 um and
+*H* = 1,120 um. The stack then leaves 98 um on each side, and the floorplan
+rounds the corridors up to 100 um. The channel's height follows from 62% of
+its netlist, and the south strip takes the rest of the 4:1 height in whole
+rows, at 44% utilization.
 
-These figures come from the K = 1 channel netlist (26,423 cells) and the top's
-netlist with 500,549 um2 of cells. They were checked by a trial global route
-of the channel (run ch-outline-4to1), which had no overflow.
+These figures come from the channel netlist at K = 1 (26,637 cells, run
+ch-rtl-final) and the top's netlist with 457,811 um2 of cells (run
+top-rtl-final). The corridors were checked by a trial global route of the
+channel (run ch-outline-4to1), which had no overflow.
 
 Channel
 ~~~~~~~

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of a level's flow. WNS, TNS and hold are the placed figures at the slow corner
-in func mode. Overflow is the trial global route's total, and cell area counts standard cells only.
-A run that decided something has a record beside this file.
+in func mode, or for a run that reached detailed routing the flow's figures after extraction. Overflow
+is the global route's total over the router's reserve (the trial route, or the route before detailed
+routing), DRC the router's violations at the end, and cell area counts standard cells only, without
+fill. A run that decided something has a record beside this file.
 
 The top's runs so far are estimates, for these reasons:
 
@@ -119,3 +121,83 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - not run
      - not recorded
      - channel_outline.rst
+   * - ch-route-1
+     - eom_channel
+     - GDS and views
+     - +0.466
+     - 0.000
+     - +0.024
+     - 14
+     - 0
+     - not recorded
+     - channel_route.rst
+   * - ch-rxclk-pad
+     - eom_channel
+     - GDS and views
+     - +0.278
+     - -1.125
+     - +0.004
+     - 20
+     - 0
+     - not recorded
+     - channel_route.rst
+   * - ch-rtl-final-1
+     - eom_channel
+     - GDS and views
+     - -0.108
+     - -0.327
+     - -0.540
+     - 13
+     - 0
+     - 521,689
+     - channel_route.rst
+   * - ch-rtl-final-2
+     - eom_channel
+     - GDS and views
+     - +0.482
+     - 0.000
+     - +0.089
+     - 13
+     - 0
+     - not recorded
+     - channel_route.rst
+   * - ch-rtl-final-3
+     - eom_channel
+     - GDS and views
+     - +0.565
+     - 0.000
+     - -0.061
+     - not recorded
+     - 0
+     - not recorded
+     - channel_route.rst
+   * - ch-rtl-final
+     - eom_channel
+     - GDS and views
+     - +0.565
+     - 0.000
+     - +0.037
+     - 4
+     - 0
+     - 523,543
+     - channel_route.rst
+   * - top-route-1
+     - shaula_eom
+     - final database
+     - not extracted
+     - not extracted
+     - not extracted
+     - 4,410
+     - 15
+     - not recorded
+     - top_route.rst
+   * - top-route-2
+     - shaula_eom
+     - GDS
+     - +0.563
+     - 0.000
+     - +0.039
+     - 5,333
+     - 0
+     - not recorded
+     - top_route.rst

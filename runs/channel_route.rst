@@ -1,0 +1,124 @@
+Channel from clock trees to GDS
+===============================
+
+The channel's flow now runs from placement through clock trees, early clock taps, repair in both
+modes, routing, the final database and its GDS and views (``make final gds views LEVEL=channel``,
+about four minutes). The trials below ran on the channel RTL of 542252c with K = 1 set in a scratch
+copy. Run ch-rtl-final is the committed flow on the committed RTL of 776eeb0.
+
+Scan ports on the falling edge
+------------------------------
+
+The first repaired channel (run ch-cts-1) missed setup by 0.27 ns in func mode on four scan inputs::
+
+    u_capture.fall_samples[96]$_DFF_N_/SCD    4.77    5.05   -0.27 (VIOLATED)
+
+Each rxclk chain starts with the falling-edge capture flops under the north pins, while its scan
+input sits on the south edge, 1 mm away. The input delay counted from the rising edge, which left
+half a cycle for that wire. A scan input now counts from the edge of the flop at its end of the
+chain, found from the flop's clock arrivals, so these paths have a whole cycle (+3.01 ns).
+
+Shift mode
+----------
+
+In shift mode the channel's constraints put one clock on both sclk and cclk. Hold repair then
+counted the channel-bus outputs from the mean arrival over both trees, about 1.3 ns after the cclk
+registers, and delayed the outputs by about 1 ns, which broke func setup on them by 1.05 ns. A crossing
+bound also reached an output port, since ``-to`` a clock takes in the ports of that clock::
+
+    scan_out[3] (output)   -1.60    2.46   -4.06 (VIOLATED)   from u_dwell.record_flags[1]
+
+The top brings sclk to the two ports through different trees, so shift mode now has a 40 ns clock on
+each port, each bus counts from its own tree, and every crossing bound ends at functional inputs
+(D pins and SRAM inputs), not at a clock. The scan path into a synchronizer keeps its hold check.
+After this the shift hold repair added no cells (run ch-shift-2), against 299 before.
+
+Clock trees and taps
+--------------------
+
+The rxclk tree from the test multiplexer has about 1.8 ns of its own. Standing the multiplexer at the
+rxclk pin removed a 1 mm leg from the south edge, which would have come out of the threshold outputs'
+margin. Padding the root with delay cells towards 2.2 ns (run ch-rxclk-pad) put the registers at
+3.3 to 3.8 ns after extraction, because a delay cell driving the whole root slowed by the load, and
+failed setup at the fast corner by 0.04 ns (TNS -1.1 ns) on the sample inputs; it was dropped.
+
+The SRAM clock pins and the eight threshold output flops are held off the tree when it is built and
+hung on branches of their own from the tree's root afterwards, in a fresh session. Taps set in the
+tree builder's own session came out wrong once saved: the cclk SRAMs read 0.71 ns early there, but
+0.4 ns late in every later session, and hold failed by 0.54 ns on the read addresses after
+extraction (run ch-rtl-final-1). The tree builder now adds no skew on purpose, so that repair keeps
+the trees as built, and a separate stage sets the taps.
+
+Sign-off findings
+-----------------
+
+A sign-off run of slack, clocks and electrical checks on the routed trial (run ch-signoff-1) failed::
+
+    fail port_buffers: 223 ports meet logic with no buffer or pad between
+    fail recovery/func/slow_1p08V_125C: -0.089208 ns, u_rx_reset.stage2 to u_correlator.write_valid/RESET_B
+    fail output_setup/func/slow_1p08V_125C: -0.17934 ns, u_dwell.threshold[7] to rx_threshold[7]
+
+Every port now gets a buffer, repair keeps 0.1 ns of setup in hand for sign-off's extraction, and
+the threshold flops are clocked about 0.3 ns ahead of the other rxclk registers, within the 0.5 ns
+that the clock check allows port registers in a block with SRAMs.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ch-route-1 (trial)
+     - ch-rtl-final
+   * - Cells, registers after synthesis
+     - 26,423, 3,872
+     - 26,637, 3,944
+   * - Channel (um)
+     - 1319.52 x 1118.88
+     - 1319.52 x 1122.66
+   * - Placed WNS (ideal clocks)
+     - +0.035 ns
+     - +0.188 ns
+   * - rxclk / cclk registers, slow, extracted
+     - not measured
+     - 1.95 / 1.68 ns
+   * - SRAM lead on rxclk / cclk (emap0), extracted
+     - not measured
+     - 0.89 / 0.96 ns
+   * - Threshold flops' lead (taps stage)
+     - none
+     - 0.27 ns
+   * - Global route before detailed routing
+     - 14 tracks over the reserve, tightest 105%
+     - 4 tracks over the reserve, tightest 99%
+   * - Router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - Setup, slow / fast (flow extraction)
+     - +0.466 / +0.050 ns
+     - +0.565 / +0.086 ns
+   * - Hold, slow / fast
+     - +0.024 / +0.006 ns
+     - +0.037 / +0.022 ns
+   * - Hold cells
+     - 350, 4,298 um2
+     - 382, 4,951 um2 (0.95% of 523,543 um2)
+   * - Wire, vias
+     - 1.92 m, 241,102
+     - 1.90 m, 244,439
+
+In run ch-rtl-final-2 the SRAM branch was one buffer at the middle of the stack, driven straight
+from the multiplexer's output. The multiplexer then drove 247 fF with a 0.79 ns edge, the rxclk
+registers stood at about 2.5 ns, and sign-off saw 0.65 ns edges at two SRAM clock pins (limit
+0.595 ns) and the threshold outputs 0.14 ns late. The branch now starts with a buffer at the root's
+driver and ends in a buffer at each SRAM, which brought the registers to 1.95 ns. A hold miss of
+0.061 ns at the eye-map SRAMs' data pins after extraction (run ch-rtl-final-3) was closed by asking
+hold repair for 0.2 ns more at the SRAM clock pins.
+
+Every global route after the trees left a few tracks over the router's reserve, north of the west
+end of the stack where the west corridor's routes turn into the pointer logic, while no gcell edge
+was short of tracks. Detailed routing was started there and ended with no violation.
+
+Not run here: the whole sign-off run, DRC and LVS of the GDS, and a flat timing run across the levels.
+The figures are the flow's own, with the platform's nominal extraction rules.

@@ -1,0 +1,96 @@
+Top from placement to GDS on the routed channel
+===============================================
+
+The top is now built on the routed channel's views, and runs from synthesis to its GDS with the
+channel's GDS merged in (``make final gds LEVEL=top``, about three minutes). The trials below ran in
+a scratch build with the K = 1 RTL of 542252c and the channel's views of run ch-route-1. Run
+top-rtl-final is the committed flow on the committed RTL of 776eeb0 and the channel of run
+ch-rtl-final.
+
+Outline at 4:1
+--------------
+
+With K = 1 the top's cells shrank to 456,948 um2, and a south strip sized at 50% came out at 49 rows
+(185.22 um), which made the die 5409.12 x 1326.78 um, 4.08:1. The channels are sized at 62%, so the
+south strip now takes the rest of a 4:1 die in whole rows, never less than its 50% size. That gives
+55 rows (207.90 um) and a die of 5409.12 x 1353.24 um, 4.00:1, with the strip at 44%.
+
+Power grid
+----------
+
+On the narrower die the grid failed twice::
+
+    [ERROR PDN-0179] Unable to repair all channels.
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The first came from short pieces of row beside the channels' halos at the die ends, which no strap
+pair could reach, and which are now removed (only outside the channel band). The second showed that
+the channels' TopMetal2 straps no longer met any TopMetal1 strap of the strips: with the old offset
+every TopMetal1 strap in the channel band fell on a channel's edge. The TopMetal1 pattern is now
+centred on the die, which puts a strap in each gap and end strip, and check_power_grid passes.
+
+Pins on the via stacks
+----------------------
+
+The first detailed route (run top-route-1) ended with 15 violations, 11 of them shorts to VSS on
+Metal4 at y = 0, where south-edge pins sat on the via stacks from the bottom row's rail to the
+TopMetal1 straps::
+
+    Short  net:pwdata[15] net:VSS  (2643.26, 0.00) - (2643.46, 0.145) on Layer Metal4
+
+Pin placement now keeps out of 4 um either side of every strap on the south edge, and the next route
+(run top-route-2) ended with no violation.
+
+Shift mode
+----------
+
+On the routed trial, shift mode at the slow corner had 2.5 ns between the earliest and latest trees
+that sclk reaches (pclk registers at 1.6 ns, channel rxclk trees up to 4.1 ns), and hold failed by
+1.09 ns on the APB bridge crossings, whose D pins the kit's scan flops keep timed with scan_en high.
+The shift constraints now bound those crossings at their functional inputs, as in func mode, and the
+shift stage pads each sclk leg (into the cclk and pclk test multiplexers and into each channel's
+sclk pin) with delay cells until every tree lands within 0.3 ns of the latest, counting each
+channel's own tree from its view. After padding the trees stood between 3.66 and 3.92 ns by the
+flow's estimate.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2 (trial)
+     - top-rtl-final
+   * - Die (um)
+     - 5409.12 x 1353.24
+     - 5409.12 x 1353.24
+   * - Placed WNS (ideal clocks)
+     - +0.407 ns
+     - +0.433 ns
+   * - Trial global route
+     - 6,672 tracks over the reserve, tightest 124%
+     - 4,250 tracks over the reserve, tightest 115%
+   * - Global route before detailed routing
+     - 5,333 tracks over the reserve
+     - 3,443 tracks over the reserve
+   * - Router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - Setup, slow / fast (flow extraction, func)
+     - +0.563 / +0.144 ns
+     - +0.463 / +0.095 ns
+   * - Hold, slow / fast (func)
+     - +0.039 / +0.021 ns
+     - +0.069 / +0.028 ns
+
+The global route overflow lies in the hub between x = 2200 and 3000 um, where the four channel buses
+meet the sequencer, the APB block and the fitter, and it is counted against the capacity left after
+the router's reserve. The router reported every such gcell edge as having free tracks, and detailed
+routing ended with no violation. A lower placement density (0.45 against 0.65) left it at 6,520
+tracks, and routability-driven placement changed nothing. The overflow is recorded here as open.
+
+Not run or not met: the top's own scan chains are not stitched, because the RTL has 4 own scan ports
+and its 4,289 flops need at least 8 chains of 600. The sign-off run, DRC and LVS of the merged GDS,
+and flat timing across the levels were not run. The channels are timed by their views, written from
+the flow's nominal extraction.
