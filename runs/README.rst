@@ -201,3 +201,23 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - not recorded
      - top_route.rst
+   * - top-rtl-final-1
+     - shaula_eom
+     - GDS
+     - +0.475
+     - 0.000
+     - +0.041 (fast -0.017)
+     - 5,527
+     - 0
+     - not recorded
+     - top_route.rst
+   * - top-rtl-final
+     - shaula_eom
+     - GDS
+     - +0.645
+     - 0.000
+     - +0.182
+     - 4,378
+     - 0
+     - 520,268
+     - top_route.rst

@@ -120,5 +120,17 @@ Every global route after the trees left a few tracks over the router's reserve, 
 end of the stack where the west corridor's routes turn into the pointer logic, while no gcell edge
 was short of tracks. Detailed routing was started there and ended with no violation.
 
-Not run here: the whole sign-off run, DRC and LVS of the GDS, and a flat timing run across the levels.
-The figures are the flow's own, with the platform's nominal extraction rules.
+A sign-off run of the antenna, electrical, slack, routing and clocks checks on run ch-rtl-final
+(``--only slack,clocks,electrical,routing,antenna``) passed all five::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: wire_length_um=1.9006e+06 period_ns=6.4 setup_slack_ns=0.21598 hold_slack_ns=0.038863
+
+Not run here: the other sign-off checks (DRC and LVS of the GDS among them, and the power grid and
+IR drop), and a flat timing run across the levels. The table's figures are the flow's own, with the
+platform's nominal extraction rules; sign-off's own extraction gave 0.216 ns of setup and 0.039 ns of
+hold slack over both modes and all corners.

@@ -67,22 +67,41 @@ Results
      - 5409.12 x 1353.24
    * - Placed WNS (ideal clocks)
      - +0.407 ns
-     - +0.433 ns
+     - +0.462 ns
    * - Trial global route
      - 6,672 tracks over the reserve, tightest 124%
-     - 4,250 tracks over the reserve, tightest 115%
+     - 4,167 tracks over the reserve, tightest 112%
    * - Global route before detailed routing
      - 5,333 tracks over the reserve
-     - 3,443 tracks over the reserve
+     - 4,378 tracks over the reserve
    * - Router violations, antenna nets
      - 0, 0
      - 0, 0
    * - Setup, slow / fast (flow extraction, func)
      - +0.563 / +0.144 ns
-     - +0.463 / +0.095 ns
+     - +0.645 / +0.179 ns
    * - Hold, slow / fast (func)
      - +0.039 / +0.021 ns
-     - +0.069 / +0.028 ns
+     - +0.182 / +0.040 ns
+   * - SRAM lead on cclk (taps stage)
+     - 0.74 ns
+     - 0.86 ns
+   * - Shift trees after leg padding (flow estimate)
+     - 3.66 to 3.92 ns
+     - 3.23 to 3.39 ns
+   * - Hold cells
+     - not recorded
+     - 233, 3,186 um2 (0.61% of 520,268 um2)
+   * - Antenna diodes at the channels' edges
+     - 1,181
+     - 1,181
+
+Before the last run the hold repair at block pins was the same as elsewhere, and fast-corner hold
+missed by 0.017 ns on channel-bus inputs of ``u_channel1`` (run top-rtl-final-1). Asking hold repair
+for 0.2 ns more at the clock pins of the channels and SRAMs closed it. The early sign-off run on
+that placement failed 'constrained' on sclk and the channels' sclk pins in func mode, and on the
+front-end clocks and resets in shift mode; the constraints now hold each still with case analysis,
+and the early run on top-rtl-final passes lock, constrained, exceptions and sdc.
 
 The global route overflow lies in the hub between x = 2200 and 3000 um, where the four channel buses
 meet the sequencer, the APB block and the fitter, and it is counted against the capacity left after
