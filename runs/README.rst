@@ -221,3 +221,13 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - 520,268
      - top_route.rst
+   * - ch-corridor-104
+     - eom_channel
+     - global route
+     - +0.077
+     - 0.000
+     - not recorded
+     - 3
+     - not run
+     - not recorded
+     - channel_route.rst

@@ -118,7 +118,13 @@ hold repair for 0.2 ns more at the SRAM clock pins.
 
 Every global route after the trees left a few tracks over the router's reserve, north of the west
 end of the stack where the west corridor's routes turn into the pointer logic, while no gcell edge
-was short of tracks. Detailed routing was started there and ended with no violation.
+was short of tracks. Detailed routing was started there and ended with no violation. The trial
+global route of the frozen placement (``make grt``) also left 4 tracks over the reserve (tightest
+gcell 98%), against none for the K = 1 trial of run ch-outline-4to1. Corridors of 104 um (run
+ch-corridor-104) still left 3 tracks in the same place, above the west end of the top SRAM row, so
+the corridors stay at 100 um and the target of no overflow is missed by those 4 tracks. The trial
+route's own slack (-2.98 ns) is not a layout figure: with the clock stand-in the rxclk registers
+are 2.2 ns late while the scan outputs' budgets count from the ideal clock.
 
 A sign-off run of the antenna, electrical, slack, routing and clocks checks on run ch-rtl-final
 (``--only slack,clocks,electrical,routing,antenna``) passed all five::
