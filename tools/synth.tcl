@@ -58,7 +58,8 @@ if {[llength $kept]} { set_dont_touch $kept }
 # Read the functional constraints, which source the port-budget helper
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# Keep the inner stages beside the netlist, as hints for the equivalence check
+synthesize -effort medium -stages [file dirname $netlist]/synth_stages
 
 # Write the netlist and reports
 file mkdir $report_dir

@@ -21,5 +21,20 @@ sim_run = poppy sim -nospecify --threads 2 --build-threads $(THREADS) --timescal
 netsim_run = poppy sim -nospecify --threads 2 --build-threads $(THREADS) --timescale 1ns/1ps +incdir+$(5) \
 	-f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
-# Equivalence: $(call equiv_run,JOB,LOG), run in the job's own folder
-equiv_run = cd $(dir $(1)) && eqcheck --config $(notdir $(1)) > $(abspath $(2)) 2>&1
+# Equivalence reference, the RTL as one flat module without the named outputs
+# $(call equiv_ref,TOP,LIBS,REMOVED_PORTS,REFERENCE,FILE_LIST,LOG)
+equiv_ref = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
+	--findings $(basename $(4)).findings -o $(4) -f $(5) > $(6) 2>&1
+
+# Equivalence: $(call equiv_run,JOB,LOG), run in the job's own folder, which must be a real path.
+# Status 0 alone is a proof, 1 is a difference and 2 no answer.
+equiv_run = cd $(dir $(1)) && eqcheck --config $(notdir $(1)) 2>&1 | tee $(abspath $(2))
+EQUIV_PASS := 0
+EQUIV_DIFFERS := 1
+
+# A run without an answer that still names one instance as the suspect has found a fault there
+# $(call equiv_suspect,LOG,INSTANCE)
+equiv_suspect = grep -q -F "suspect: $(2) (" $(1)
+
+# Job file of the equivalence run, filled in per level
+EQUIV_TEMPLATE := tools/equiv_job.yaml
