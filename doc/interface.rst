@@ -175,14 +175,14 @@ Test
      - 1
      - static
      - shift enable, holds every reset inactive while high
-   * - ``scan_in[43:0]``
+   * - ``scan_in[49:0]``
      - in
-     - 44
+     - 50
      - sclk
      - 2.0 to 8.0 ns input delay in shift mode
-   * - ``scan_out[43:0]``
+   * - ``scan_out[49:0]``
      - out
-     - 44
+     - 50
      - sclk
      - 0 to 8.0 ns output delay in shift mode
 

@@ -552,10 +552,10 @@ enable on ``scan_en``.
 
 A channel has C = 10 scan ports. At K = 1 its rxclk flops fill eight chains of
 435 or 436 and its cclk flops two chains of 231 and 232, as stitched by the
-placement of the RTL at commit 776eeb0. The top has 4 chains of its own, so its
-scan ports are S = 4C + 4 = 44 wide. Channel *i* uses scan bits ``10i`` to
-``10i + 9`` and the top's own chains use bits 40 to 43. The top's own chains
-are not stitched yet.
+placement of the RTL at commit 776eeb0. The top's own 4,289 flops need at
+least eight chains of 600, so the top has 10 chains of its own and its scan
+ports are S = 4C + 10 = 50 wide. Channel *i* uses scan bits ``10i`` to
+``10i + 9`` and the top's own chains use bits 40 to 49.
 
 In shift mode sclk reaches the roots of the cclk, pclk and four rxclk trees,
 whose latencies differ by several nanoseconds. The sclk leg into each test

@@ -43,8 +43,8 @@ module shaula_eom (
     input  wire         sclk,
     input  wire         test_mode,
     input  wire         scan_en,
-    input  wire [43:0]  scan_in,
-    output wire [43:0]  scan_out
+    input  wire [49:0]  scan_in,
+    output wire [49:0]  scan_out
 );
 
     // Classes per channel, the default of eom_channel, which sets the record length
@@ -479,6 +479,6 @@ module shaula_eom (
     );
 
     // The top's own chains are stitched in layout, so their outputs stay low here
-    assign scan_out[43:40] = 4'd0;
+    assign scan_out[49:40] = 10'd0;
 
 endmodule

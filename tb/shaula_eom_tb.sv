@@ -70,8 +70,8 @@ module shaula_eom_tb;
   // Test
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [43:0] scan_in = '0;
-  logic [43:0] scan_out;
+  logic [49:0] scan_in = '0;
+  logic [49:0] scan_out;
 
   string test_name = "workload";
   string case_dir;

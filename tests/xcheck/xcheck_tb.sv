@@ -28,8 +28,8 @@ module xcheck_tb;
   logic [127:0] rx_samples [CHANNELS];
   logic [CHANNELS-1:0] rx_dwell = '0;
   wire  [7:0]   rx_threshold [CHANNELS];
-  logic [43:0]  scan_in = '0;
-  wire  [43:0]  scan_out;
+  logic [49:0]  scan_in = '0;
+  wire  [49:0]  scan_out;
 
   string order = "all";
   int    errors = 0;
