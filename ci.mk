@@ -3,7 +3,7 @@
 SIGNOFF_LEVELS := eom_channel shaula_eom
 CI_LOG := build/ci
 
-.PHONY: ci ci-function ci-model ci-flow-channel ci-flow-top ci-early bench model
+.PHONY: ci ci-function ci-model ci-flow-channel ci-flow-top ci-early ci-equiv bench model
 
 # Reference model self-test
 model:
@@ -36,7 +36,12 @@ ci-early:
 	signoff run signoff/eom_channel.toml --early build/eom_channel/place.def
 	signoff run signoff/shaula_eom.toml --early build/shaula_eom/place.def
 
+# Last netlist of each level's flow against its RTL
+ci-equiv:
+	$(MAKE) LEVEL=channel equiv
+	$(MAKE) LEVEL=top equiv
+
 CI_CHECKS ?= lock,design,bench
 
-ci: ci-model ci-function ci-flow-channel ci-flow-top ci-early
+ci: ci-model ci-function ci-flow-channel ci-flow-top ci-early ci-equiv
 	@echo "ci: every step passed"

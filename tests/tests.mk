@@ -1,6 +1,6 @@
 # Scan shift and reset checks
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad equiv equiv-bad
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -96,3 +96,70 @@ xcheck-bad:
 	  && grep -q 'ERROR.* pready is unknown' $$log && grep -q 'ERROR.* pslverr is unknown' $$log \
 	  && echo "xcheck failed the RTL without the pready and pslverr reset, as it must" \
 	  || { echo "xcheck did not fail the missing reset alone"; exit 1; }
+
+# Equivalence of the last netlist of a level with its RTL
+# The checker refuses a path through a link and inputs in its own folder, so it runs in the real
+# folder behind build, with every input one folder below.
+EQUIV_STAGE ?= final
+EQUIV_BUDGET ?= 1800
+EQUIV_ROOT = $(shell readlink -f build)/$(DESIGN)
+EQUIV_LIBS := $(KIT_VERILOG)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(addprefix $(KIT_VERILOG)/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib) \
+	$(BLOCK_LIBS)
+
+# Clocks of each level, and the scan settings of both
+EQUIV_CLOCKS_eom_channel := rxclk cclk sclk
+EQUIV_CLOCKS_shaula_eom := rxclk0 rxclk1 rxclk2 rxclk3 cclk pclk sclk
+EQUIV_HELD := scan_en=0
+EQUIV_SCAN_OUTPUTS := scan_out
+
+# Take the netlist of the final stage, or write one from an earlier stage
+EQUIV_NETLIST := $(BUILD)/$(EQUIV_STAGE).v
+ifeq ($(EQUIV_STAGE),final)
+$(EQUIV_NETLIST): $(BUILD)/final.odb ;
+else
+$(EQUIV_NETLIST): $(BUILD)/$(EQUIV_STAGE).odb
+	$(call write_netlist,$<,$@)
+endif
+
+# $(call equiv_check,RUN_DIR,NETLIST,COPY_OPTIONS)
+define equiv_check
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@printf '%s\n' $(RTL) > $(1)/in/rtl.f
+	@echo "writing the reference of $(DESIGN) from its RTL, without $(EQUIV_SCAN_OUTPUTS)"
+	$(call equiv_ref,$(DESIGN),$(EQUIV_LIBS),$(EQUIV_SCAN_OUTPUTS),$(1)/in/reference.v,$(1)/in/rtl.f,$(1)/reference.log) \
+	  || { tail -5 $(1)/reference.log; exit 1; }
+	@echo "copying $(2) without $(EQUIV_SCAN_OUTPUTS)"
+	python3 tests/equiv/netlist_copy.py --top $(DESIGN) $(addprefix --drop-port ,$(EQUIV_SCAN_OUTPUTS)) $(3) \
+	  $(2) $(1)/in/netlist.v
+	@# Copy the stages of synthesis, which guide the search and prove nothing by themselves
+	@test -d $(BUILD)/synth_stages || { echo "no synthesis stages in $(BUILD), rerun synthesis"; exit 1; }
+	cp -r $(BUILD)/synth_stages $(1)/in/stages
+	python3 tests/equiv/make_job.py --template $(EQUIV_TEMPLATE) --top $(DESIGN) \
+	  --reference in/reference.v --netlist in/netlist.v --hints in/stages $(addprefix --library ,$(EQUIV_LIBS)) \
+	  $(addprefix --clock ,$(EQUIV_CLOCKS_$(DESIGN))) $(addprefix --hold ,$(EQUIV_HELD)) \
+	  --threads $(THREADS) --budget $(EQUIV_BUDGET) --report report.json --log detail.log $(1)/job.yaml
+	@echo "proving $(notdir $(2)) of $(DESIGN) equal to its RTL, log in $(1)/equiv.log"
+	@start=$$(date +%s); ( $(call equiv_run,$(1)/job.yaml,$(1)/equiv.log) ); status=$$?; \
+	echo $$status > $(1)/status; echo "equivalence of $(DESIGN): status $$status after $$(( $$(date +%s) - start )) s" \
+	  | tee $(1)/result.txt
+endef
+
+equiv: $(EQUIV_NETLIST)
+	$(call equiv_check,$(EQUIV_ROOT)/equiv,$(EQUIV_NETLIST))
+	@test "$$(cat $(EQUIV_ROOT)/equiv/status)" = $(EQUIV_PASS) && echo "EQUIV PASS: $(DESIGN)" \
+	  || { echo "EQUIV FAIL: $(DESIGN) is not proven equal to its RTL"; exit 1; }
+
+# Show the check failing on a copy of the netlist with one NAND gate turned into a NOR
+# A difference passes this test, and so does a run without an answer that blames the changed gate,
+# because the free power-up state can keep the checker from building a trace. A crash does not.
+EQUIV_BAD := $(EQUIV_ROOT)/equiv_bad
+
+equiv-bad: $(EQUIV_NETLIST)
+	$(call equiv_check,$(EQUIV_BAD),$(EQUIV_NETLIST),--change-gate sg13g2_nand2_1 sg13g2_nor2_1 --record $(EQUIV_BAD)/changed)
+	@status=$$(cat $(EQUIV_BAD)/status); instance=$$(cat $(EQUIV_BAD)/changed); \
+	if [ $$status = $(EQUIV_DIFFERS) ]; then echo "equivalence found a difference in the netlist with $$instance changed, as it must"; \
+	elif [ $$status != $(EQUIV_PASS) ] && $(call equiv_suspect,$(EQUIV_BAD)/equiv.log,$$instance); then \
+	  echo "equivalence failed the netlist with $$instance changed and blamed that gate, as it must"; \
+	else echo "equivalence did not find the changed gate $$instance (status $$status)"; exit 1; fi
