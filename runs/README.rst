@@ -231,3 +231,6 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - not run
      - not recorded
      - channel_route.rst
+
+Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
+The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
