@@ -26,7 +26,7 @@ class Lane:
 
     def __init__(self, seed, pattern=5, user_pattern=None, prbs_seed=None, rj=0.05, dj=0.0,
                  dj_period=97.3, isi=0.0, rise=0.3, crossing=0x7C, swing=48, ppm=0.0,
-                 ssc_ppm=0.0, ssc_period_words=2000, phase=0.0):
+                 ssc_ppm=0.0, ssc_period_words=2000, phase=0.0, ber=0.0):
         self.random = np.random.default_rng(seed)
         self.pattern = pattern
         self.user_pattern = None if user_pattern is None else np.array(user_pattern, dtype=np.uint8)
@@ -42,8 +42,11 @@ class Lane:
         self.ssc_ppm = ssc_ppm
         self.ssc_period = ssc_period_words * 128
         self.tau = phase
+        self.ber = ber
+        self.errors = np.random.default_rng([seed, 1]) if ber else None
         self.sample_index = 0
         self.bits = np.zeros(0, dtype=np.uint8)
+        self.clean = np.zeros(0, dtype=np.uint8)
         self.edges = np.zeros(0)
 
     # extend bits and edge times
@@ -60,6 +63,11 @@ class Lane:
             new_bits = prbs_bits(self.pattern, extra, self.prbs_seed)
         else:
             new_bits = self.continue_prbs(extra)
+        self.clean = np.concatenate([self.clean, new_bits])
+
+        # Flip data bits at the lane's error rate, after the pattern so that it continues
+        if self.ber:
+            new_bits = new_bits ^ (self.errors.random(extra) < self.ber).astype(np.uint8)
         bits = np.concatenate([self.bits, new_bits])
         index = np.arange(have, have + extra)
         jitter = np.clip(self.random.normal(0.0, self.rj, extra), -0.3, 0.3)
@@ -79,7 +87,7 @@ class Lane:
 
     def continue_prbs(self, count):
         n, m = PRBS_TAPS[self.pattern]
-        tail = self.bits[-n:]
+        tail = self.clean[-n:]
         state = 0
         for bit in tail:
             state = (state << 1) | int(bit)

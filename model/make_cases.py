@@ -9,7 +9,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eom_model import ChannelConfig, PATTERN_USER  # noqa: E402
+from eom_model import ChannelConfig, PATTERN_USER, q_table  # noqa: E402
 from lane import Lane  # noqa: E402
 from sweep import Run, Sweep, Channel  # noqa: E402
 
@@ -32,9 +32,9 @@ def channel(seed, pattern=5, settle=192, dwell=1024, pattern_bits=None, running=
 
 def lane_text(source):
     return ('rj %.3f UI, dj %.3f UI, isi %.3f UI, rise %.2f UI, crossing 0x%02X, swing %d codes, '
-            'offset %g ppm, down-spread %g ppm' % (source.rj, source.dj, source.isi, source.rise,
-                                                   source.crossing, source.swing, source.ppm,
-                                                   source.ssc_ppm))
+            'offset %g ppm, down-spread %g ppm, bit errors %g' % (
+                source.rj, source.dj, source.isi, source.rise, source.crossing, source.swing,
+                source.ppm, source.ssc_ppm, source.ber))
 
 
 # run definitions
@@ -49,14 +49,16 @@ def runs():
              'samples_per_cycle and fit_words_per_cycle here and records activity for power.')
 
     yield Run('ssc', [
-        channel(201, pattern=5, dwell=768, rj=0.09, ssc_ppm=5000, ssc_period_words=1500),
-        channel(202, pattern=1, dwell=768, rj=0.09, ssc_ppm=5000, ssc_period_words=1500,
+        channel(201, pattern=5, dwell=10240, rj=0.09, ssc_ppm=5000, ssc_period_words=1500),
+        channel(202, pattern=1, dwell=10240, rj=0.09, ssc_ppm=5000, ssc_period_words=1500,
                 phase=0.37),
-        channel(203, pattern=2, dwell=768, rj=0.09, ssc_ppm=5000, ssc_period_words=1700),
-        channel(204, pattern=5, dwell=768, rj=0.09, ppm=-5000),
-    ], [Sweep(0x7C, 0x74, 0x84, 8)],
+        channel(203, pattern=2, dwell=10240, rj=0.09, ssc_ppm=5000, ssc_period_words=1700),
+        channel(204, pattern=5, dwell=10240, rj=0.09, ppm=-5000),
+    ], [Sweep(0x7C, 0x74, 0x84, 0x10)],
         note='5,000 ppm down-spread on channels 0 to 2 and a constant 5,000 ppm offset on '
-             'channel 3 (0.64 phase per word), so the pointer wraps about every 25 words.')
+             'channel 3 (0.64 phase per word), so the pointer wraps about every 25 words. '
+             'Dwells of 10,240 words let every reference dwell use all 256 histories and put '
+             'more than 256 errors on the inner phases of the eye records.')
 
     yield Run('thresholds', [
         channel(301, pattern=1, settle=256, dwell=512, rj=0.10),
@@ -75,14 +77,18 @@ def runs():
 
     yield Run('userpat', [
         channel(501, pattern=6, dwell=1536, pattern_bits=user_pattern(501, 8192), rj=0.08),
-        channel(502, pattern=6, dwell=1536, pattern_bits=user_pattern(502, 1024), rj=0.08),
+        channel(502, pattern=6, dwell=1536, pattern_bits=user_pattern(502, 1024), rj=0.02,
+                ber=0.001),
         channel(503, pattern=6, dwell=1536, pattern_bits=user_pattern(503, 8192), rj=0.08,
                 isi=0.04),
         channel(504, pattern=6, dwell=1536, pattern_bits=user_pattern(504, 96), rj=0.08),
     ], [Sweep(0x7C, 0x78, 0x80, 8)], acquire=768,
+        table=[min(0xFFFF, 20 * value) for value in q_table()],
         note='User patterns of power-of-two length (8192 and 1024 bits) and of 96 bits at 0 ppm. '
              'The DDJ packets carry the number of histories seen and used, which a rotating '
-             'slot would get wrong.')
+             'slot would get wrong. Channel 1 has a clean eye with bit errors at 0.1%, so '
+             'every phase from 1 to 14 is usable, and the Q table is loaded at 20 times its '
+             'scale, saturated, so that the fitter\'s sums reach their top bits.')
 
     yield Run('b2b', [
         channel(601 + index, pattern=5 - index, settle=0, dwell=8, rj=0.08) for index in range(4)
@@ -91,10 +97,14 @@ def runs():
              'reach the fitter as fast as the channels can dump them.')
 
     yield Run('backpressure', [
-        channel(701 + index, pattern=(5, 0, 3, 4)[index], settle=64, dwell=256, rj=0.09)
-        for index in range(4)
+        channel(701, pattern=5, settle=64, dwell=256, rj=0.09, ber=0.04),
+        channel(702, pattern=0, settle=64, dwell=256, rj=0.09),
+        channel(703, pattern=0, settle=64, dwell=256, rj=0.09),
+        channel(704, pattern=4, settle=64, dwell=256, rj=0.09),
     ], [Sweep(0x7C, 0x78, 0x88, 8)],
-        note='Normal sweep for a bench that holds res_ready low at random.')
+        note='Normal sweep for a bench that holds res_ready low at random. Channel 0 has bit '
+             'errors at 4%, about 20 per lock window, so its pattern lock is lost and regained '
+             'and its records count errors at the centre phases.')
 
     yield Run('rxreset', [
         channel(801 + index, pattern=5, settle=128, dwell=256, rj=0.09) for index in range(4)
@@ -104,13 +114,15 @@ def runs():
              'Channel 1 is dropped; after it reacquires, a second sweep runs on all channels.')
 
     yield Run('stoppedclk', [
-        channel(901, pattern=5, settle=64, dwell=256, rj=0.09),
+        channel(901, pattern=5, settle=64, dwell=1024, rj=0.09, ppm=-5000),
         channel(902, pattern=3, settle=64, dwell=256, rj=0.09),
-        channel(903, pattern=0, settle=64, dwell=256, rj=0.09),
+        channel(903, pattern=5, settle=64, dwell=1024, rj=0.09, ppm=5000),
         channel(904, pattern=5, settle=64, dwell=256, rj=0.09, running=False),
     ], [Sweep(0x7C, 0x78, 0x80, 8)],
         note='rxclk3 never runs. Channel 3 is enabled but not ready at the start, so the sweep '
-             'runs on channels 0 to 2 alone.')
+             'runs on channels 0 to 2 alone. Channels 0 and 2 have 5,000 ppm offsets of '
+             'opposite sign, so their reference dwells take slots in words after backward and '
+             'forward pointer wraps.')
 
     yield Run('corereset', [
         channel(1001 + index, pattern=5, settle=64, dwell=256, rj=0.09) for index in range(4)
@@ -120,10 +132,15 @@ def runs():
              'of its packets has left; after configuration and acquisition a second sweep runs.')
 
     yield Run('timeout', [
-        channel(1101 + index, pattern=5, settle=64, dwell=256, rj=0.09) for index in range(4)
+        channel(1101, pattern=5, settle=64, dwell=256, rj=0.20, ppm=2000),
+        channel(1102, pattern=5, settle=64, dwell=256, rj=0.09),
+        channel(1103, pattern=5, settle=64, dwell=256, rj=0.09),
+        channel(1104, pattern=5, settle=64, dwell=256, rj=0.25),
     ], [Sweep(0x7C, 0x78, 0x88, 8, timeouts={(2, 1): 64 + 100})],
         note='Channel 2 gets 100 counting words in its second eye dwell and then no valid word '
-             'for 65,536 cycles, so that record carries the gate time-out flag.')
+             'for 65,536 cycles, so that record carries the gate time-out flag. Channels 0 '
+             'and 3 have heavy RJ, so their pointer lock sits near the 3/4 inner-edge limit '
+             '(channel 0, drifting at 2,000 ppm over every pointer) or below it (channel 3).')
 
 
 # file writers

@@ -53,7 +53,7 @@ class Channel:
 
 
 class Run:
-    def __init__(self, name, channels, sweeps, acquire=512, enable=0xF, note=''):
+    def __init__(self, name, channels, sweeps, acquire=512, enable=0xF, note='', table=None):
         self.name = name
         self.channels = channels
         self.sweeps = sweeps
@@ -63,7 +63,7 @@ class Run:
         self.expected = []
         self.optional = []
         self.sequence = []
-        self.table = q_table()
+        self.table = table if table is not None else q_table()
 
     def config_writes(self):
         writes = [(ADDRESS_QTABLE + 4 * index, value) for index, value in enumerate(self.table)]
