@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set reports $build/reports
 file mkdir $reports
-# Route without accepting overflow, so that a floorplan that cannot route stops here
+# Route and report the overflow over the reserve and the tightest gcells
 log_step "global route"
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

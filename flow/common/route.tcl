@@ -24,13 +24,18 @@ set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 set reports $build/reports
 file mkdir $reports
 
-# Route globally, stopping on overflow
+# Route globally
 log_step "global route"
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/route_grt_wns.txt
 report_worst_slack -min -digits 3 >> $reports/route_grt_wns.txt
 log_step "globally routed: [exec cat $reports/route_grt_wns.txt]"
+
+# Repair slew and capacitance on the global routes, where long wires to cells held in place show
+log_step "design repair on global routes"
+global_route -start_incremental
+repair_design {*}$repair_design_options
 
 # Repair timing on the global routes
 log_step "setup and hold repair on global routes"
@@ -39,7 +44,6 @@ pad_block_hold 0.2
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 
