@@ -234,3 +234,23 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
 
 Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
 The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
+   * - ch-rtl-final-4
+     - eom_channel
+     - GDS and views
+     - +0.565
+     - 0.000
+     - +0.037
+     - 4
+     - 0
+     - 523,538
+     - channel_route.rst
+   * - top-rtl-final-2
+     - shaula_eom
+     - GDS
+     - +0.357 (sign-off -0.011)
+     - 0.000
+     - +0.142
+     - 12,939
+     - 0
+     - 511,570
+     - top_route.rst

@@ -136,6 +136,11 @@ A sign-off run of the antenna, electrical, slack, routing and clocks checks on r
     PASS  clocks       16 of 16 items passed
     figures: wire_length_um=1.9006e+06 period_ns=6.4 setup_slack_ns=0.21598 hold_slack_ns=0.038863
 
+The route stage then gained a design repair on the global routes, for the top's sake (see the top's
+record). On the channel it added 92 buffers, and the same five checks passed again on that layout
+(run ch-rtl-final-4): setup_slack_ns=0.2812, hold_slack_ns=0.03474, wire 1.90 m, 381 hold cells of
+4,944 um2.
+
 Not run here: the other sign-off checks (DRC and LVS of the GDS among them, and the power grid and
 IR drop), and a flat timing run across the levels. The table's figures are the flow's own, with the
 platform's nominal extraction rules; sign-off's own extraction gave 0.216 ns of setup and 0.039 ns of

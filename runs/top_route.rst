@@ -103,6 +103,28 @@ that placement failed 'constrained' on sclk and the channels' sclk pins in func 
 front-end clocks and resets in shift mode; the constraints now hold each still with case analysis,
 and the early run on top-rtl-final passes lock, constrained, exceptions and sdc.
 
+Sign-off checks
+---------------
+
+A sign-off run of the antenna, electrical, slack, routing and clocks checks on top-rtl-final
+(run top-checks-1) failed electrical on slew at 85 pins, on long wires from repair buffers to the
+SRAM read registers held at the SRAM pins and to some reset pins in ``u_seq``::
+
+    fail slew/func/slow_1p08V_125C: 85 pins over; worst u_fit.u_qtable_ram.rdata[14]$_DFF_P_/SCE 3.863 ns (at most 2.507)
+
+The route stage now repairs slew and capacitance on the global routes inside an incremental route.
+Rebuilt so (run top-rtl-final-2, with the channel of run ch-rtl-final-4), the top passed antenna,
+electrical and routing, and missed setup by 0.011 ns on two paths inside the fitter, which the flow's
+own extraction had at +0.357 ns::
+
+    fail setup/func/slow_1p08V_125C: -0.010964 ns, u_fit.sum_q[10]$_DFFE_PP_/Q to u_fit.prod_q_q[16]$_DFF_P_/D; 2 of 9496 endpoints miss
+
+That miss is open. The channels are timed there by their views, not flat. In that rebuild the global
+route before detailed routing left 12,939 tracks over the reserve, and 26 gcell edges short of
+tracks (tightest 140% near x = 3040 um), against 4,378 and none in top-rtl-final; the top's netlist
+had changed with the channel's views. Detailed routing still ended with no violation, and sign-off's
+routing check passed.
+
 The global route overflow lies in the hub between x = 2200 and 3000 um, where the four channel buses
 meet the sequencer, the APB block and the fitter, and it is counted against the capacity left after
 the router's reserve. The router reported every such gcell edge as having free tracks, and detailed
