@@ -114,9 +114,8 @@ SRAM read registers held at the SRAM pins and to some reset pins in ``u_seq``::
 
 The route stage now repairs slew and capacitance on the global routes inside an incremental route.
 Rebuilt so (run top-rtl-final-2, with the channel of run ch-rtl-final-4), the top passed antenna,
-electrical, routing and clocks (hold_slack_ns 0.066), and missed setup by 0.011 ns on two paths inside
-the fitter, which the flow's
-own extraction had at +0.357 ns::
+electrical, routing and clocks (hold_slack_ns 0.066), and missed setup by 0.011 ns on two paths
+inside the fitter, which the flow's own extraction had at +0.357 ns::
 
     fail setup/func/slow_1p08V_125C: -0.010964 ns, u_fit.sum_q[10]$_DFFE_PP_/Q to u_fit.prod_q_q[16]$_DFF_P_/D; 2 of 9496 endpoints miss
 
