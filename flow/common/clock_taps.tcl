@@ -73,7 +73,7 @@ proc tap_early {root_name pins offset name} {
     set count 0
     foreach group $groups {
         lassign $group x y members
-        set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${name}_leaf_$count]
+        set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${name}_leaf_buffer_$count]
         $leaf setLocation $x $y
         $leaf setPlacementStatus PLACED
         set leaf_net [odb::dbNet_create $block ${name}_leaf_$count]
@@ -105,10 +105,10 @@ proc tap_early {root_name pins offset name} {
                 }
             }
             set cell [expr {$offset - $lead > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${name}_register_delay -net_name ${name}_register_delay
+            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${name}_register_delay_buffer -net_name ${name}_register_delay
         } else {
             set cell [expr {$lead - $offset > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-            insert_buffer -buffer_cell $cell -load_pins [get_pins [$entry getName]/A] -buffer_name ${name}_branch_delay -net_name ${name}_branch_delay
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$entry getName]/A] -buffer_name ${name}_branch_delay_buffer -net_name ${name}_branch_delay
             foreach iterm [[[$entry findITerm A] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} { set entry [$iterm getInst] }
             }
