@@ -83,8 +83,10 @@ module eom_tb_port_checks #(
     end
 
   // Stream: nothing offered while rst_n is low
+  // Start one cclk edge after rst_n falls, so that a register whose reset was already low at power-up,
+  // and so saw no falling edge, has had the edge at which its reset acts.
   stream_quiet_in_reset: assert property (@(posedge cclk)
-    rst_n === 1'b0 |-> res_valid === 1'b0)
+    rst_n === 1'b0 && $past(rst_n) === 1'b0 |-> res_valid === 1'b0)
     else begin
       errors++;
       $error("res_valid high while rst_n was low");
