@@ -57,8 +57,8 @@ def runs():
     ], [Sweep(0x7C, 0x74, 0x84, 0x10)],
         note='5,000 ppm down-spread on channels 0 to 2 and a constant 5,000 ppm offset on '
              'channel 3 (0.64 phase per word), so the pointer wraps about every 25 words. '
-             'Dwells of 10,240 words let every reference dwell use all 256 histories and put '
-             'more than 256 errors on the inner phases of the eye records.')
+             'Dwells of 10,240 words use all or nearly all 256 histories in each reference '
+             'dwell and put more than 256 errors on inner phases of the eye records.')
 
     yield Run('thresholds', [
         channel(301, pattern=1, settle=256, dwell=512, rj=0.10),
@@ -97,21 +97,22 @@ def runs():
              'reach the fitter as fast as the channels can dump them.')
 
     yield Run('backpressure', [
-        channel(701, pattern=5, settle=64, dwell=256, rj=0.09, ber=0.04),
-        channel(702, pattern=0, settle=64, dwell=256, rj=0.09),
-        channel(703, pattern=0, settle=64, dwell=256, rj=0.09),
-        channel(704, pattern=4, settle=64, dwell=256, rj=0.09),
+        channel(701 + index, pattern=(5, 0, 3, 4)[index], settle=64, dwell=256, rj=0.09)
+        for index in range(4)
     ], [Sweep(0x7C, 0x78, 0x88, 8)],
-        note='Normal sweep for a bench that holds res_ready low at random. Channel 0 has bit '
-             'errors at 4%, about 20 per lock window, so its pattern lock is lost and regained '
-             'and its records count errors at the centre phases.')
+        note='Normal sweep for a bench that holds res_ready low at random.')
 
     yield Run('rxreset', [
-        channel(801 + index, pattern=5, settle=128, dwell=256, rj=0.09) for index in range(4)
+        channel(801, pattern=5, settle=128, dwell=256, rj=0.09, ber=0.04),
+        channel(802, pattern=5, settle=128, dwell=256, rj=0.09),
+        channel(803, pattern=5, settle=128, dwell=256, rj=0.09),
+        channel(804, pattern=5, settle=128, dwell=256, rj=0.09),
     ], [Sweep(0x7C, 0x74, 0x84, 8, reset=('rx_reset', 1, 1, 100)),
         Sweep(0x7C, 0x74, 0x84, 8)],
         note='rx1_rst_n in the settling words of the second eye dwell of the first sweep. '
-             'Channel 1 is dropped; after it reacquires, a second sweep runs on all channels.')
+             'Channel 1 is dropped; after it reacquires, a second sweep runs on all channels. '
+             'Channel 0 has bit errors at 4%, about 20 per lock window, so its pattern lock is '
+             'lost and regained and its records count errors at the centre phases.')
 
     yield Run('stoppedclk', [
         channel(901, pattern=5, settle=64, dwell=1024, rj=0.09, ppm=-5000),
