@@ -231,9 +231,6 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - not run
      - not recorded
      - channel_route.rst
-
-Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
-The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
    * - ch-rtl-final-4
      - eom_channel
      - GDS and views
@@ -254,3 +251,26 @@ The final netlists of both levels were proven equal to their RTL there (channel 
      - 0
      - 511,570
      - top_route.rst
+   * - top-lead-1
+     - shaula_eom
+     - GDS
+     - +0.495
+     - 0.000
+     - -0.005 (fast -0.040)
+     - not recorded
+     - 0
+     - not recorded
+     - top_chains_hold.rst
+   * - top-lead-2
+     - shaula_eom
+     - GDS
+     - +0.495
+     - 0.000
+     - +0.074 (fast -0.006)
+     - not recorded
+     - 0
+     - not recorded
+     - top_chains_hold.rst
+
+Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
+The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).

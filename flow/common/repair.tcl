@@ -27,7 +27,7 @@ detailed_placement
 estimate_parasitics -placement
 log_step "hold repair"
 unset_dont_use sg13g2_dlygate*
-pad_block_hold 0.2
+pad_block_hold $block_hold_extra
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -40,7 +40,7 @@ repair_design {*}$repair_design_options
 # Repair timing on the global routes
 log_step "setup and hold repair on global routes"
 unset_dont_use sg13g2_dlygate*
-pad_block_hold 0.2
+pad_block_hold $block_hold_extra
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

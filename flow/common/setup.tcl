@@ -64,6 +64,7 @@ proc log_step {text} {
 # Ask hold repair for more margin at the clock pins of SRAMs and hardened blocks
 # The SRAMs need about 1 ns of hold, and their paths, like those into a block's view, read some
 # 0.15 ns better on estimated wires than after extraction, so repair pads them further than the rest.
+set block_hold_extra 0.2
 proc pad_block_hold {extra} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]

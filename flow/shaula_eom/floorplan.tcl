@@ -51,7 +51,7 @@ log_step "floorplan: channel abstract $channel_width x $channel_height um"
 set site_width 0.48
 set row_height 3.78
 set side_strip [expr {42 * $site_width}]
-set gap [expr {63 * $site_width}]
+set gap [expr {62 * $site_width}]
 set north_strip 20.0
 set die_width [expr {2 * $side_strip + 4 * $channel_width + 3 * $gap}]
 

@@ -92,7 +92,7 @@ set_io_pin_constraint -pin_names $own_scan -region bottom:[expr {$centre - 300}]
 source $::env(FLOW_DIR)/$::env(DESIGN)/straps.tcl
 set strap_gaps {}
 for {set x $top1_offset} {$x < [expr {[$die xMax] / double($dbu)}]} {set x [expr {$x + $top1_pitch / 2.0}]} {
-  lappend strap_gaps -exclude bottom:[expr {$x - $top1_width}]-[expr {$x + $top1_width}]
+  lappend strap_gaps -exclude bottom:[expr {max(0.0, $x - $top1_width)}]-[expr {$x + $top1_width}]
 }
 
 # Keep pins off the SRAMs' edge

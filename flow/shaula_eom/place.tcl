@@ -51,6 +51,11 @@ log_step "global placement"
 global_placement -timing_driven -density 0.65
 odb::dbBlockage_destroy $north_blockage
 
+# Stitch the top's own scan chains along the placed flops
+# Scan ports 0 to 39 run through the channels, so the top's own chains start at port 40.
+set scan_first_port 40
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
 # Buffer every port, the clocks and test controls too
 buffer_ports -buffer_cell sg13g2_buf_4
 set buffered 0
