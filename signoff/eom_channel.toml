@@ -83,3 +83,37 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Clock-domain crossings between rxclk and cclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.free_toggle", "u_control.req_toggle", "u_control.u_sync_reset.stage2", "u_dwell.full_toggle", "u_link.ack_toggle", "u_link.heartbeat", "u_link.sample_reset", "u_link.status"]
+reason = "request, acknowledge, full and free toggles of the handshakes and the bank ring, the reset echo, the activity heartbeat and the lock levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.req_data", "u_control.req_op"]
+reason = "request data held stable from the request toggle until its acknowledge, taken on the sample side only when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dwell.record_flags"]
+reason = "flags of the last record, held from the full toggle until the next dump, taken by the control side when the synchronized full toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.ack_status"]
+reason = "acknowledge status held from the acknowledge toggle until the next request, taken by the control side when the synchronized toggle arrives"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released in each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.kill"]
+modes = ["func"]
+reason = "the control side's reset of a sample side that timed out or lost its clock, asserted asynchronously and released through the rxclk reset synchronizer"

@@ -49,3 +49,47 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Clock-domain crossings between pclk and cclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_port.req_toggle", "u_apb.u_regs.ack_toggle", "u_seq.sweep_busy"]
+reason = "request and acknowledge toggles of the APB bridge and the sweep's busy level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_port.req_addr", "u_apb.u_port.req_wdata", "u_apb.u_port.req_write"]
+reason = "the APB request, held stable from the request toggle until its acknowledge, taken by the core side when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.ack_rdata", "u_apb.u_regs.ack_err"]
+reason = "the answer to a request, held from the acknowledge toggle until the next request, taken by the APB side when the synchronized toggle arrives"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous reset pins, released in each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.u_port.u_alive_sync.stage2", "u_apb.u_regs.alive_stretch[7]"]
+modes = ["func"]
+reason = "each side's view of its partner's reset, used as a synchronous clear of the handshake so that both ends restart together"
+
+# Inputs passed on to the channels
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx*_rst_n"]
+to = ["u_channel*.rst_n", "u_channel*.rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets passed to the channels, which release them through their own reset synchronizers, checked at the channel's level"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan data, which moves only in shift mode; in this mode scan_en holds every flop on its functional input"
