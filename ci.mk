@@ -1,12 +1,12 @@
 # Continuous integration and sign-off targets
 
 SIGNOFF_LEVELS := eom_channel shaula_eom
-CI_LOG := build/ci
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-model ci-flow-channel ci-flow-top ci-early ci-equiv bench model
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv signoff bench model
 
 # Reference model self-test
-model:
+model ci-model:
 	python3 model/selftest.py
 
 # Testbench runs in Verilator
@@ -15,33 +15,53 @@ bench:
 
 # Sign-off's function checks at both levels, each into a folder of its own
 ci-function:
-	@mkdir -p $(CI_LOG)
 	for level in $(SIGNOFF_LEVELS); do \
-	  echo "sign-off function checks of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out build/signoff/ci_$$level || exit 1; \
+	  echo "sign-off checks $(CI_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
 
-ci-model:
-	python3 model/selftest.py
+# Both levels at full size to GDS, the channel first since the top is built on its views
+ci-flow:
+	$(MAKE) LEVEL=channel gds views
+	$(MAKE) LEVEL=top gds
 
-# Full-size flow as far as it goes this far
-ci-flow-channel:
-	$(MAKE) LEVEL=channel place grt check check_bad
-
-ci-flow-top:
-	$(MAKE) LEVEL=top place
+# Routed levels: legal placement and macros, supplies, router violations, unrouted nets and slack
+LAYOUT_CHECKS ?= placement,grid,routing,slack,constrained,sdc
+ci-layout:
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off checks $(LAYOUT_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout_$$level || exit 1; \
+	done
 
 # Constraints and taps of each placed level
 ci-early:
-	signoff run signoff/eom_channel.toml --early build/eom_channel/place.def
-	signoff run signoff/shaula_eom.toml --early build/shaula_eom/place.def
+	signoff run signoff/eom_channel.toml --early build/eom_channel/place.def --out build/signoff/ci_early_eom_channel
+	signoff run signoff/shaula_eom.toml --early build/shaula_eom/place.def --out build/signoff/ci_early_shaula_eom
+
+# Floorplan and scan targets of the placed channel, and the run that must fail
+ci-floorplan:
+	$(MAKE) LEVEL=channel check check_bad
 
 # Last netlist of each level's flow against its RTL
 ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
 
-CI_CHECKS ?= lock,design,bench
+ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv
+	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check and equivalence done"
+	@echo "7 passed, 0 failed"
 
-ci: ci-model ci-function ci-flow-channel ci-flow-top ci-early ci-equiv
-	@echo "ci: every step passed"
+# Every level from a clean build to GDS, then the sign-off command and the project's own checks
+signoff:
+	$(MAKE) LEVEL=channel gds views
+	$(MAKE) LEVEL=top gds
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) LEVEL=channel scan-sim || status=1; \
+	$(MAKE) LEVEL=top scan-sim || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) LEVEL=channel equiv || status=1; \
+	$(MAKE) LEVEL=top equiv || status=1; \
+	exit $$status
