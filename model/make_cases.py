@@ -53,12 +53,14 @@ def runs():
         channel(202, pattern=1, dwell=10240, rj=0.09, ssc_ppm=5000, ssc_period_words=1500,
                 phase=0.37),
         channel(203, pattern=2, dwell=10240, rj=0.09, ssc_ppm=5000, ssc_period_words=1700),
-        channel(204, pattern=5, dwell=10240, rj=0.09, ppm=-5000),
+        channel(204, pattern=0, dwell=10240, rj=0.09, ppm=-5000),
     ], [Sweep(0x7C, 0x74, 0x84, 0x10)],
         note='5,000 ppm down-spread on channels 0 to 2 and a constant 5,000 ppm offset on '
              'channel 3 (0.64 phase per word), so the pointer wraps about every 25 words. '
-             'Dwells of 10,240 words use all or nearly all 256 histories in each reference '
-             'dwell and put more than 256 errors on inner phases of the eye records.')
+             'Dwells of 10,240 words use all or nearly all 256 histories on channels 0 to 2 '
+             'and put more than 256 errors on inner phases of the eye records. Channel 3 sends '
+             'PRBS7, whose recurrence rules out half of the histories, so an edge filed under '
+             'a wrong history after a backward wrap shows in the histories seen.')
 
     yield Run('thresholds', [
         channel(301, pattern=1, settle=256, dwell=512, rj=0.10),
