@@ -163,3 +163,6 @@ equiv-bad: $(EQUIV_NETLIST)
 	elif [ $$status != $(EQUIV_PASS) ] && $(call equiv_suspect,$(EQUIV_BAD)/equiv.log,$$instance); then \
 	  echo "equivalence failed the netlist with $$instance changed and blamed that gate, as it must"; \
 	else echo "equivalence did not find the changed gate $$instance (status $$status)"; exit 1; fi
+
+# Flat timing across the levels and the hold report by cause
+include $(wildcard tests/timing/*.mk)
