@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# Flat clock timing verdict
+
+import argparse
+import sys
+
+# Records of the flat timing report, with the fields each must carry
+NUMBERS = {
+    "annotation": ["unannotated", "loaded"],
+    "registers": ["total", "clocked", "unclocked"],
+    "latency": ["registers", "late_min", "late_max", "late_skew", "early_min", "early_max", "early_skew"],
+    "sram": ["pins", "arrival_min", "arrival_max", "register_mean", "offset_min", "offset_max",
+             "flat_mean", "flat_offset_min", "flat_offset_max"],
+    "slack": ["paths"],
+}
+NAMES = {
+    "corner": ["name"],
+    "input": ["kind", "path"],
+    "latency": ["clock", "group", "earliest", "latest"],
+    "sram": ["clock", "group"],
+    "slack": ["kind", "scope"],
+}
+OPTIONAL = {"input": ["instance"], "slack": ["worst", "failing", "start", "end"]}
+
+CHANNELS = [f"u_channel{index}" for index in range(4)]
+CLOCKS = ["cclk", "pclk"] + [f"rxclk{index}" for index in range(4)]
+
+# Targets at the slow corner, from the specification's timing budget
+TARGETS = [("cclk insertion", "cclk", "all", "late_max", 5.1),
+           ("cclk skew", "cclk", "all", "late_skew", 0.8)]
+for index in range(4):
+    TARGETS.append((f"rxclk{index} insertion", f"rxclk{index}", f"u_channel{index}", "late_max", 2.7))
+    TARGETS.append((f"rxclk{index} skew", f"rxclk{index}", f"u_channel{index}", "late_skew", 0.5))
+TARGETS.append(("pclk insertion", "pclk", "all", "late_max", 2.7))
+
+
+def parse(path, problems):
+    records = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        problems.append(f"cannot read {path}: {error}")
+        return records
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        values = dict(field.split("=", 1) for field in fields[1:] if "=" in field)
+        allowed = set(NUMBERS.get(kind, []) + NAMES.get(kind, []) + OPTIONAL.get(kind, []))
+        required = set(NUMBERS.get(kind, []) + NAMES.get(kind, []))
+        bad = (kind not in NUMBERS and kind not in NAMES) or len(values) != len(fields) - 1 \
+            or not required <= set(values) or not set(values) <= allowed
+        if not bad:
+            try:
+                for key in NUMBERS.get(kind, []) + ["worst", "failing"]:
+                    if key in values:
+                        values[key] = float(values[key])
+            except ValueError:
+                bad = True
+        if bad:
+            problems.append(f"{path}:{number}: unparsed line: {line}")
+            continue
+        values["record"] = kind
+        records.append(values)
+    return records
+
+
+def find(records, record_kind, **keys):
+    found = [record for record in records if record["record"] == record_kind
+             and all(record.get(key) == value for key, value in keys.items())]
+    return found[0] if len(found) == 1 else None
+
+
+def check_complete(corner, records, problems):
+    corners = [record["name"] for record in records if record["record"] == "corner"]
+    if corners != [corner]:
+        problems.append(f"{corner}: report names corner {corners}")
+    channel_spefs = sorted(record.get("instance", "") for record in records
+                           if record["record"] == "input" and record["kind"] == "channel_spef")
+    if channel_spefs != CHANNELS:
+        problems.append(f"{corner}: channel parasitics read for {channel_spefs}")
+    annotation = find(records, "annotation")
+    if annotation is None or annotation["loaded"] != 0:
+        problems.append(f"{corner}: loaded nets without parasitics: {annotation and annotation['loaded']}")
+    registers = find(records, "registers")
+    if registers is None or registers["total"] <= 0 or registers["unclocked"] != 0:
+        problems.append(f"{corner}: register clock pins without a clock: {registers and registers['unclocked']}")
+
+    # Every figure of the report must be there
+    wanted = [("latency", "cclk", group) for group in ["all", "top", "channels"] + CHANNELS]
+    wanted += [("latency", "pclk", "all")]
+    wanted += [("latency", f"rxclk{index}", group) for index in range(4) for group in ("all", f"u_channel{index}")]
+    wanted += [("sram", "cclk", group) for group in ["top"] + CHANNELS]
+    wanted += [("sram", f"rxclk{index}", f"u_channel{index}") for index in range(4)]
+    for kind, clock, group in wanted:
+        if find(records, kind, clock=clock, group=group) is None:
+            problems.append(f"{corner}: missing figure: {kind} of {clock} over {group}")
+    for kind in ("setup", "hold"):
+        for scope in ["all"] + CLOCKS:
+            record = find(records, "slack", kind=kind, scope=scope)
+            if record is None or record["paths"] != 1 or "worst" not in record or "failing" not in record:
+                problems.append(f"{corner}: missing figure: worst {kind} slack over {scope}")
+
+    # Each rxclk must stay inside its own channel
+    for index in range(4):
+        whole = find(records, "latency", clock=f"rxclk{index}", group="all")
+        own = find(records, "latency", clock=f"rxclk{index}", group=f"u_channel{index}")
+        if whole and own and whole["registers"] != own["registers"]:
+            problems.append(f"{corner}: rxclk{index} clocks registers outside u_channel{index}")
+
+
+def figure(records, record_kind, field, **keys):
+    record = find(records, record_kind, **keys)
+    return None if record is None else record.get(field)
+
+
+def text(value):
+    return "missing" if value is None else f"{value:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--judged", required=True, help="CORNER=REPORT held to the targets")
+    parser.add_argument("--reported", action="append", default=[], help="CORNER=REPORT shown beside")
+    parser.add_argument("--label", default="")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    problems = []
+    corners = []
+    for pair in [args.judged] + args.reported:
+        corner, path = pair.split("=", 1)
+        print(f"flat timing: reading the {corner} corner from {path}")
+        records = parse(path, problems)
+        check_complete(corner, records, problems)
+        corners.append((corner, records))
+    judged_corner, judged = corners[0]
+
+    out = []
+    out.append(f"Flat clock timing {args.label}".rstrip())
+    beside = ", ".join(corner for corner, _ in corners[1:])
+    out.append(f"Targets judged at the {judged_corner} corner" + (f", {beside} shown beside." if beside else "."))
+    out.append("")
+    header = f"{'verdict':8} {'target':20} {'limit':>7} " + " ".join(f"{corner:>8}" for corner, _ in corners)
+    out.append(header)
+    failed = 0
+    for name, clock, group, field, limit in TARGETS:
+        values = [figure(records, "latency", field, clock=clock, group=group) for _, records in corners]
+        verdict = "PASS" if values[0] is not None and values[0] <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        out.append(f"{verdict:8} {name:20} {limit:7.3f} " + " ".join(f"{text(value):>8}" for value in values))
+
+    out.append("")
+    out.append("cclk per level (late latency min, max and spread, ns)")
+    for group in ["top", "channels"] + CHANNELS:
+        cells = []
+        for corner, records in corners:
+            cells.append(f"{corner} " + "/".join(text(figure(records, "latency", field, clock="cclk", group=group))
+                                                 for field in ("late_min", "late_max", "late_skew")))
+        out.append(f"  {group:10} " + "   ".join(cells))
+
+    out.append("")
+    out.append("SRAM clock pins ahead of the mean register arrival of their clock in their partition (ns)")
+    for clock in CLOCKS:
+        for group in ["top"] + CHANNELS:
+            if find(judged, "sram", clock=clock, group=group) is None:
+                continue
+            cells = []
+            for corner, records in corners:
+                cells.append(f"{corner} " + " to ".join(text(figure(records, "sram", field, clock=clock, group=group))
+                                                        for field in ("offset_min", "offset_max")))
+            out.append(f"  {clock:7} {group:10} " + "   ".join(cells))
+
+    out.append("")
+    out.append("Worst slack with the top's functional constraints alone (ns, for information)")
+    for kind in ("setup", "hold"):
+        for scope in ["all"] + CLOCKS:
+            cells = [f"{corner} {text(figure(records, 'slack', 'worst', kind=kind, scope=scope)):>7}"
+                     f" ({figure(records, 'slack', 'failing', kind=kind, scope=scope) or 0:.0f} failing)"
+                     for corner, records in corners]
+            out.append(f"  {kind:5} {scope + (' to ' + scope if scope != 'all' else ''):16} " + "   ".join(cells))
+
+    out.append("")
+    for problem in problems:
+        out.append(f"FAIL     {problem}")
+    if failed or problems:
+        out.append(f"FLAT TIMING FAIL: {failed} targets missed, {len(problems)} problems")
+    else:
+        out.append("FLAT TIMING PASS")
+
+    report = "\n".join(out) + "\n"
+    with open(args.summary, "w") as writer:
+        writer.write(report)
+    sys.stdout.write(report)
+    return 1 if failed or problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

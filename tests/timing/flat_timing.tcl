@@ -1,0 +1,187 @@
+# Flat clock timing of both levels
+
+source $::env(FLOW_DIR)/common/setup.tcl
+set report_path $::env(FLAT_REPORT)
+file mkdir [file dirname $report_path]
+set report [open $report_path w]
+puts $report "corner name=$corner"
+
+# Link the top over its four channels
+log_step "linking shaula_eom over eom_channel at the $corner corner"
+read_verilog $::env(CHANNEL_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier shaula_eom
+puts $report "input kind=channel_netlist path=$::env(CHANNEL_NETLIST)"
+puts $report "input kind=top_netlist path=$::env(TOP_NETLIST)"
+
+# Read the parasitics of the top and of each channel
+log_step "reading $::env(TOP_SPEF)"
+read_spef $::env(TOP_SPEF)
+puts $report "input kind=top_spef path=$::env(TOP_SPEF)"
+set channels {}
+foreach spef $::env(CHANNEL_SPEFS) {
+    set instance u_channel[llength $channels]
+    log_step "reading $spef into $instance"
+    read_spef -path $instance $spef
+    puts $report "input kind=channel_spef instance=$instance path=$spef"
+    lappend channels $instance
+}
+if {[llength $channels] != 4} { error "expected four channel parasitics files, got [llength $channels]" }
+
+# Constrain the functional mode with the trees propagated
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_sdc $::env(FLAT_SDC)
+puts $report "input kind=sdc path=$::env(TOP_SDC)"
+puts $report "input kind=sdc path=$::env(FLAT_SDC)"
+log_step "timing the flat design"
+report_worst_slack -max -digits 3
+
+# Count drivers that have loads but no parasitics
+# The write ports' read data of the two-port SRAMs and a few dangling gates have no net to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set loaded 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    incr unannotated
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+        incr loaded
+        log_step "no parasitics on the loaded net of $name"
+    }
+}
+puts $report "annotation unannotated=$unannotated loaded=$loaded"
+
+# Latency of the active edge at a clock pin
+# The earlier of the rise and fall arrivals is the one that the source's rising edge causes, so an
+# inverted clock pin counts the same as a direct one.
+proc edge_arrival {pin side} {
+    set rise [get_property $pin arrival_${side}_rise]
+    set fall [get_property $pin arrival_${side}_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "no $side arrival at [get_full_name $pin]"
+    }
+    return [expr {min($rise, $fall)}]
+}
+
+proc partition_of {pin} {
+    if {[regexp {^(u_channel[0-9]+)/} [get_full_name $pin] -> instance]} { return $instance }
+    return top
+}
+
+# Sort the clock pins of each clock by kind and partition
+set register_count 0
+set clocked_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    set cell [get_cells -of_objects $pin]
+    set kind [expr {[get_property $cell is_memory] || [get_property $cell is_macro] ? "sram" : "register"}]
+    if {$kind eq "register"} { incr register_count }
+    if {![llength $clocks]} continue
+    if {$kind eq "register"} { incr clocked_count }
+    foreach clock $clocks {
+        set name [get_name $clock]
+        set late [edge_arrival $pin max]
+        set early [edge_arrival $pin min]
+        lappend groups($kind,$name,[partition_of $pin]) [list [get_full_name $pin] $late $early]
+    }
+}
+puts $report "registers total=$register_count clocked=$clocked_count unclocked=[expr {$register_count - $clocked_count}]"
+log_step "$register_count register clock pins, [expr {$register_count - $clocked_count}] without a clock"
+
+# Insertion and spread of a group of clock pins, late and early
+proc latency_line {clock group entries} {
+    set late [lsort -real -index 1 $entries]
+    set early [lsort -real -index 2 $entries]
+    set late_min [lindex $late 0 1]
+    set late_max [lindex $late end 1]
+    set early_min [lindex $early 0 2]
+    set early_max [lindex $early end 2]
+    return [format "latency clock=%s group=%s registers=%d late_min=%.3f late_max=%.3f late_skew=%.3f early_min=%.3f early_max=%.3f early_skew=%.3f earliest=%s latest=%s" \
+        $clock $group [llength $entries] $late_min $late_max [expr {$late_max - $late_min}] \
+        $early_min $early_max [expr {$early_max - $early_min}] [lindex $late 0 0] [lindex $late end 0]]
+}
+
+proc mean_late {entries} {
+    set total 0.0
+    foreach entry $entries { set total [expr {$total + [lindex $entry 1]}] }
+    return [expr {$total / [llength $entries]}]
+}
+
+# List the clocks and partitions found for one kind of clock pin
+proc group_keys {kind {clock *}} {
+    set keys {}
+    foreach key [array names ::groups $kind,$clock,*] {
+        lappend keys [lrange [split $key ,] 1 2]
+    }
+    return [lsort -unique $keys]
+}
+
+# Report register latency per clock, over the whole design and per partition
+set register_clocks [lsort -unique [lmap key [group_keys register] { lindex $key 0 }]]
+foreach clock $register_clocks {
+    set everything {}
+    set channel_entries {}
+    set lines {}
+    foreach key [group_keys register $clock] {
+        set partition [lindex $key 1]
+        set entries $groups(register,$clock,$partition)
+        lappend everything {*}$entries
+        if {$partition ne "top"} { lappend channel_entries {*}$entries }
+        lappend lines [latency_line $clock $partition $entries]
+    }
+    puts $report [latency_line $clock all $everything]
+    if {[llength $channel_entries] && [info exists groups(register,$clock,top)]} {
+        puts $report [latency_line $clock channels $channel_entries]
+    }
+    puts $report [join $lines "\n"]
+    set sorted [lsort -real -index 1 $everything]
+    log_step [format "%s: %d registers, late latency %.3f to %.3f ns" $clock [llength $everything] \
+        [lindex $sorted 0 1] [lindex $sorted end 1]]
+}
+
+# Report each SRAM group's lead on the mean register arrival of its clock in its partition
+# A positive offset means the SRAM pins are clocked ahead of the registers.
+foreach key [group_keys sram] {
+    lassign $key clock partition
+    set entries $groups(sram,$clock,$partition)
+    set everything {}
+    foreach register_key [group_keys register $clock] {
+        lappend everything {*}$groups(register,$clock,[lindex $register_key 1])
+    }
+    if {![info exists groups(register,$clock,$partition)]} { error "no $clock registers in $partition beside its SRAMs" }
+    set mean [mean_late $groups(register,$clock,$partition)]
+    set flat_mean [mean_late $everything]
+    set sorted [lsort -real -index 1 $entries]
+    set first [lindex $sorted 0 1]
+    set last [lindex $sorted end 1]
+    puts $report [format "sram clock=%s group=%s pins=%d arrival_min=%.3f arrival_max=%.3f register_mean=%.3f offset_min=%.3f offset_max=%.3f flat_mean=%.3f flat_offset_min=%.3f flat_offset_max=%.3f" \
+        $clock $partition [llength $entries] $first $last $mean [expr {$mean - $last}] [expr {$mean - $first}] \
+        $flat_mean [expr {$flat_mean - $last}] [expr {$flat_mean - $first}]]
+    log_step [format "%s SRAMs in %s lead their registers by %.3f to %.3f ns" $clock $partition [expr {$mean - $last}] [expr {$mean - $first}]]
+}
+
+# Report the worst setup and hold slack, over all paths and within each clock
+set paths_file [file rootname $report_path]_paths.txt
+set paths [open $paths_file w]
+proc slack_line {kind delay scope args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return "slack kind=$kind scope=$scope paths=0" }
+    set end [lindex $ends 0]
+    set failing [find_timing_paths -path_delay $delay {*}$args -slack_max -0.0005 -group_path_count 100000 -endpoint_path_count 1]
+    return [format "slack kind=%s scope=%s paths=1 worst=%.3f failing=%d start=%s end=%s" $kind $scope \
+        [get_property $end slack] [llength $failing] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+foreach {kind delay} {setup max hold min} {
+    puts $report [slack_line $kind $delay all]
+    foreach clock $register_clocks {
+        puts $report [slack_line $kind $delay $clock -from [get_clocks $clock] -to [get_clocks $clock]]
+    }
+    puts $paths [with_output_to_variable text { report_checks -path_delay $delay -group_path_count 5 -digits 3 }]
+}
+close $paths
+close $report
+log_step "wrote $report_path and $paths_file"
