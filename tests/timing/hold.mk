@@ -1,6 +1,6 @@
 # Hold report by cause
 
-.PHONY: hold-report
+.PHONY: hold-report hold-report-bad
 
 HOLD_BUILD := build/verif/hold
 HOLD_WALKS := $(HOLD_BUILD)/walk
@@ -41,3 +41,39 @@ hold-report:
 	@rm -f $(HOLD_BUILD)/hold_report.txt $(HOLD_BUILD)/hold_cells.csv
 	$(hold_walks)
 	$(call hold_tables,$(HOLD_WALKS)/$(HOLD_BLOCK)_walk.tsv,$(HOLD_BUILD)/hold_report.txt,$(HOLD_BUILD)/hold_cells.csv)
+
+# Show the report failing on two copies of the channel's database
+# One gains 500 delay cells named as hold cells, which must break the channel's 2% with no other
+# fault. The other gains one hold-named buffer that drives nothing, which must be unclassified and
+# break nothing else.
+HOLD_BAD := $(HOLD_BUILD)/bad
+HOLD_BAD_EXTRA := 500
+
+# $(call hold_bad_run,KIND)
+define hold_bad_run
+	@echo "writing the $(1) copy of the $(HOLD_BLOCK) database"
+	@HOLD_BAD=$(1) HOLD_EXTRA=$(HOLD_BAD_EXTRA) HOLD_BAD_DB=$(HOLD_BAD)/$(1).odb $(call hold_session,tests/timing/hold_bad.tcl,$(HOLD_BLOCK),build/$(HOLD_BLOCK)/final.odb,bad,-,$(HOLD_BAD)/$(1)_copy.log)
+	@echo "walking the hold cells of the $(1) copy"
+	@$(call hold_session,tests/timing/hold_walk.tcl,$(HOLD_BLOCK),$(HOLD_BAD)/$(1).odb,walk,$(HOLD_BAD)/$(1)_walk.tsv,$(HOLD_BAD)/$(1)_walk.log)
+	@$(call hold_tables,$(HOLD_BAD)/$(1)_walk.tsv,$(HOLD_BAD)/$(1)_report.txt,$(HOLD_BAD)/$(1)_cells.csv) \
+	  > $(HOLD_BAD)/$(1).out; echo $$? > $(HOLD_BAD)/$(1).status; \
+	  grep -e '^FAIL' -e '^HOLD' -e 'all ' $(HOLD_BAD)/$(1).out || tail -5 $(HOLD_BAD)/$(1).out
+endef
+
+hold-report-bad:
+	$(hold_walks)
+	@rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)
+	$(call hold_bad_run,budget)
+	@report=$(HOLD_BAD)/budget_report.txt; \
+	test "$$(cat $(HOLD_BAD)/budget.status)" = 1 && grep -q '^HOLD FAIL' $$report \
+	  && grep -q '^FAIL $(HOLD_BLOCK): hold cells take' $$report \
+	  && ! grep -q -e 'unclassified' -e '^FAIL $(HOLD_TOP):' $$report \
+	  && echo "hold-report failed the channel with $(HOLD_BAD_EXTRA) extra hold cells on its budget, as it must" \
+	  || { echo "hold-report did not fail the channel's budget alone"; exit 1; }
+	$(call hold_bad_run,loose)
+	@report=$(HOLD_BAD)/loose_report.txt; \
+	test "$$(cat $(HOLD_BAD)/loose.status)" = 1 && grep -q '^HOLD FAIL' $$report \
+	  && test "$$(grep -c '^FAIL' $$report)" = 1 \
+	  && grep -q '^FAIL $(HOLD_BLOCK): unclassified cell hold[0-9]* (no sink)' $$report \
+	  && echo "hold-report failed the hold cell that drives nothing as unclassified, as it must" \
+	  || { echo "hold-report did not fail the loose hold cell alone"; exit 1; }
