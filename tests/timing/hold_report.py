@@ -12,7 +12,6 @@ CAUSES = ["port", "crossing", "SRAM pin", "scan", "same domain"]
 PRIORITY = ["port", "SRAM pin", "scan", "same domain", "crossing"]
 BUDGET = 2.0
 STAGES = ["taps", "repair", "shift_hold", "route", "final"]
-REPAIR_STAGES = ["repair", "shift_hold", "route"]
 FIELDS = {"database": 2, "master": 5, "cell": 4, "driver": (3, 4, 5), "sink": 9, "end": 2, "inst": 3}
 
 
@@ -104,23 +103,27 @@ def standard_area(masters, path):
 
 
 def origin_of(cell, stages):
-    """Tell why a cell counts, or None for a delay cell that the clock scripts placed"""
+    """Tell why a cell counts and the stage that made it, or None for a delay cell of the clock scripts"""
     name = cell["name"]
-    if re.fullmatch(r"hold\d+", name):
-        made = next((stage for stage, found in stages if name in found), "after route")
-        return "hold repair", made
     if re.fullmatch(r"sclk_leg_delay\d+", name):
         return "sclk leg", "shift_hold"
     previous = None
     for stage, found in stages:
         master = found.get(name)
+        label = "after route" if stage == "final" else stage
+        if re.fullmatch(r"hold\d+", name):
+            if master is not None:
+                return "hold repair", label
+            continue
         if master is not None and is_delay(master):
-            if stage not in REPAIR_STAGES:
+            if stage == stages[0][0]:
                 return None, stage
             if previous is None:
-                return "made as delay cell", stage
-            return f"resized to a delay cell from {previous}", stage
+                return "made as delay cell", label
+            return f"resized to a delay cell from {previous}", label
         previous = master
+    if re.fullmatch(r"hold\d+", name):
+        return "hold repair", "after final"
     raise CheckError(f"delay cell {name} appears in no stage database")
 
 
