@@ -9,7 +9,7 @@ HOLD_BLOCK := eom_channel
 HOLD_LEVELS := $(HOLD_BLOCK) $(HOLD_TOP)
 HOLD_STAGES := taps repair shift_hold route final
 HOLD_INPUTS := $(foreach level,$(HOLD_LEVELS),$(foreach stage,$(HOLD_STAGES),build/$(level)/$(stage).odb))
-HOLD_COMMIT = $(shell git describe --always --dirty)
+HOLD_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- tests/timing/hold*),-modified)
 
 # $(call hold_session,SCRIPT,LEVEL,DATABASE,MODE,OUTPUT,LOG)
 hold_session = DESIGN=$(2) BUILD=build/$(2) SDC_FUNC=constraints/$(2)_func.sdc HOLD_DB=$(3) HOLD_MODE=$(4) \
