@@ -180,7 +180,8 @@ foreach {kind delay} {setup max hold min} {
     foreach clock $register_clocks {
         puts $report [slack_line $kind $delay $clock -from [get_clocks $clock] -to [get_clocks $clock]]
     }
-    puts $paths [with_output_to_variable text { report_checks -path_delay $delay -group_path_count 5 -digits 3 }]
+    with_output_to_variable text { report_checks -path_delay $delay -group_path_count 5 -digits 3 }
+    puts $paths $text
 }
 close $paths
 close $report
