@@ -274,3 +274,6 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
 
 Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
 The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
+
+The flat clock timing of both levels (run flat-1) has none of them either and stands in
+``flat_timing.rst``.
