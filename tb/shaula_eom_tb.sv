@@ -1198,8 +1198,75 @@ module shaula_eom_tb;
 
     @(negedge sclk);
     rst_n = 1'b1;
+    sclk_round_trips();
+
+    @(negedge sclk);
     test_mode = 1'b0;
     wait_pclk(4);
+  endtask
+
+  // Time a top register and a Q-table read on sclk
+  // With sclk at every root the handshake costs the same cycles for both accesses, so the Q table's
+  // longer work (3 cycles against 1) must show in full in its round trip.
+  task automatic sclk_round_trips();
+    logic [31:0] data;
+    logic [31:0] entry;
+    logic got_error;
+    int   top_cycles;
+    int   table_cycles;
+    int   tries;
+
+    // Wait until the core is served again after rst_n
+    tries = 0;
+    do begin
+      sclk_access(1'b0, REG_CODE_STEP, 32'h0, data, got_error, top_cycles);
+      tries++;
+    end while (got_error && tries < 20);
+    if (got_error) begin
+      fail("core registers still refused on sclk 20 accesses after rst_n");
+      return;
+    end
+
+    // Time a top register and a Q-table entry
+    sclk_access(1'b0, REG_CODE_STEP, 32'h0, data, got_error, top_cycles);
+    if (got_error || data !== 32'h0000_0001)
+      fail($sformatf("CODE_STEP read on sclk after rst_n gave %08h, pslverr %b", data, got_error));
+    entry = config_value(REG_QTABLE + 16'h100) & 32'hFFFF;
+    sclk_access(1'b0, REG_QTABLE + 16'h100, 32'h0, data, got_error, table_cycles);
+    if (got_error || data !== entry)
+      fail($sformatf("Q-table read on sclk gave %08h, pslverr %b, expected %08h", data, got_error, entry));
+    $display("%0t: round trip on sclk %0d cycles for a top register, %0d for the Q table", $time,
+             top_cycles, table_cycles);
+    if (table_cycles < top_cycles + 2)
+      fail($sformatf("Q-table read completed in %0d sclk cycles, a top register read in %0d", table_cycles,
+                     top_cycles));
+  endtask
+
+  // One access on sclk, counting the cycles of its access phase
+  task automatic sclk_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output logic got_error, output int cycles);
+    @(posedge sclk);
+    #(1.0);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'h0;
+    expect_any = 1'b1;
+    @(posedge sclk);
+    #(1.0);
+    penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge sclk);
+      cycles++;
+    end while (pready !== 1'b1 && cycles < 64);
+    read_data = prdata;
+    got_error = pready !== 1'b1 || pslverr !== 1'b0;
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    expect_any = 1'b0;
   endtask
 
   task automatic sclk_id_read();
