@@ -3,7 +3,7 @@
 SIGNOFF_LEVELS := eom_channel shaula_eom
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv signoff bench model
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing signoff bench model
 
 # Reference model self-test
 model ci-model:
@@ -47,9 +47,14 @@ ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
 
-ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv
-	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check and equivalence done"
-	@echo "7 passed, 0 failed"
+# Flat clock timing across the levels and the hold report by cause, each with its run that must fail
+ci-timing:
+	$(MAKE) flat-timing flat-timing-bad
+	$(MAKE) hold-report hold-report-bad
+
+ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing
+	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
+	@echo "8 passed, 0 failed"
 
 # Every level from a clean build to GDS, then the sign-off command and the project's own checks
 signoff:
@@ -64,4 +69,6 @@ signoff:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) LEVEL=channel equiv || status=1; \
 	$(MAKE) LEVEL=top equiv || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) hold-report || status=1; \
 	exit $$status
