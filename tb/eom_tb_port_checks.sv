@@ -82,11 +82,21 @@ module eom_tb_port_checks #(
       $error("result word %08h dropped or changed while stalled", $past(res_data));
     end
 
+  // Count the cclk edges seen with rst_n low
+  int reset_edges = 0;
+  always @(posedge cclk) begin
+    if (rst_n === 1'b0)
+      reset_edges++;
+    else
+      reset_edges = 0;
+  end
+
   // Stream: nothing offered while rst_n is low
-  // Start one cclk edge after rst_n falls, so that a register whose reset was already low at power-up,
-  // and so saw no falling edge, has had the edge at which its reset acts.
+  // Start at the second cclk edge in reset. A synchronized reset that powers up low in a zero-delay
+  // simulation has no falling edge, so its registers clear only at the first edge, after it is sampled.
+  // $past cannot stand in here, since it gives the initial value at the first edge.
   stream_quiet_in_reset: assert property (@(posedge cclk)
-    rst_n === 1'b0 && $past(rst_n) === 1'b0 |-> res_valid === 1'b0)
+    rst_n === 1'b0 && reset_edges >= 1 |-> res_valid === 1'b0)
     else begin
       errors++;
       $error("res_valid high while rst_n was low");
