@@ -40,6 +40,7 @@ module shaula_eom_tb;
   logic cclk = 1'b0;
   logic pclk = 1'b0;
   logic sclk = 1'b0;
+  logic sclk_stopped = 1'b0;
   logic [CHANNELS-1:0] rxclk = '0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
@@ -116,7 +117,7 @@ module shaula_eom_tb;
     .res_data      (res_data),
     .cclk          (cclk),
     .rst_n         (rst_n),
-    .sclk          (sclk),
+    .sclk          (sclk && !sclk_stopped),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
@@ -1179,15 +1180,19 @@ module shaula_eom_tb;
     repeat (4) @(posedge sclk);
     sclk_id_read();
 
+    // Stop sclk at the design while scan_en is high, because a netlist's scan flops would shift
+    // their chains on every edge and the codes could not be compared.
     @(negedge sclk);
+    sclk_stopped = 1'b1;
     scan_en = 1'b1;
     rst_n = 1'b0;
-    $display("%0t: rst_n asserted while scan_en is high", $time);
+    $display("%0t: rst_n asserted while scan_en is high, sclk stopped", $time);
     repeat (4) @(posedge sclk);
     check_codes(codes, "rst_n with scan_en high");
 
     @(negedge sclk);
     scan_en = 1'b0;
+    sclk_stopped = 1'b0;
     $display("%0t: rst_n asserted with scan_en low", $time);
     repeat (2) @(posedge sclk);
     for (int i = 0; i < CHANNELS; i++)
