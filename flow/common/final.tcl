@@ -25,8 +25,7 @@ set antenna_nets [check_antennas]
 log_step "antenna nets $antenna_nets"
 
 # Extract and time the routed level at the slow and fast corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final.spef
+read_routed_parasitics $final.spef $timing_corners
 set summary [open $reports/final_wns.txt w]
 foreach name $timing_corners {
     puts $summary [format "%s setup %.3f hold %.3f" $name [worst_slack -max -corner $name] [worst_slack -min -corner $name]]

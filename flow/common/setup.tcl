@@ -77,3 +77,28 @@ proc pad_block_hold {extra} {
         }
     }
 }
+
+# Extract the routed wires and time them as sign-off does at each corner
+# Extraction alone leaves the timer without wires, so the written file is read back. Sign-off takes
+# the kit's nominal extraction with capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_routed_parasitics {spef corners} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach name $corners {
+        set scaled [file rootname $spef]_$name.spef
+        set in [open $spef]
+        set out [open $scaled w]
+        while {[gets $in line] >= 0} {
+            if {[string match "\\*C_UNIT *" $line]} { set line "*C_UNIT [dict get $::wire_cap_scale $name] PF" }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {[llength $corners] > 1} {
+            read_spef -corner $name $scaled
+        } else {
+            read_spef $scaled
+        }
+    }
+}

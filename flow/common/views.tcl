@@ -25,7 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_routed_parasitics $build/views_wires_$corner.spef $corner
 } else {
     set estimate $::env(FLOW_DIR)/$design/clock_estimate.tcl
     if {[file exists $estimate]} { source $estimate }
