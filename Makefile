@@ -43,7 +43,7 @@ export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place views grt cts taps repair shift_hold route final gds image check check_bad clean FORCE
+.PHONY: all synth floorplan place views grt cts taps repair shift_hold route eco eco_hold eco_shift final gds image check check_bad clean FORCE
 all: place
 
 # Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
@@ -78,8 +78,9 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 $(1): $(BUILD)/$(1).odb
 endef
 
-# A level may add stages of its own and choose the input of placement
+# A level may add stages of its own and choose the inputs of placement and of the final database
 PLACE_INPUT ?= $(BUILD)/floorplan.odb
+FINAL_INPUT ?= $(BUILD)/route.odb
 -include flow/$(DESIGN)/stages.mk
 
 $(eval $(call pnr_stage,floorplan,$(BUILD)/synth.v,flow/common/scan_swap.tcl $(wildcard flow/$(DESIGN)/grid.tcl)))
@@ -92,7 +93,7 @@ $(eval $(call pnr_stage,taps,$(BUILD)/cts.odb,))
 $(eval $(call pnr_stage,repair,$(BUILD)/taps.odb,))
 $(eval $(call pnr_stage,shift_hold,$(BUILD)/repair.odb,))
 $(eval $(call pnr_stage,route,$(BUILD)/shift_hold.odb,))
-$(eval $(call pnr_stage,final,$(BUILD)/route.odb,))
+$(eval $(call pnr_stage,final,$(FINAL_INPUT),))
 
 # GDS of the routed level, merged from the cells' layouts by KLayout
 PYTHON_EXE ?= python3
