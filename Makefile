@@ -69,7 +69,7 @@ synth: $(BUILD)/synth.v
 # $(call pnr_stage,STAGE,INPUT_DB,EXTRA_INPUTS)
 define pnr_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$$@,$(2) $(FLOW_SCRIPTS) $(SDC_ALL) $(3),$(PNR_VERSION))
+	$$(call stamp,$$@,$(2) $(FLOW_SCRIPTS) $(wildcard tools/layout_options.tcl) $(SDC_ALL) $(3),$(PNR_VERSION))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(DESIGN), log in $(LOGS)/$(1).log"
