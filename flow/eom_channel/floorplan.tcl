@@ -35,13 +35,19 @@ set rows {
 set pin_channel 120.0
 set south_strip 60.48
 
+# Leave a gap between the two SRAMs of a row
+# Abutted, their buried n-layers stand closer than the 3.2 um of p-well that the kit's rules ask
+# between them (NBL.c), and the wells break NBL.d and NW.b1 there too.
+set sram_gap 3.84
+
 set row_widths {}
 foreach row $rows {
     set width 0
     foreach pattern $row { set width [expr {$width + [[[find_macro $pattern] getMaster] getWidth] / double($dbu)}] }
     lappend row_widths $width
 }
-set stack_width [tcl::mathfunc::max {*}$row_widths]
+set macro_width [tcl::mathfunc::max {*}$row_widths]
+set stack_width [expr {$macro_width + $sram_gap}]
 
 # Size the outline for 62% partition utilization
 # The width holds the SRAM stack and its two corridors of 100 um, which makes the die 4:1 once four
@@ -51,7 +57,8 @@ set utilization 0.62
 set corridor 100.0
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
-set die_width [expr {ceil(($stack_width + 2 * $corridor) / $site_width) * $site_width}]
+# The width counts the SRAMs without their gap, which the corridors give up, so that the outline stays as frozen.
+set die_width [expr {ceil(($macro_width + 2 * $corridor) / $site_width) * $site_width}]
 set stack_west [expr {round(($die_width - $stack_width) / 2 / $site_width) * $site_width}]
 set cell_area 0.0
 set macro_area 0.0
@@ -94,7 +101,7 @@ foreach row [lreverse $rows] {
         set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
         set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
         place_macro -macro_name [$inst getName] -location [list $x [expr {$pin_edge - $height}]] -orientation MX -exact
-        set x [expr {ceil(($x + $width) / $site_width) * $site_width}]
+        set x [expr {ceil(($x + $width + $sram_gap) / $site_width) * $site_width}]
     }
     set row_bottom [expr {ceil(($pin_edge + $pin_channel) / $row_height) * $row_height}]
     lappend pin_channels [list $pin_edge $row_bottom]
