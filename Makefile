@@ -78,9 +78,8 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 $(1): $(BUILD)/$(1).odb
 endef
 
-# A level may add stages of its own and choose the inputs of placement and of the final database
+# A level may add stages of its own and choose the input of placement
 PLACE_INPUT ?= $(BUILD)/floorplan.odb
-FINAL_INPUT ?= $(BUILD)/route.odb
 -include flow/$(DESIGN)/stages.mk
 
 $(eval $(call pnr_stage,floorplan,$(BUILD)/synth.v,flow/common/scan_swap.tcl $(wildcard flow/$(DESIGN)/grid.tcl)))
@@ -93,7 +92,12 @@ $(eval $(call pnr_stage,taps,$(BUILD)/cts.odb,))
 $(eval $(call pnr_stage,repair,$(BUILD)/taps.odb,))
 $(eval $(call pnr_stage,shift_hold,$(BUILD)/repair.odb,))
 $(eval $(call pnr_stage,route,$(BUILD)/shift_hold.odb,))
-$(eval $(call pnr_stage,final,$(FINAL_INPUT),))
+
+# ECO rounds on the routed level, timed on its extracted wires: setup, then hold in each mode
+$(eval $(call pnr_stage,eco,$(BUILD)/route.odb,))
+$(eval $(call pnr_stage,eco_hold,$(BUILD)/eco.odb,))
+$(eval $(call pnr_stage,eco_shift,$(BUILD)/eco_hold.odb,))
+$(eval $(call pnr_stage,final,$(BUILD)/eco_shift.odb,))
 
 # GDS of the routed level, merged from the cells' layouts by KLayout
 PYTHON_EXE ?= python3

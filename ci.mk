@@ -62,7 +62,7 @@ signoff:
 	$(MAKE) LEVEL=top gds
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j 4 --record --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) LEVEL=channel scan-sim || status=1; \
 	$(MAKE) LEVEL=top scan-sim || status=1; \

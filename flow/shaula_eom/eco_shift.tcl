@@ -3,7 +3,7 @@
 set ::env(CORNER) fast
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/shaula_eom/block_views.tcl
-source $::env(FLOW_DIR)/shaula_eom/eco_steps.tcl
+source $::env(FLOW_DIR)/common/eco_steps.tcl
 
 # Worst hold slack at a group of ports
 proc worst_hold_at {ports} {

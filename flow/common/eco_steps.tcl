@@ -74,7 +74,7 @@ proc run_eco {sdc check margin} {
     global build
     read_db $::env(INPUT_DB)
     apply_tool_settings
-    set ::top_layer TopMetal1
+    set ::top_layer [dict get {eom_channel Metal5 shaula_eom TopMetal1} $::design]
     set reports $build/reports
     file mkdir $reports
     set stage $::env(STAGE)
