@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 log_step "[llength $rxclk_srams] SRAM clock pins on rxclk and [llength $cclk_srams] on cclk held back"
 
-# Take the threshold output flops off the tree too, to clock them a little early afterwards
+# Take the threshold output flops off the tree too, to clock them on a branch of their own afterwards
 # Their arc from the rxclk pin must stay near 2.9 ns for the top's output delay, and the sign-off
 # clock check allows port registers 0.5 ns from the mean in a block with SRAMs.
 set threshold_clocks {}
