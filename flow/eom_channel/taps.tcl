@@ -36,11 +36,12 @@ log_step "[llength $rxclk_srams] rxclk and [llength $cclk_srams] cclk SRAM clock
 tap_early $rxclk_root $rxclk_srams 0.8 rxclk_sram
 tap_early $cclk_root $cclk_srams 0.8 cclk_sram
 
-# Clock the threshold output flops with the other rxclk registers, on a branch of their own
-# A lead of 0.3 ns left their outputs 0.06 ns short of hold in shift mode, where the budget counts
-# from the mean register arrival, and the buffers that mend it cost more setup at the slow corner than
-# the functional budget has. Without the lead that budget keeps about 0.15 ns.
-tap_early $rxclk_root $threshold_clocks 0.0 rxclk_threshold
+# Clock the threshold output flops about 0.1 ns after the other rxclk registers, on a branch of their own
+# Their outputs must meet hold in shift mode, where the budget counts from the mean register arrival,
+# and hold buffers there cost about four times their fast-corner delay in functional setup at the
+# slow corner. A lead of 0.3 ns left them 0.06 ns short of hold, and one of 0.13 ns 0.014 ns within
+# the repair margin, while the functional budget keeps about 0.4 ns at no lead.
+tap_early $rxclk_root $threshold_clocks -0.1 rxclk_threshold
 
 # Report the trees with their taps
 set reports $build/reports
