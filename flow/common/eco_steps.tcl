@@ -98,8 +98,17 @@ proc run_eco {sdc check margin} {
     remove_fillers
     global_route -start_incremental
     if {[info exists ::eco_extra_steps]} { {*}$::eco_extra_steps }
-    log_step "$check repair"
-    repair_timing -$check -${check}_margin $margin
+
+    # Repair only below the margin
+    # Repair on global routes finds work that the extracted wires do not show, and its buffers on a
+    # threshold output would cost that output's functional setup.
+    set worst [expr {$check eq "setup" ? [worst_slack -max] : [worst_slack -min]}]
+    if {$worst < $margin} {
+        log_step [format "%s repair from %.3f ns" $check $worst]
+        repair_timing -$check -${check}_margin $margin
+    } else {
+        log_step [format "no %s repair: worst slack %.3f ns" $check $worst]
+    }
     finish_eco $before
 
     # Time the result on a fresh extraction
