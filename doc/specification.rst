@@ -645,8 +645,10 @@ crowd the channel's mouths. With 137.0 um rows the stack stands about
 60 + 3 x 137.0 + 2 x 120 = 711 um tall, above a 60 um strip for the cclk-side
 logic next to the channel bus pins.
 
-The stack leaves a corridor of 100 um on each side for north-south routing,
-kept free of cells. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a
+The two SRAMs of a row stand 3.84 um apart, because the kit's rules ask 3.2 um
+of p-well between their buried n-layers (run ch-eco-3). The stack leaves a
+corridor on each side for north-south routing, kept free of cells. The outline
+was fixed with corridors of 100 um, and the gaps leave 97.92 um. Metal2 and Metal4 run north-south at a 0.48 um pitch, so a
 corridor offers about 2 x 100 / 0.48 = 415 tracks, or about 330 after the
 router's reserve. At K = 4 about 590 nets crossed the middle of the stack and
 needed corridors of 135 um. The K = 1 channel has fewer, and its trial global
@@ -761,13 +763,18 @@ has about 1.8 ns of its own. Padding its root towards 2.2 ns slowed the delay
 cells under the root's load and failed setup at the fast corner (run
 ch-rxclk-pad), so the tree is left at its own delay.
 
-The eight threshold flops are clocked from a tap of their own, about 0.35 ns
-ahead of the other rxclk registers, because sign-off timing of the routed
-channel left these outputs 0.18 ns short (run ch-signoff-1). The lead stays
-within the 0.5 ns that the sign-off clock check allows port registers in a
-block with SRAMs. The channel's constraints ask 0.2 ns more of these outputs
-than the top's buffers need (3.3 ns of output delay), because the top's derate
-scales the channel's arc again.
+The eight threshold flops are clocked from a branch of their own, about 0.1 ns
+after the other rxclk registers. Their outputs must meet two budgets. In func
+mode they must leave within 3.3 ns of the rxclk edge at the pin, and in shift
+mode they must not change before the mean sclk arrival at the rxclk tree's
+registers. A buffer that mends shift hold costs about four times its fast-corner
+delay in functional setup at the slow corner, so the branch sets the balance
+instead: a lead of 0.3 ns left the outputs 0.06 ns short of shift hold, while
+0.1 ns behind the registers leaves +0.080 ns of shift hold and +0.131 ns of
+functional setup (run ch-eco-3). The channel's constraints ask 0.2 ns more of
+these outputs than the top's buffers need (3.3 ns of output delay), because
+the top's derate scales the channel's arc again. At the top, each channel's
+sclk leg is padded until its threshold outputs meet the top's shift budget.
 
 South edge and cclk
 ~~~~~~~~~~~~~~~~~~~
@@ -823,11 +830,14 @@ Hold budget
 Hold buffers may take at most 2% of standard-cell area per level and in total:
 about 10,000 um2 in a channel (2% of 0.50 mm2), 8,000 um2 at the top, and
 48,000 um2 in all. A channel's share is about 610 delay cells of 16.3 um2.
-The routed channel at K = 1 has 440 hold cells with 4,560 um2, 0.87% of its
-521,689 um2 of standard cells (run ch-rtl-final).
+The routed channel has 373 hold cells with 4,815 um2, 0.91% of its 526,916 um2
+of standard cells, the top 275 with 3,838 um2 (0.74%), and the whole design
+0.88% (hold report at run ch-eco-3 and top-eco-3, ``runs/hold_report.rst``).
 
 The design keeps the large groups of paths out of hold fixing. The falling-edge
-capture removes the 512 sample inputs, the early SRAM taps remove the SRAM
-pins, crossings carry no hold check, and chains ordered along their tree's
-leaves keep the shift paths short. The hold report gives cells and area by
+capture removes the 512 sample inputs, crossings carry no hold check, and
+chains ordered along their tree's leaves keep the shift paths short. The early
+SRAM taps cover the macros' own hold, but the repair still pads the SRAM inputs
+for the extra 0.2 ns of hold uncertainty that the flow gives SRAM clock pins,
+and these cells are most of the channel's share (0.78 of its 0.91%). The hold report gives cells and area by
 cause: port, crossing, SRAM pin, scan and same domain.
