@@ -43,7 +43,7 @@ export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place views grt cts taps repair shift_hold route eco eco_hold eco_shift final gds image check check_bad clean FORCE
+.PHONY: all synth floorplan place views grt cts taps repair shift_hold route eco eco_hold eco_shift final gds image routed-image check check_bad clean FORCE
 all: place
 
 # Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
@@ -135,6 +135,13 @@ image: $(BUILD)/place.odb
 	@mkdir -p $(dir $(IMAGE))
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$(IMAGE) \
 	openroad -exit -no_init -no_splash -threads $(THREADS) $(call stage_script,image) > $(LOGS)/image.log 2>&1
+
+# Picture of the routed level
+ROUTED_IMAGE := doc/images/$(DESIGN)_routed.png
+routed-image: $(BUILD)/final.odb
+	@mkdir -p $(dir $(ROUTED_IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$(ROUTED_IMAGE) \
+	openroad -exit -no_init -no_splash -threads $(THREADS) $(call stage_script,image) > $(LOGS)/routed_image.log 2>&1
 
 # Floorplan and scan targets held against the placed design
 CHECK := python3 flow/check_floorplan.py --level $(DESIGN) --flow flow/$(DESIGN)
