@@ -199,6 +199,43 @@ that the copy cannot touch, and report no missing figure. It did:
 The judge was also seen to fail a report with one unparsed line, a report without the
 ``u_channel2`` lines, and a missing report.
 
+Run flat-2
+----------
+
+Run flat-2 is ``make flat-timing`` at commit 3335111, on the levels of runs ch-eco-3 and top-eco-3,
+after the channel's views were written with their wires (``views_wires.rst``) and the ECO rounds
+were added (``eco_rounds.rst``). The parasitics are now the flow's extraction scaled as sign-off
+scales it. Every target passes, and the cross-level setup miss of flat-1 is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (limit, ns)
+     - flat-1, slow (ns)
+     - flat-2, slow (ns)
+   * - cclk insertion (5.1)
+     - 2.822
+     - 3.092
+   * - cclk skew (0.8)
+     - 0.672
+     - 0.572
+   * - rxclk insertion, worst channel (2.7)
+     - 2.210
+     - 2.350
+   * - rxclk skew, worst channel (0.5)
+     - 0.316
+     - 0.240
+   * - pclk insertion (2.7)
+     - 1.269
+     - 0.937
+   * - Setup, worst over all clocks
+     - -0.151
+     - +0.076
+
+The worst hold over all paths is still negative (-0.211 ns slow, -0.270 ns fast, 31 and 48
+endpoints) for the reason given above: these are the channels' crossings, whose constraints the
+flat run leaves out. Hold within each clock is met at both corners.
+
 Not checked here
 ----------------
 

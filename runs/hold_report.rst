@@ -205,6 +205,34 @@ else. Both failed as they must::
 A walk cut short, a line with a field missing, a missing walk and a missing stage list were also
 tried by hand, and each failed the report.
 
+After the ECO rounds
+--------------------
+
+The report at commit 3335111, on the levels of runs ch-eco-3 and top-eco-3, counts the cells of the
+ECO rounds too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Area (um2)
+     - Share (budget 2%)
+   * - eom_channel
+     - 373
+     - 4,815.4
+     - 0.91%
+   * - shaula_eom
+     - 275
+     - 3,837.5
+     - 0.74%
+   * - Total, top and four channels
+     - 1,767
+     - 23,099.1
+     - 0.88%
+
+By cause in the total: SRAM pin 0.66%, scan 0.11%, same domain 0.07%, port 0.04%, crossing 0.
+
 Limits
 ------
 
@@ -215,7 +243,6 @@ Limits
   which the scan kind covers whatever the domains.
 - The resized delay cells count at full area, although part of it is the buffer they replaced
   (61.7 um2 in the channel, 205.0 um2 at the top, 452 um2 in the total).
-- The count rests on the flow's databases, not on sign-off timing. The top still misses hold at the
-  fast corner by 0.006 ns in the flow's extraction, so a fix will add cells there.
+- The count rests on the flow's databases, not on sign-off timing.
 - If stages are added between ``route`` and ``final`` (an ECO), their cells count and are shown as
   made after route.
