@@ -271,6 +271,30 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - not recorded
      - top_chains_hold.rst
+   * - ch-eco-3
+     - eom_channel
+     - GDS and views
+     - +0.131
+     - 0.000
+     - +0.087 (fast)
+     - 290
+     - 0
+     - 526,916
+     - eco_rounds.rst
+   * - top-eco-3
+     - shaula_eom
+     - GDS
+     - +0.049 (sign-off +0.052)
+     - 0.000
+     - +0.136 (fast; sign-off +0.130)
+     - 5,051
+     - 0
+     - 520,747
+     - eco_rounds.rst
+
+The flow's figures of the runs before ch-eco-3 and top-eco-3 were timed without the extracted
+wires, which the final stage wrote but never read back (``views_wires.rst``), and read up to 0.5 ns
+optimistic. Sign-off figures stand beside them where a run had one.
 
 Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
 The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
