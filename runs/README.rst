@@ -301,3 +301,7 @@ The final netlists of both levels were proven equal to their RTL there (channel 
 
 The flat clock timing of both levels (run flat-1) has none of them either and stands in
 ``flat_timing.rst``.
+
+``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which
+``make signoff`` passes), one row for each figure of each level's last full run. The runs and
+their check lines stand in ``signoff_runs.rst``.
