@@ -47,10 +47,11 @@ ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
 
-# Flat clock timing across the levels and the hold report by cause, each with its run that must fail
+# Flat clock timing across the levels, the hold report by cause and the crossing bounds, each with its run that must fail
 ci-timing:
 	$(MAKE) flat-timing flat-timing-bad
 	$(MAKE) hold-report hold-report-bad
+	$(MAKE) crossing-report crossing-report-bad
 
 ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
@@ -71,4 +72,5 @@ signoff:
 	$(MAKE) LEVEL=top equiv || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) crossing-report || status=1; \
 	exit $$status
