@@ -400,8 +400,8 @@ break. The fourth column gives the case that was worked through.
      - The lead stays within the 0.5 ns that the sign-off clock check allows
        port registers in a block with SRAMs. The paths into those flops lose
        the same 0.35 ns of setup.
-     - Not rerun since the fix. Sign-off timing of the channel is the next
-       check.
+     - The channel's sign-off run of ch-eco-3 passes, with the lead
+       replaced by CH-15.
    * - CH-14
      - The pattern lock and clean levels cross to cclk from flops of their
        own on the sample side.
@@ -410,4 +410,21 @@ break. The fourth column gives the case that was worked through.
      - Crossings: each level now leaves from one flop. The levels reach cclk
        one rxclk cycle later, which only lengthens the wait for a clean sample
        side by that cycle.
-     - Bench runs pass. The sign-off crossing check has not run in full.
+     - Bench runs pass, and the sign-off crossing check passes at both
+       levels (runs ch-eco-3 and top-eco-3).
+   * - CH-15
+     - The threshold output flops are clocked about 0.1 ns after the other
+       rxclk registers instead of 0.35 ns ahead.
+     - With the lead their outputs missed shift-mode hold by 0.06 ns, and the
+       buffers that mend it cost four times their delay in functional setup.
+     - Functional setup at the outputs +0.162 ns and shift hold +0.128 ns in
+       the channel's sign-off run. At the top each channel's sclk leg is
+       padded for the top's shift budget.
+     - Channel SIGNOFF PASS (run ch-eco-3).
+   * - CH-16
+     - The two SRAMs of each channel row stand 3.84 um apart.
+     - Abutted, they broke the buried n-layer and well spacing rules (NBL.c,
+       NBL.d, NW.b1) at every joint.
+     - The outline stays as frozen, and the corridors shrink from 99.84 to
+       97.92 um, within the floorplan check's 95 to 105 um.
+     - Channel DRC passes (run ch-eco-3).
