@@ -32,3 +32,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 128
+
+# Outline fixed at RTL freeze: 62% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1481400

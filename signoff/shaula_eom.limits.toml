@@ -75,3 +75,8 @@ min = 128
 [[goal]]
 figure = "bench_fit_words_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: channels at 62% partition utilization, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 7318000
