@@ -113,13 +113,3 @@ Selected items::
     drc deck: pass, ran 862 KLayout rules; markers in build/signoff/shaula_eom/drc
     power total: pass, 225.7 mW on the run test=workload, mode func, corner typ_1p20V_25C
     levels eom_channel: pass, build/signoff/eom_channel/report.json says PASS
-
-Antennas across the channels' edges
------------------------------------
-
-The channel's abstract carries no antenna values, so the top's own antenna check cannot see gates
-inside a channel that a top-level wire charges. The top therefore places a diode beside each input
-of each channel and each gate that a channel drives. As a check beyond sign-off, the top's GDS of
-run top-eco-3 was run once through a copy of the kit's antenna deck that credits no diode which only
-a higher metal joins to the gate (33 minutes in KLayout). It reported no violation. The copy is
-made on the fly and not kept in the project, and the run is not part of ``make signoff``.
