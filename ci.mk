@@ -3,6 +3,9 @@
 SIGNOFF_LEVELS := eom_channel shaula_eom
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+# Flags of the full sign-off runs; a release adds --release
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing signoff bench model
 
 # Reference model self-test
@@ -63,7 +66,7 @@ signoff:
 	$(MAKE) LEVEL=top gds
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --record --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) LEVEL=channel scan-sim || status=1; \
 	$(MAKE) LEVEL=top scan-sim || status=1; \
