@@ -175,6 +175,12 @@ Test
      - 1
      - static
      - shift enable, holds every reset inactive while high
+   * - ``scan_cap_en[5:0]``
+     - in
+     - 6
+     - static
+     - capture enable per domain: bit 0 cclk, bit 1 pclk, bits 2 to 5
+       rxclk0 to rxclk3
    * - ``scan_in[49:0]``
      - in
      - 50
@@ -192,6 +198,82 @@ bound of one cclk period with no hold check, because nothing samples them there.
 In shift mode the functional inputs are held steady by the tester, with the
 same input delays as ``scan_in``, and the functional outputs are strobed like
 ``scan_out``.
+
+Scan capture
+~~~~~~~~~~~~
+
+Each domain's sclk passes a clock gate before its test multiplexer. The gate
+runs while ``scan_en`` or the domain's bit of ``scan_cap_en`` is high, so every
+domain shifts and only the enabled domains see a capture pulse. Bit 0 covers
+the top's cclk registers and the control side of every channel, which runs on
+the top's cclk tree. The top drives bit 2 + *i* onto the ``scan_cap_en`` input
+of channel *i*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Bit
+     - Domain
+     - Clock gate
+     - Test multiplexer
+   * - 0
+     - cclk (top and every channel's control side)
+     - ``u_cclk_scan_gate``
+     - ``u_cclk_mux``
+   * - 1
+     - pclk
+     - ``u_pclk_scan_gate``
+     - ``u_pclk_mux``
+   * - 2 + *i*
+     - rxclk\ *i*
+     - ``u_channel<i>.u_rxclk_scan_gate``
+     - ``u_channel<i>.u_rxclk_mux``
+
+Times are given from the sclk rise at the pin, which starts each 40 ns test
+cycle, and sclk falls at 20 ns. ``scan_en`` and ``scan_cap_en`` change only at
+30 ns into a cycle, 10 ns after the sclk fall. A pattern is applied as
+follows:
+
+1. Set ``test_mode`` high and keep it high for the whole test.
+2. Shift the pattern in with ``scan_en`` high. ``scan_cap_en`` has no effect
+   on the clocks while ``scan_en`` is high.
+3. At 30 ns into the cycle of the last shift edge, set exactly one bit of
+   ``scan_cap_en`` and drive ``scan_en`` low. Both may also change together at
+   an earlier 30 ns point, because ``scan_en`` keeps every gate open.
+4. The next sclk rise is the capture pulse. It reaches only the enabled
+   domain.
+5. At 30 ns into the capture cycle, drive ``scan_en`` high again. Clear the
+   ``scan_cap_en`` bit at this point or at any later 30 ns point.
+6. Shift the result out with ``scan_en`` high, which can overlap the shift-in
+   of the next pattern.
+
+The outcome of a capture depends on the enables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``scan_cap_en`` at the capture pulse
+     - Outcome
+   * - exactly one bit high
+     - The enabled domain's registers capture. Every register of the other
+       domains holds its shifted-in value.
+   * - all bits low
+     - No domain captures. Every register holds, and the chains shift out the
+       pattern that was shifted in.
+   * - several bits high
+     - Each enabled domain captures. Paths between the enabled domains are not
+       timed in capture, so the captured values are undefined and must not be
+       compared.
+
+With ``scan_en`` low in test mode, a domain is clocked by sclk only while its
+bit of ``scan_cap_en`` is high. Functional operation on sclk, such as an APB
+access in test mode, therefore needs the bits of every domain that takes part
+(bits 0 and 1 for a top register, and bit 2 + *i* for anything that reaches
+channel *i*'s sample side). The functional crossings are synchronized, so such
+transfers work as in functional mode. The resets do not depend on the enables,
+because ``rst_n`` acts asynchronously in test mode.
 
 
 Channel ports
@@ -262,6 +344,12 @@ to the first flop and from its last flop to its output pins.
      - 1
      - static
      - south
+   * - ``scan_cap_en``
+     - in
+     - 1
+     - static
+     - south, capture enable of the rxclk domain, from the top's
+       ``scan_cap_en[2 + i]`` (see `Scan capture`_)
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - 10

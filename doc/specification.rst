@@ -110,6 +110,9 @@ drives every clock root. The cclk and pclk test multiplexers sit in the top
 next to their pins, so the ``cclk`` port of each channel carries sclk in shift
 mode through the top's tree. The rxclk multiplexer sits inside the channel at
 the root of its rxclk tree and takes ``sclk`` from the channel's south edge.
+The sclk leg into each multiplexer passes a clock gate enabled by ``scan_en``
+or the domain's bit of ``scan_cap_en``, so with ``scan_en`` low a domain sees
+sclk only while its capture enable is high (see `Scan`_).
 
 Test multiplexers, clock gates, synchronizers and SRAMs are instantiated only
 through their wrappers (``eom_clock_mux``, ``eom_clock_gate``, ``eom_sync``,
@@ -564,6 +567,49 @@ multiplexer is padded so that every tree's shift latency falls within 0.8 ns
 of the registers at the scan ports. If that cannot be met, those registers are
 listed as offset, with that reason.
 
+After shift, ``scan_en`` falls and one sclk pulse captures. Every domain
+shifts, but only one domain captures in a pattern, so no capture path runs
+between trees whose latencies differ by nanoseconds. The sclk leg of each test
+multiplexer passes a clock gate (``eom_clock_gate``, ``sg13g2_slgcp_1``) with
+``sclk`` on its clock, the domain's bit of ``scan_cap_en`` on its gate input
+and ``scan_en`` on its test enable, so the gated sclk runs while
+``scan_en | scan_cap_en[d]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_cap_en`` bit
+     - Domain
+     - Gate
+     - Multiplexer
+   * - 0
+     - cclk, the top and every channel's control side
+     - ``u_cclk_scan_gate``
+     - ``u_cclk_mux``
+   * - 1
+     - pclk
+     - ``u_pclk_scan_gate``
+     - ``u_pclk_mux``
+   * - 2 to 5
+     - rxclk0 to rxclk3
+     - ``u_channel<i>.u_rxclk_scan_gate``
+     - ``u_channel<i>.u_rxclk_mux``
+
+The channel's control side runs on the top's cclk tree, so bit 0 covers it and
+the channel has a single ``scan_cap_en`` input, for its rxclk root, driven by
+the top's bit 2 + *i*. The enables are static test controls. ``func`` holds
+them at 0 and ``shift`` holds them at a constant, because ``scan_en`` opens
+every gate in shift. The top's crossing list carries them to the channels as
+static signals.
+
+``scan_en`` and ``scan_cap_en`` change at one point of the 40 ns test cycle,
+30 ns after the sclk rise at the pin and 10 ns after its fall. The last shift
+edge has then reached every flop, including the falling-edge heads of the
+rxclk chains, which see the sclk fall about 4 ns late, and every gate's latch,
+which is open while sclk is low, has settled before the capture edge. The
+procedure and the outcome of a capture with no enable or with several enables
+are given in *Shaula-EOM interface* (section "Scan capture").
+
 
 Floorplan
 ---------
@@ -693,9 +739,9 @@ Pins
        ``rx_threshold``
    * - south
      - ``cclk``, ``rst_n`` at the center, APB, result stream, ``sclk``,
-       ``test_mode``, ``scan_en``, scan ports
-     - ``cclk``, ``rst_n``, ``sclk``, ``test_mode``, ``scan_en``, scan ports,
-       channel bus
+       ``test_mode``, ``scan_en``, ``scan_cap_en``, scan ports
+     - ``cclk``, ``rst_n``, ``sclk``, ``test_mode``, ``scan_en``,
+       ``scan_cap_en``, scan ports, channel bus
 
 
 Power

@@ -16,6 +16,7 @@ module eom_channel #(
     input  wire         sclk,
     input  wire         test_mode,
     input  wire         scan_en,
+    input  wire         scan_cap_en,
     input  wire [9:0]   scan_in,
     output wire [9:0]   scan_out,
 
@@ -50,12 +51,22 @@ module eom_channel #(
     // Chains are stitched by the flow
     assign scan_out = 10'd0;
 
-    // Select sclk at the root of the rxclk tree in test mode
+    // Gate sclk so that the sample side captures only when enabled
+    wire rx_test_clk;
+
+    eom_clock_gate u_rxclk_scan_gate (
+        .clk     (sclk),
+        .enable  (scan_cap_en),
+        .scan_en (scan_en),
+        .gclk    (rx_test_clk)
+    );
+
+    // Select the gated sclk at the root of the rxclk tree in test mode
     wire rx_clk;
 
     eom_clock_mux u_rxclk_mux (
         .func_clk  (rxclk),
-        .test_clk  (sclk),
+        .test_clk  (rx_test_clk),
         .test_mode (test_mode),
         .clk       (rx_clk)
     );

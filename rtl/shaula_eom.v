@@ -43,12 +43,31 @@ module shaula_eom (
     input  wire         sclk,
     input  wire         test_mode,
     input  wire         scan_en,
+    input  wire [5:0]   scan_cap_en,
     input  wire [49:0]  scan_in,
     output wire [49:0]  scan_out
 );
 
     // Classes per channel, the default of eom_channel, which sets the record length
     localparam K = 1;
+
+    // Gate sclk per domain, so that every domain shifts and only the enabled one captures
+    wire core_test_clk;
+    wire apb_test_clk;
+
+    eom_clock_gate u_cclk_scan_gate (
+        .clk     (sclk),
+        .enable  (scan_cap_en[0]),
+        .scan_en (scan_en),
+        .gclk    (core_test_clk)
+    );
+
+    eom_clock_gate u_pclk_scan_gate (
+        .clk     (sclk),
+        .enable  (scan_cap_en[1]),
+        .scan_en (scan_en),
+        .gclk    (apb_test_clk)
+    );
 
     // Select the test clock at the pins and release each domain's reset
     wire core_clk;
@@ -58,14 +77,14 @@ module shaula_eom (
 
     eom_clock_mux u_cclk_mux (
         .func_clk  (cclk),
-        .test_clk  (sclk),
+        .test_clk  (core_test_clk),
         .test_mode (test_mode),
         .clk       (core_clk)
     );
 
     eom_clock_mux u_pclk_mux (
         .func_clk  (pclk),
-        .test_clk  (sclk),
+        .test_clk  (apb_test_clk),
         .test_mode (test_mode),
         .clk       (apb_clk)
     );
@@ -357,6 +376,7 @@ module shaula_eom (
         .sclk         (sclk),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
+        .scan_cap_en  (scan_cap_en[2]),
         .scan_in      (scan_in[9:0]),
         .scan_out     (scan_out[9:0]),
         .cb_req       (cb_req[0]),
@@ -390,6 +410,7 @@ module shaula_eom (
         .sclk         (sclk),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
+        .scan_cap_en  (scan_cap_en[3]),
         .scan_in      (scan_in[19:10]),
         .scan_out     (scan_out[19:10]),
         .cb_req       (cb_req[1]),
@@ -423,6 +444,7 @@ module shaula_eom (
         .sclk         (sclk),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
+        .scan_cap_en  (scan_cap_en[4]),
         .scan_in      (scan_in[29:20]),
         .scan_out     (scan_out[29:20]),
         .cb_req       (cb_req[2]),
@@ -456,6 +478,7 @@ module shaula_eom (
         .sclk         (sclk),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
+        .scan_cap_en  (scan_cap_en[5]),
         .scan_in      (scan_in[39:30]),
         .scan_out     (scan_out[39:30]),
         .cb_req       (cb_req[3]),
