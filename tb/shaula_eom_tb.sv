@@ -71,6 +71,7 @@ module shaula_eom_tb;
   // Test
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
+  logic [5:0] scan_cap_en = '0;
   logic [49:0] scan_in = '0;
   logic [49:0] scan_out;
 
@@ -120,6 +121,7 @@ module shaula_eom_tb;
     .sclk          (sclk && !sclk_stopped),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
+    .scan_cap_en   (scan_cap_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -1166,8 +1168,10 @@ module shaula_eom_tb;
     if (moved == 0)
       fail("every threshold is at its reset code, so a reset in test mode cannot be seen");
 
+    // Clock the cclk and pclk domains on sclk, which the APB accesses below need
     @(negedge sclk);
     test_mode = 1'b1;
+    scan_cap_en = 6'b000011;
     $display("%0t: test mode, front-end resets and presetn asserted", $time);
     rx_rst_n = '0;
     presetn = 1'b0;
@@ -1207,6 +1211,7 @@ module shaula_eom_tb;
 
     @(negedge sclk);
     test_mode = 1'b0;
+    scan_cap_en = '0;
     wait_pclk(4);
   endtask
 
