@@ -471,6 +471,25 @@ Sweep commands
      - out
      - 32
      - data of the ``cb_rd`` four cycles earlier at the channel's pins
+   * - ``cb_ref_flags[1:0]``
+     - out
+     - 2
+     - level, flags of the last reference dwell: [1] it ran to its last
+       counting word with every counting word enabled (never with a gate
+       time-out), [0] it ended by a gate time-out
+
+The sample side latches the reference dwell's flags when the dwell ends,
+before the copy, and holds them until the next reference dwell ends.
+``cb_ref_flags`` takes them in every cycle in which ``cb_count`` counts a newly
+full bank, so the new flags are at the pins from the cycle in which the first
+bank of the copy is counted until the first bank of the next reference dwell's
+copy is counted. Eye dwells leave them unchanged. A reference dwell cancelled
+by ``cb_clear`` before it ends leaves them unchanged too, and one cancelled
+during its copy has already changed them. ``cb_ref_flags`` is 0 after
+``rst_n``, and a reset
+of the sample side (``rx_rst_n``, or the control side's reset of a sample side
+that timed out) clears it to 0 in the same cycle in which it takes
+``cb_ready`` low.
 
 Banks fill in ring order and are read in the same order, so neither side
 names a bank. An eye dwell fills one bank and a reference dwell two.
@@ -1069,6 +1088,13 @@ Two words for each active channel's reference dwell. The fields are defined in
      - [23:16]
      - reference code
    * -
+     - [15]
+     - the reference dwell ran to its last counting word with every counting
+       word enabled (never with a gate time-out)
+   * -
+     - [13]
+     - the reference dwell ended by a gate time-out
+   * -
      - [8:0]
      - histories seen
    * - 1
@@ -1078,9 +1104,14 @@ Two words for each active channel's reference dwell. The fields are defined in
      - [8:0]
      - histories used
 
-A gate time-out in the reference dwell ends the dwell early, and the DDJ is
-then reduced from the shorter dwell. The DDJ packet has no flag for it, so you
-cannot see such a time-out in the stream.
+Bits not listed are 0. Bits [15] and [13] describe the reference dwell whose
+correlator copy the packet reduces, with the same rules as bits [31] and [29]
+of an eye record's header. The channel latches them when that dwell ends,
+before the copy, and the top takes them from ``cb_ref_flags`` as it reads the
+first word of the copy, so every packet carries the flags of its own dwell and
+no flag stays set from an earlier sweep. A gate time-out ends the reference
+dwell early, and the DDJ is then reduced from the shorter dwell. [25] can
+still be set in that case, so check [15] and [13] before you use the DDJ.
 
 End-of-sweep word
 ~~~~~~~~~~~~~~~~~

@@ -327,6 +327,15 @@ end the correlator is copied into two free banks instead of an eye record.
 The correlator accumulates only in the reference dwell, because a stepped
 threshold moves rising and falling edges apart and would show as DDJ.
 
+The copy banks carry no header, so the reference dwell's flags (complete and
+gate time-out, defined as for an eye record) are latched when the dwell ends,
+before the copy, and held on the sample side until the next reference dwell
+ends. They cross to the control side under the record flags' rule, held from
+the full toggle on and taken when the synchronized toggle arrives. The control
+side drives them on ``cb_ref_flags``, and the top's DDJ reduction puts them
+into word 0 of the DDJ packet, so a reference dwell that timed out or ran
+without lock can be told apart in the stream.
+
 Eye-map bank ring
 ~~~~~~~~~~~~~~~~~
 

@@ -103,6 +103,7 @@ class SampleSide:
         self.position = 0
         self.words = 0
         self.dwell = None
+        self.reference_flags = 0
         self.correlator_count = [0] * 256
         self.correlator_sum = [0] * 256
         self.trace = []
@@ -136,11 +137,14 @@ class SampleSide:
     def end_dwell(self, timeout=False):
         dwell = self.dwell
         self.dwell = None
+        complete = (not timeout and dwell['counting_words'] > 0
+                    and dwell['enabled_words'] == dwell['counting_words'])
         if dwell['reference']:
+            self.reference_flags = (complete << 1) | int(timeout)
             return self.copy_correlator()
         k = self.k
         header = (dwell['code'] << 16) | k
-        if not timeout and dwell['counting_words'] > 0 and dwell['enabled_words'] == dwell['counting_words']:
+        if complete:
             header |= 1 << 31
         if dwell['enabled_words'] > 0:
             header |= 1 << 30
@@ -456,7 +460,7 @@ def signed32(x):
     return x - (1 << 32) if x & (1 << 31) else x
 
 
-def ddj_packet(banks, channel, code):
+def ddj_packet(banks, channel, code, flags):
     counts, sums = [], []
     for bank in banks:
         for a in range(128):
@@ -468,6 +472,8 @@ def ddj_packet(banks, channel, code):
     valid = used >= 2
     spread = max(means) - min(means) if valid else 0
     word0 = (2 << 28) | (channel << 26) | (valid << 25) | (code << 16) | seen
+    # reference dwell flags
+    word0 |= ((flags >> 1) & 1) << 15 | (flags & 1) << 13
     word1 = (spread << 16) | used
     return [word0, word1]
 

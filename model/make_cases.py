@@ -139,10 +139,13 @@ def runs():
         channel(1102, pattern=5, settle=64, dwell=256, rj=0.09),
         channel(1103, pattern=5, settle=64, dwell=256, rj=0.09),
         channel(1104, pattern=5, settle=64, dwell=256, rj=0.25),
-    ], [Sweep(0x7C, 0x78, 0x88, 8, timeouts={(2, 1): 64 + 100})],
+    ], [Sweep(0x7C, 0x78, 0x88, 8, timeouts={(2, 1): 64 + 100, (3, -1): 64 + 250})],
         note='Channel 2 gets 100 counting words in its second eye dwell and then no valid word '
-             'for 65,536 cycles, so that record carries the gate time-out flag. Channels 0 '
-             'and 3 have heavy RJ, so their pointer lock sits near the 3/4 inner-edge limit '
+             'for 65,536 cycles, so that record carries the gate time-out flag. Channel 3 gets '
+             '250 of its 256 counting words in the reference dwell before the same gap, enough '
+             'for a DDJ packet flagged valid, which must carry the reference dwell\'s time-out '
+             'flag. Channel 3 is read last, so its time-out runs alongside that of channel 2. '
+             'Channels 0 and 3 have heavy RJ, so their pointer lock sits near the 3/4 inner-edge limit '
              '(channel 0, drifting at 2,000 ppm over every pointer) or below it (channel 3).')
 
 

@@ -145,7 +145,7 @@ class Replay:
                 side = self.sides[channel]
                 banks = side.run_dwell(code, reference, words, timeout=(kind == 2))
                 if reference:
-                    group.append(ddj_packet(banks, channel, code))
+                    group.append(ddj_packet(banks, channel, code, side.reference_flags))
                 else:
                     group.append(fit_record(banks[0], channel, side.k, self.table))
             self.pending.extend(group)
@@ -242,9 +242,23 @@ def unit_checks():
     banks = [[0] * 256, [0] * 256]
     banks[0][0], banks[0][1] = 4, (-8) & 0xFFFFFFFF
     banks[1][2], banks[1][3] = 3, 7
-    packet = ddj_packet(banks, 1, 0x7C)
-    check('DDJ of two histories', packet == [0x267C0002, (1109 << 16) | 2],
+    packet = ddj_packet(banks, 1, 0x7C, 0b10)
+    check('DDJ of two histories', packet == [0x267C8002, (1109 << 16) | 2],
           '%08x %08x' % tuple(packet))
+    packet = ddj_packet(banks, 1, 0x7C, 0b01)
+    check('DDJ word 0 with the time-out flag', packet[0] == 0x267C2002, '%08x' % packet[0])
+
+    # Time out a reference dwell in its counting words
+    lane = Lane(11, pattern=5, rj=0.05)
+    side = SampleSide(ChannelConfig(pattern=5, settle=64, dwell=256))
+    for word in lane.words(512, 0x80):
+        side.step(word)
+    side.run_dwell(0x7C, True, lane.words(64 + 100, 0x7C), timeout=True)
+    check('reference dwell time-out flagged', side.reference_flags == 0b01,
+          'flags %d' % side.reference_flags)
+    side.run_dwell(0x7C, True, lane.words(64 + 256, 0x7C))
+    check('full reference dwell flagged complete', side.reference_flags == 0b10,
+          'flags %d' % side.reference_flags)
 
     for offset in (5000, -5000):
         lane = Lane(7, pattern=5, rj=0.05, ppm=offset)

@@ -163,7 +163,7 @@ class Run:
                     words = channel.window(config.settle + config.dwell, code, DWELL)
                     banks = channel.side.run_dwell(code, reference, words)
                 if reference:
-                    group.append(ddj_packet(banks, index, code))
+                    group.append(ddj_packet(banks, index, code, channel.side.reference_flags))
                 else:
                     group.append(fit_record(banks[0], index, config.k_classes, self.table))
             packets.append(group)
