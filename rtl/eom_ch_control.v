@@ -29,6 +29,7 @@ module eom_ch_control #(
     input  wire                   cb_rd,
     input  wire [7:0]             cb_rd_addr,
     output reg  [31:0]            cb_rd_data,
+    output reg  [1:0]             cb_ref_flags,
 
     // Eye-map read ports
     output wire [2:0]             bank_read,
@@ -44,6 +45,7 @@ module eom_ch_control #(
     input  wire [4:0]             ack_status,
     input  wire [2:0]             full_toggle,
     input  wire [FLAG_BITS-1:0]   record_flags,
+    input  wire [1:0]             reference_flags,
     input  wire                   pointer_lock,
     input  wire                   pattern_lock,
     input  wire                   sample_clean,
@@ -480,6 +482,17 @@ module eom_ch_control #(
             last_flags <= {FLAG_BITS{1'b0}};
         end else if (full_arrived != 3'b000) begin
             last_flags <= record_flags;
+        end
+    end
+
+    // Keep the flags of the last reference dwell
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cb_ref_flags <= 2'd0;
+        end else if (link_clear) begin
+            cb_ref_flags <= 2'd0;
+        end else if (full_arrived != 3'b000) begin
+            cb_ref_flags <= reference_flags;
         end
     end
 

@@ -44,6 +44,7 @@ module eom_ch_dwell #(
     output reg  [7:0]  bank_addr,
     output reg  [31:0] bank_data,
     output reg  [3:0]  record_flags,
+    output reg  [1:0]  reference_flags,
 
     // Front end
     output reg  [7:0]  threshold
@@ -151,6 +152,7 @@ module eom_ch_dwell #(
             full_toggle <= 3'b000;
             write_bank <= 2'd0;
             record_flags <= 4'd0;
+            reference_flags <= 2'd0;
         end else if (clear_command) begin
             state <= FLUSH;
             word_count <= 8'd0;
@@ -216,6 +218,9 @@ module eom_ch_dwell #(
                     if (drain_count == 4'd7) begin
                         state <= reference ? COPY_WAIT : DUMP_WAIT;
                         half <= 1'b0;
+                    end
+                    if ((drain_count == 4'd7) & reference) begin
+                        reference_flags <= {counting_seen & !missed & !timed_out, timed_out};
                     end
                 end
                 DUMP_WAIT: begin

@@ -38,7 +38,8 @@ module eom_channel #(
     input  wire         cb_free,
     input  wire         cb_rd,
     input  wire [7:0]   cb_rd_addr,
-    output wire [31:0]  cb_rd_data
+    output wire [31:0]  cb_rd_data,
+    output wire [1:0]   cb_ref_flags
 );
 
     localparam CONFIG_BITS = 9;
@@ -164,6 +165,7 @@ module eom_channel #(
     wire [1:0]          write_bank;
     wire [2:0]          full_toggle;
     wire [3:0]          record_flags;
+    wire [1:0]          reference_flags;
     wire                correlator_clean;
     wire                flushing;
     wire [2:0]          status;
@@ -361,6 +363,7 @@ module eom_channel #(
         .bank_addr        (bank_waddr),
         .bank_data        (bank_wdata),
         .record_flags     (record_flags),
+        .reference_flags  (reference_flags),
         .threshold        (rx_threshold)
     );
 
@@ -537,6 +540,7 @@ module eom_channel #(
         .cb_rd            (cb_rd),
         .cb_rd_addr       (cb_rd_addr),
         .cb_rd_data       (cb_rd_data),
+        .cb_ref_flags     (cb_ref_flags),
         .bank_read        (bank_read),
         .bank_addr        (bank_raddr),
         .bank0_data       (bank0_data),
@@ -548,6 +552,7 @@ module eom_channel #(
         .ack_status       (ack_status),
         .full_toggle      (full_toggle),
         .record_flags     (record_flags),
+        .reference_flags  (reference_flags),
         .pointer_lock     (status[0]),
         .pattern_lock     (status[1]),
         .sample_clean     (status[2]),

@@ -5,6 +5,7 @@ module eom_top_ddj (
     input  wire         rst_n,
 
     input  wire [3:0]   dropped,
+    input  wire [7:0]   ref_flags,
 
     input  wire         word_valid,
     input  wire         word_cancel,
@@ -90,6 +91,7 @@ module eom_top_ddj (
     reg         discard;
     reg  [1:0]  channel;
     reg  [7:0]  code;
+    reg  [1:0]  dwell_flags;
     reg         sending;
     wire        drained = complete && !pair_valid && !div_valid && (outstanding == 5'd0) && !sending;
     wire [4:0]  issued  = {4'd0, div_valid};
@@ -106,6 +108,7 @@ module eom_top_ddj (
             discard     <= 1'b0;
             channel     <= 2'd0;
             code        <= 8'd0;
+            dwell_flags <= 2'd0;
         end else begin
             outstanding <= outstanding + issued - landed;
 
@@ -118,6 +121,7 @@ module eom_top_ddj (
                 discard  <= 1'b0;
                 channel  <= word_channel;
                 code     <= word_code;
+                dwell_flags <= ref_flags[2 * word_channel +: 2];
             end else begin
                 if (sum_word) begin
                     seen <= seen + {8'd0, seen_now};
@@ -165,7 +169,7 @@ module eom_top_ddj (
                     ddj_done     <= 1'b1;
                 end else begin
                     push      <= 1'b1;
-                    push_data <= {4'h2, channel, valid_ddj, 1'b0, code, 7'd0, seen};
+                    push_data <= {4'h2, channel, valid_ddj, 1'b0, code, dwell_flags[1], 1'b0, dwell_flags[0], 4'd0, seen};
                     sending   <= 1'b1;
                 end
             end else if (sending) begin

@@ -126,6 +126,7 @@ module shaula_eom (
     wire [3:0]   cb_rd;
     wire [7:0]   cb_rd_addr;
     wire [127:0] cb_rd_data;
+    wire [7:0]   cb_ref_flags;
 
     // Registers and sweep control
     wire [3:0]  enable_mask;
@@ -313,6 +314,7 @@ module shaula_eom (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
         .dropped       (dropped),
+        .ref_flags     (cb_ref_flags),
         .word_valid    (word_valid),
         .word_cancel   (word_cancel),
         .word_kind     (word_kind),
@@ -396,7 +398,8 @@ module shaula_eom (
         .cb_free      (cb_free[0]),
         .cb_rd        (cb_rd[0]),
         .cb_rd_addr   (cb_rd_addr),
-        .cb_rd_data   (cb_rd_data[31:0])
+        .cb_rd_data   (cb_rd_data[31:0]),
+        .cb_ref_flags (cb_ref_flags[1:0])
     );
 
     eom_channel u_channel1 (
@@ -430,7 +433,8 @@ module shaula_eom (
         .cb_free      (cb_free[1]),
         .cb_rd        (cb_rd[1]),
         .cb_rd_addr   (cb_rd_addr),
-        .cb_rd_data   (cb_rd_data[63:32])
+        .cb_rd_data   (cb_rd_data[63:32]),
+        .cb_ref_flags (cb_ref_flags[3:2])
     );
 
     eom_channel u_channel2 (
@@ -464,7 +468,8 @@ module shaula_eom (
         .cb_free      (cb_free[2]),
         .cb_rd        (cb_rd[2]),
         .cb_rd_addr   (cb_rd_addr),
-        .cb_rd_data   (cb_rd_data[95:64])
+        .cb_rd_data   (cb_rd_data[95:64]),
+        .cb_ref_flags (cb_ref_flags[5:4])
     );
 
     eom_channel u_channel3 (
@@ -498,7 +503,8 @@ module shaula_eom (
         .cb_free      (cb_free[3]),
         .cb_rd        (cb_rd[3]),
         .cb_rd_addr   (cb_rd_addr),
-        .cb_rd_data   (cb_rd_data[127:96])
+        .cb_rd_data   (cb_rd_data[127:96]),
+        .cb_ref_flags (cb_ref_flags[7:6])
     );
 
     // The top's own chains are stitched in layout, so their outputs stay low here

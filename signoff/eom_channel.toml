@@ -102,6 +102,11 @@ reason = "flags of the last record, held from the full toggle until the next dum
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_dwell.reference_flags"]
+reason = "flags of the last reference dwell, latched when that dwell ends before its copy and held until the next reference dwell ends, taken by the control side when the synchronized full toggle of a copy bank arrives"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_link.ack_status"]
 reason = "acknowledge status held from the acknowledge toggle until the next request, taken by the control side when the synchronized toggle arrives"
 
