@@ -69,3 +69,10 @@ set_false_path -hold -from [get_cells {u_link.ack_status*}] -to [crossing_ends $
 set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_dwell.record_flags*}] -to [crossing_ends $control_clock]
 # Drop the hold check of the record flags for the same reason.
 set_false_path -hold -from [get_cells {u_dwell.record_flags*}] -to [crossing_ends $control_clock]
+
+# Bound the reference dwell flags, which are latched at the end of the reference dwell before the copy,
+# stay still until the next reference dwell ends, and are loaded on the control side only after the
+# full toggle has passed its synchronizer.
+set_max_delay 6.4 -ignore_clock_latency -from [get_cells {u_dwell.reference_flags*}] -to [crossing_ends $control_clock]
+# Drop the hold check of the reference dwell flags for the same reason.
+set_false_path -hold -from [get_cells {u_dwell.reference_flags*}] -to [crossing_ends $control_clock]

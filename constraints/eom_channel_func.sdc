@@ -37,7 +37,7 @@ set_output_delay -clock rxclk -min 2.9 [get_ports {rx_threshold[*]}]
 
 # Channel bus on the south edge, counted from the mean cclk arrival at the port registers
 set bus_inputs [get_ports {cb_req cb_write cb_addr[*] cb_wdata[*] cb_start cb_code[*] cb_ref cb_clear cb_free cb_rd cb_rd_addr[*]}]
-set bus_outputs [get_ports {cb_ack cb_err cb_rdata[*] cb_ready cb_busy cb_count[*] cb_rd_data[*]}]
+set bus_outputs [get_ports {cb_ack cb_err cb_rdata[*] cb_ready cb_busy cb_count[*] cb_rd_data[*] cb_ref_flags[*]}]
 set cclk_outside [at_mean_arrival cclk]
 set_input_delay {*}$cclk_outside -max 4.0 $bus_inputs
 set_input_delay {*}$cclk_outside -min 0.4 $bus_inputs

@@ -38,7 +38,7 @@ set_output_delay {*}$sclk_outside -min 0.0 [get_ports {rx_threshold[*]}]
 
 # Channel bus, counted from the mean scan clock arrival at the cclk tree's registers
 set bus_inputs [get_ports {cb_req cb_write cb_addr[*] cb_wdata[*] cb_start cb_code[*] cb_ref cb_clear cb_free cb_rd cb_rd_addr[*]}]
-set bus_outputs [get_ports {cb_ack cb_err cb_rdata[*] cb_ready cb_busy cb_count[*] cb_rd_data[*]}]
+set bus_outputs [get_ports {cb_ack cb_err cb_rdata[*] cb_ready cb_busy cb_count[*] cb_rd_data[*] cb_ref_flags[*]}]
 set cclk_outside [at_mean_arrival cclk]
 set_input_delay {*}$cclk_outside -max 8.0 $bus_inputs
 set_input_delay {*}$cclk_outside -min 1.0 $bus_inputs

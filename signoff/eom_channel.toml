@@ -46,7 +46,7 @@ modes = ["func"]
 input_ns = [0.4, 4.0]
 
 [[timing.port]]
-name = ["cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*"]
+name = ["cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*", "cb_ref_flags*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
@@ -68,7 +68,7 @@ modes = ["shift"]
 input_ns = [1.0, 8.0]
 
 [[timing.port]]
-name = ["scan_out*", "rx_threshold*", "cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*"]
+name = ["scan_out*", "rx_threshold*", "cb_ack", "cb_err", "cb_rdata*", "cb_ready", "cb_busy", "cb_count*", "cb_rd_data*", "cb_ref_flags*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 

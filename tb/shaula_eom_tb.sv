@@ -1455,9 +1455,9 @@ module shaula_eom_tb;
     void'($value$plusargs("abort_delay=%d", abort_delay));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
-    // The gate time-out alone takes 419 us
+    // The two gate time-outs, in dwells that run in step across channels, take about 907 us
     if (test_name == "timeout")
-      time_limit_us = 800.0;
+      time_limit_us = 1400.0;
 
     // Map the run to its case
     case (test_name)
