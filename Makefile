@@ -164,3 +164,4 @@ include tests/tests.mk
 
 # Continuous integration and sign-off
 include ci.mk
+include handoff.mk
