@@ -213,3 +213,18 @@ handoff-bad: handoff
 	  $(HANDOFF_BAD)/standalone_sdc.txt \
 	  && echo "the comparison failed the constraints without clock arrivals, as it must" \
 	  || { echo "the comparison did not fail the constraints without clock arrivals"; exit 1; }
+
+# Antenna check of the routed top on the channel's hand-off abstract, with every diode at the
+# channels' edges, without those at channel inputs, and without any
+ANTENNA_CASES := none inputs all
+
+handoff-antennas: $(HANDOFF)/eom_channel/eom_channel.lef
+	@mkdir -p $(HANDOFF_WORK)/antennas
+	@for drop in $(ANTENNA_CASES); do \
+	  CHANNEL_LEF=$(HANDOFF)/eom_channel/eom_channel.lef TOP_DEF=$(call final,shaula_eom).def DROP_DIODES=$$drop \
+	    $(call pnr_run,flow/handoff/top_antennas.tcl,$(HANDOFF_WORK)/antennas/$$drop.log) \
+	    || { echo "handoff-antennas: the session without $$drop diodes failed"; tail -5 $(HANDOFF_WORK)/antennas/$$drop.log; exit 1; }; \
+	  grep -q '^antenna nets: [0-9]' $(HANDOFF_WORK)/antennas/$$drop.log \
+	    || { echo "handoff-antennas: no count in $(HANDOFF_WORK)/antennas/$$drop.log"; exit 1; }; \
+	  echo "diodes dropped: $$drop, $$(grep -h -e '^diodes at' -e '^antenna nets' $(HANDOFF_WORK)/antennas/$$drop.log | tr '\n' ' ')"; \
+	done
