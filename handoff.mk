@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-.PHONY: handoff handoff-bad handoff-antennas
+.PHONY: handoff handoff-bad handoff-antennas integration-pins
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -228,3 +228,7 @@ handoff-antennas: $(HANDOFF)/eom_channel/eom_channel.lef
 	    || { echo "handoff-antennas: no count in $(HANDOFF_WORK)/antennas/$$drop.log"; exit 1; }; \
 	  echo "diodes dropped: $$drop, $$(grep -h -e '^diodes at' -e '^antenna nets' $(HANDOFF_WORK)/antennas/$$drop.log | tr '\n' ' ')"; \
 	done
+
+# Pin map of the integration notes, from the top's hand-off abstract
+integration-pins: $(HANDOFF)/shaula_eom/shaula_eom.lef
+	python3 flow/handoff/pin_map.py --lef $< --doc doc/integration.rst

@@ -116,7 +116,7 @@ lines = [
     "  test_mode is 1 for the whole test. Every clock root then takes sclk, and every domain takes its reset",
     "  from rst_n.",
     "  rst_n is 1 while shifting and capturing. While scan_en is 1 every reset is held inactive.",
-    "  The functional clocks and the front-end resets are held at 0. They do not reach any flop in test mode.",
+    "  The functional clocks, presetn and the front-end resets reach no flop in test mode. Hold them still.",
     "  scan_en and scan_cap_en change only 30 ns into a cycle, 10 ns after the sclk fall.",
     "",
     "Pattern",

@@ -1,0 +1,577 @@
+Shaula-EOM integration notes
+============================
+
+Shaula-EOM (``shaula_eom``) is a hard block of 5407.68 x 1353.24 um that measures the eye of four
+serial lanes. It sits between the capture front end, which lies along its north edge and sends each
+lane's oversampled words, and the channel controller, which lies along its south edge and reads the
+results over APB and a 32-bit result stream. This note tells you how to place, connect, time, test
+and power it. What the ports and registers do is specified in *Shaula-EOM interface*, and the design
+in *Shaula-EOM specification*.
+
+The figures below come from the runs named beside them (records in ``runs/``). Layout figures are
+from the channel's run ch-eco-3 and the top's run top-eco-3, flat clock figures from run flat-2, and
+the port arrivals from ``make handoff`` on the databases of ch-eco-3 and top-eco-3.
+
+
+Views
+-----
+
+``make handoff`` builds every view from the final databases of both levels into ``build/handoff``
+and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt`` gives the size and
+sha256 of each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File (per level, ``eom_channel`` and ``shaula_eom``)
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top with the four channels merged in
+   * - ``LEVEL.lef``
+     - abstract with pins, obstructions on every layer over the whole outline, supply pins, and
+       antenna figures on every signal pin
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing view of one corner each, with the functional clocks and sclk and the arcs of the scan
+       and test ports
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - netlist without and with supply pins
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted wires, scaled as sign-off scales them (capacitance 1.12 at the slow corner and 0.88
+       at the fast one, through the ``*C_UNIT`` line)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, standalone, with the clock arrivals as numbers
+   * - ``LEVEL_views.sdc``
+     - constraints that the timing views were written from
+   * - ``LEVEL_scan.txt``
+     - scan chains and test set-up for test generation
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - final database and layout
+   * - ``reports/``
+     - hold report by cause, crossing bounds, power and IR drop of each level, and the comparison
+       of the standalone constraints with the project's own
+
+The standalone constraints read a Tcl variable ``corner`` (``slow``, ``typ`` or ``fast``, slow when
+unset) to pick the clock arrivals of that corner. Under them both levels time within half the
+spread between early and late clock arrival of the project's own constraints, at most 0.15 ns, and
+the rxclk and front-end paths agree to a few picoseconds (``reports/standalone_sdc.txt``).
+
+
+Outline and placement
+---------------------
+
+Place the block in R0 with its north edge facing the front end. Its four channels stand in a row,
+channel *i* serving lane *i*, and the top's own logic and its two SRAMs fill a strip along the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Origin (um)
+     - Size (um)
+   * - ``u_channel0`` to ``u_channel3``
+     - (20.16, 207.90), then every 1349.28 to the east
+     - 1319.52 x 1122.66
+   * - gaps between channels
+     -
+     - 29.76 wide
+   * - north strip, port buffers of the front end
+     - (0, 1330.56)
+     - 5407.68 x 22.68
+   * - south strip, the top's logic, APB and result stream
+     - (0, 0)
+     - 5407.68 x 207.90
+
+The block routes signals on Metal1 to TopMetal1 and its supplies on TopMetal2. Its abstract
+obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router reaches the
+block only at its pins, and your grid only at its TopMetal2 straps.
+
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle on Metal4 at the north or south edge. The front-end
+pins of lane *i* lie directly above channel *i*. The clock and core pins stand at the south center,
+the APB pins beside them, and the result stream at the east end of the south edge, between the
+top's two SRAMs. The table is written from the hand-off abstract by ``flow/handoff/pin_map.py``
+(``make integration-pins``) and is not edited by hand.
+
+.. Pin map, written by flow/handoff/pin_map.py from the top's abstract. Do not edit it by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 14 14 34
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layer
+     - x (um)
+   * - ``rx0_samples[127:0]``
+     - input
+     - north
+     - Metal4
+     - 316.70 to 683.62
+   * - ``rxclk0``
+     - input
+     - north
+     - Metal4
+     - 394.94 to 395.14
+   * - ``rx0_rst_n``
+     - input
+     - north
+     - Metal4
+     - 401.18 to 401.38
+   * - ``rx0_dwell``
+     - input
+     - north
+     - Metal4
+     - 423.26 to 423.46
+   * - ``rx0_threshold[7:0]``
+     - output
+     - north
+     - Metal4
+     - 846.62 to 948.58
+   * - ``rx1_samples[127:0]``
+     - input
+     - north
+     - Metal4
+     - 1665.98 to 2032.90
+   * - ``rxclk1``
+     - input
+     - north
+     - Metal4
+     - 1744.70 to 1744.90
+   * - ``rx1_rst_n``
+     - input
+     - north
+     - Metal4
+     - 1750.46 to 1750.66
+   * - ``rx1_dwell``
+     - input
+     - north
+     - Metal4
+     - 1772.54 to 1772.74
+   * - ``rx1_threshold[7:0]``
+     - output
+     - north
+     - Metal4
+     - 2195.90 to 2297.86
+   * - ``rx2_samples[127:0]``
+     - input
+     - north
+     - Metal4
+     - 3015.26 to 3382.18
+   * - ``rxclk2``
+     - input
+     - north
+     - Metal4
+     - 3093.50 to 3093.70
+   * - ``rx2_rst_n``
+     - input
+     - north
+     - Metal4
+     - 3099.74 to 3099.94
+   * - ``rx2_dwell``
+     - input
+     - north
+     - Metal4
+     - 3121.82 to 3122.02
+   * - ``rx2_threshold[7:0]``
+     - output
+     - north
+     - Metal4
+     - 3545.18 to 3647.14
+   * - ``rx3_samples[127:0]``
+     - input
+     - north
+     - Metal4
+     - 4364.54 to 4731.46
+   * - ``rxclk3``
+     - input
+     - north
+     - Metal4
+     - 4443.26 to 4443.46
+   * - ``rx3_rst_n``
+     - input
+     - north
+     - Metal4
+     - 4449.02 to 4449.22
+   * - ``rx3_dwell``
+     - input
+     - north
+     - Metal4
+     - 4471.10 to 4471.30
+   * - ``rx3_threshold[7:0]``
+     - output
+     - north
+     - Metal4
+     - 4894.46 to 4996.42
+   * - ``scan_in[49:0]``
+     - input
+     - south
+     - Metal4
+     - 128.06 to 5148.10
+   * - ``scan_out[49:0]``
+     - output
+     - south
+     - Metal4
+     - 471.74 to 4641.22
+   * - ``scan_en``
+     - input
+     - south
+     - Metal4
+     - 2528.06 to 2528.26
+   * - ``sclk``
+     - input
+     - south
+     - Metal4
+     - 2529.02 to 2529.22
+   * - ``rst_n``
+     - input
+     - south
+     - Metal4
+     - 2530.94 to 2531.14
+   * - ``test_mode``
+     - input
+     - south
+     - Metal4
+     - 2569.34 to 2569.54
+   * - ``pwrite``
+     - input
+     - south
+     - Metal4
+     - 2592.38 to 2592.58
+   * - ``pwdata[31:0]``
+     - input
+     - south
+     - Metal4
+     - 2593.34 to 2632.90
+   * - ``paddr[15:0]``
+     - input
+     - south
+     - Metal4
+     - 2608.70 to 2698.18
+   * - ``pslverr``
+     - output
+     - south
+     - Metal4
+     - 2633.66 to 2633.86
+   * - ``psel``
+     - input
+     - south
+     - Metal4
+     - 2634.62 to 2634.82
+   * - ``presetn``
+     - input
+     - south
+     - Metal4
+     - 2635.58 to 2635.78
+   * - ``pready``
+     - output
+     - south
+     - Metal4
+     - 2636.54 to 2636.74
+   * - ``prdata[31:0]``
+     - output
+     - south
+     - Metal4
+     - 2637.50 to 2682.82
+   * - ``penable``
+     - input
+     - south
+     - Metal4
+     - 2683.58 to 2683.78
+   * - ``pclk``
+     - input
+     - south
+     - Metal4
+     - 2684.54 to 2684.74
+   * - ``cclk``
+     - input
+     - south
+     - Metal4
+     - 2703.74 to 2703.94
+   * - ``res_ready``
+     - input
+     - south
+     - Metal4
+     - 5077.82 to 5078.02
+   * - ``res_valid``
+     - output
+     - south
+     - Metal4
+     - 5078.78 to 5078.98
+   * - ``res_data[31:0]``
+     - output
+     - south
+     - Metal4
+     - 5081.66 to 5140.42
+   * - ``VDD``
+     - power
+     - straps
+     - TopMetal2
+     - 0.00 to 5407.68
+   * - ``VSS``
+     - ground
+     - straps
+     - TopMetal2
+     - 0.00 to 5407.68
+
+.. End of the pin map.
+
+Every input expects a driver no weaker than ``sg13g2_buf_4`` and every output drives 20 fF, as the
+budgets below assume. Each port has a buffer of its own inside the block.
+
+Each signal pin carries ``ANTENNAGATEAREA`` (inputs), ``ANTENNADIFFAREA`` (outputs) and
+``ANTENNAPARTIALMETALAREA`` on its layer, worked out from the final layout, so your antenna check
+sees the gates behind each pin. The block's own diodes at the channels' edges stay in place (run
+ant-lef-1, ``runs/channel_antenna_lef.rst``).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 26 32
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+     - Insertion in the block, slow corner
+   * - ``rxclk0`` to ``rxclk3``
+     - front end, with each lane's samples
+     - 6.4 ns
+     - asynchronous to every other clock
+     - 2.350 ns at most, skew 0.240 ns in a channel (flat-2)
+   * - ``cclk``
+     - channel controller side, south center
+     - 6.4 ns
+     - main clock of the top and of every channel's control side
+     - 3.092 ns at most, skew 0.572 ns over both levels (flat-2)
+   * - ``pclk``
+     - APB, south
+     - 20 ns
+     - asynchronous to every other clock
+     - 0.937 ns at most (flat-2)
+   * - ``sclk``
+     - tester, south
+     - 40 ns
+     - scan only, drives every root in test mode
+     - 4.882 ns mean at the top's registers, port-register skew 0.453 ns (top-eco-3)
+
+Every crossing between these clocks is synchronized inside the block, so you need no timing
+relation between them. The south-edge budgets count from the mean clock arrival at the block's
+registers, which at the slow corner is 2.912 ns for cclk and 0.907 ns for pclk at the top's
+registers (``make handoff`` on top-eco-3). At the fast corner they are 1.180 ns and 0.359 ns. The
+standalone constraints hold these numbers for every corner.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset. It is asserted asynchronously and released inside
+the block by a synchronizer on two edges of its own clock, so you can release it at any time while
+its clock runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Reset
+     - Domain
+     - What it clears
+   * - ``rst_n``
+     - cclk
+     - the top's cclk logic, every channel's control side and configuration, and every channel's
+       sample side. In test mode it is the reset of every domain.
+   * - ``presetn``
+     - pclk
+     - the APB side
+   * - ``rx<i>_rst_n``
+     - rxclk<i>
+     - the sample side of channel *i*
+
+To start the block, release the resets with every clock running, and wait until ``STATUS`` shows the
+channels ready before you configure them. For 3 pclk cycles after ``presetn`` is released the APB
+side takes no access, and an access started then completes afterwards.
+
+You can reset one domain alone at any time. The partner end of every crossing clears its handshake
+state with it, so no transfer is left half done:
+
+* ``rx<i>_rst_n`` alone clears the sample side of channel *i* and returns ``rx<i>_threshold`` to
+  8'h80. The channel keeps its configuration and sends it again once the sample side is back. A
+  pending request to that channel ends with an error, and a running sweep drops the channel and
+  goes on with the others.
+* ``rst_n`` alone clears all cclk logic, including every channel's configuration, and holds every
+  sample side in reset. APB accesses to the core end with ``pslverr`` until it is released. A
+  running sweep ends without an end-of-sweep word and reads as aborted.
+* ``presetn`` alone clears the APB side. An access in flight is discarded, and a write that the core
+  had already executed stays done. A running sweep ends with an end-of-sweep word marked aborted.
+
+The resets are bounded inside the block by one period of their own clock (6.4 ns for ``rst_n`` and
+``rx<i>_rst_n``, 20 ns for ``presetn``) from the pin, with no hold check.
+
+
+Timing budgets
+--------------
+
+The budgets hold at every corner with the driver and load given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Ports
+     - Mode
+     - Budget at the pin
+   * - ``rx<i>_samples``, ``rx<i>_dwell``
+     - func
+     - change 1.2 to 3.2 ns after the ``rxclk<i>`` edge at the pin
+   * - ``rx<i>_threshold``
+     - func
+     - 2.9 ns output delay against the ``rxclk<i>`` edge at the pin
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - func
+     - 8.0 ns input delay from the mean pclk arrival
+   * - ``prdata``, ``pready``, ``pslverr``
+     - func
+     - 8.0 ns output delay from the mean pclk arrival
+   * - ``res_ready``
+     - func
+     - 2.6 ns input delay from the mean cclk arrival
+   * - ``res_valid``, ``res_data``
+     - func
+     - 2.6 ns output delay from the mean cclk arrival
+   * - ``scan_in``, held functional inputs
+     - shift
+     - 2.0 to 8.0 ns input delay from the mean sclk arrival
+   * - ``scan_out``, strobed functional outputs
+     - shift
+     - 0 to 8.0 ns output delay from the mean sclk arrival
+   * - ``scan_in``, ``scan_out``
+     - func
+     - one cclk period, no hold check, since nothing samples them
+   * - ``test_mode``, ``scan_en``, ``scan_cap_en``
+     - both
+     - static in each mode. In capture they change 30 ns into the 40 ns test cycle.
+
+The front-end window is timed against the rxclk pin because rxclk arrives with the data. The
+samples are captured on the falling edge of rxclk, which with the insertion above falls near the
+middle of the 4.4 ns window. The threshold output leaves within 3.3 ns of the rxclk edge at the pin
+in every corner.
+
+
+Registers
+---------
+
+The APB map, the channel registers reached through it, the result packets and the outcome of
+requests that meet on one address are given in *Shaula-EOM interface* (sections "Top registers",
+"Channel registers" and "Requests that meet").
+
+
+Test
+----
+
+Scan is full, with 50 chains between ``scan_in[49:0]`` and ``scan_out[49:0]``. Every domain shifts on
+sclk and only one domain captures in a pattern. ``build/handoff/shaula_eom/shaula_eom_scan.txt``
+lists every chain with its order, edges and clock domain, traced from the final netlist.
+
+To apply a pattern you:
+
+1. Hold ``test_mode`` high for the whole test and ``rst_n`` high. The functional clocks,
+   ``presetn`` and the front-end resets reach no flop in test mode.
+2. Shift with ``scan_en`` high.
+3. At 30 ns into the cycle of the last shift edge, set exactly one bit of ``scan_cap_en`` and drive
+   ``scan_en`` low.
+4. Let the next sclk rise capture. It reaches only the enabled domain.
+5. At 30 ns into the capture cycle, drive ``scan_en`` high again, and clear the enable then or
+   later.
+6. Shift out, which may overlap the next shift in.
+
+A capture with no enable changes nothing, and one with several enables gives undefined values
+(*Shaula-EOM interface*, section "Scan capture").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Chains
+     - Domain
+     - Capture enable
+     - Length (flops)
+   * - 10\ *i* to 10\ *i* + 7
+     - rxclk\ *i*, channel *i*
+     - ``scan_cap_en[2+i]``
+     - 435 or 436, falling-edge flops at the heads of the first four
+   * - 10\ *i* + 8, 10\ *i* + 9
+     - cclk, channel *i*
+     - ``scan_cap_en[0]``
+     - 232, 231
+   * - 40
+     - pclk
+     - ``scan_cap_en[1]``
+     - 99
+   * - 41 to 49
+     - cclk, top
+     - ``scan_cap_en[0]``
+     - 465 or 466
+
+The chains hold 20,065 flops in all, and the longest takes 466 shift cycles (run top-eco-3).
+
+
+Power
+-----
+
+The block has one supply pair, VDD at 1.2 V and VSS. Its supply pins are 34 VDD and 34 VSS straps on
+TopMetal2, 6 um wide, running the whole width of the block east to west. Each net repeats every
+40 um, and a VSS strap lies 4 um below each VDD strap. The straps join each channel's TopMetal1
+supply pins and the top's TopMetal1 grid.
+
+Your grid must hold every strap at the supply. The IR drop below was analysed with each strap
+held ideally over its whole length, so connect each one along its length, or at both ends
+with enough metal that the drop along 5.4 mm of 6 um TopMetal2 stays small against the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - Value
+     - Run
+   * - Power in the sustained workload
+     - 225.7 mW, an estimate (each channel taken at the 46.71 mW of its own run)
+     - top-eco-3, ch-eco-3
+   * - Static IR drop, VDD
+     - 0.049% in the top plus 0.195% in a channel
+     - top-eco-3, ch-eco-3
+   * - Static IR drop, VSS
+     - 0.275% in the top plus 0.165% in a channel
+     - top-eco-3, ch-eco-3
+
+The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
+channel.
+
+
+Known limitations
+-----------------
+
+* The channels are built with K = 1 error class. Error counts are not split by the preceding
+  bits, so the eye map does not show data-dependent jitter, and DDJ comes from the correlator
+  alone. K = 4, as planned, would have cost 38,540 cells a channel against 26,423 (run ch-k-size).
+* A user pattern is a multiple of 32 bits, from 32 to 8192.
+* A tail is fitted only when it holds two usable points. At the reset dwell the resolvable RJ is
+  38 to 134 ps at zero DJ, and below 19 ps every fit is flagged invalid (*Shaula-EOM
+  specification*, section "Resolvable RJ").
+* The top is not signed off. Its mutant bar stands at 25 of 30 caught against 26 (run
+  mut-top-bench), and its five survivors change no output that any specified input reaches.
+* The global routes of both levels leave tracks over the router's reserve, 290 in a channel and
+  5,051 at the top, although detailed routing of both ends with no violation (ch-eco-3,
+  top-eco-3).
+* Scan capture reached every tree at once in the layouts of runs ch-eco-3 and top-eco-3, which
+  predate the capture enables. The release run will state whether the per-domain capture is closed.
+* The IR drop was analysed with ideal supplies on every strap, and the power total rests on each
+  channel's own run, as above.

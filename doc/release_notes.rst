@@ -1,0 +1,97 @@
+Shaula-EOM 1.0 release notes
+============================
+
+This is a draft. The release commit and the figures of the release run will be entered when that
+run has passed. Until then the figures are those of runs ch-eco-3 and top-eco-3.
+
+Shaula-EOM 1.0 is the four-channel eye capture and jitter decomposition block of a serial tester's
+timing ASIC, in IHP SG13G2. It takes one 128-bit oversampled word per rxclk cycle from each of four
+lanes, fits a dual-Dirac model to every bathtub tail for RJ and DJ, reduces the data-dependent
+jitter, and streams the results out over a 32-bit valid/ready interface, with APB for control.
+The core clock is 156.25 MHz.
+
+
+Contents
+--------
+
+``make handoff`` builds the views below into ``build/handoff`` from the final databases of the
+channel (``eom_channel``, placed four times) and the top (``shaula_eom``), checks that each is there
+and sound, and lists every file with its size and sha256 in ``build/handoff/MANIFEST.txt``. Sizes
+are those of runs ch-eco-3 and top-eco-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - View
+     - ``eom_channel``
+     - ``shaula_eom``
+   * - GDS (the top with the channels merged)
+     - 41.1 MB
+     - 85.7 MB
+   * - LEF abstract with antenna figures
+     - 0.08 MB, supplies on TopMetal1
+     - 0.23 MB, supplies on TopMetal2
+   * - Liberty, slow, typical and fast, one corner a session
+     - 1.6 MB each
+     - 5.3 MB each
+   * - Verilog netlist, without and with supply pins
+     - 5.2 MB, 7.2 MB
+     - 5.6 MB, 7.9 MB
+   * - SPEF, slow, typical and fast
+     - 49.2 MB each
+     - 53.4 MB each
+   * - SDC, func and shift, standalone, and the views' SDC
+     - 14 kB, 14 kB, 1 kB
+     - 9 kB, 7 kB, 1 kB
+   * - Scan description
+     - 10 chains, 3,944 flops
+     - 50 chains, 20,065 flops
+   * - Final database and DEF
+     - 62.3 MB, 37.9 MB
+     - 66.1 MB, 41.5 MB
+
+The reports beside them are the hold report by cause, the crossing bounds, the power and IR drop
+of each level from its sign-off run, and the comparison of the standalone constraints with the
+project's own.
+
+The documents are *Shaula-EOM specification* (design, clocking, floorplan and budgets),
+*Shaula-EOM interface* (ports, registers, packets and the test procedure), *Shaula-EOM
+algorithms* (the bit-exact arithmetic), the integration notes (placement, pins, clocks, resets,
+budgets, test and power), the design review, and the records of the runs in ``runs/``.
+
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Run
+   * - ``eom_channel``
+     - SIGNOFF PASS
+     - ch-eco-3
+   * - ``shaula_eom``
+     - SIGNOFF OPEN, every check but the mutant bar (25 of 30 caught against 26)
+     - top-eco-3
+
+The runs and their check lines are in ``runs/signoff_runs.rst``, and every open item stands in
+``signoff/pending``.
+
+
+Known limitations
+-----------------
+
+* The channels are built with K = 1, so the eye map is not split by the preceding bits and DDJ
+  comes from the correlator alone.
+* User patterns are multiples of 32 bits, from 32 to 8192.
+* RJ can be resolved from 38 to 134 ps at the reset dwell. Below 19 ps every fit is flagged
+  invalid.
+* The top is not signed off, as above. The global routes of both levels leave tracks over the
+  router's reserve, while detailed routing ends with no violation.
+* The power figure (225.7 mW, typical) is an estimate, since each channel counts with the power of
+  its own run, and the IR drop was analysed with every supply strap held ideally.
+
+The integration notes give each limitation with its figures and run.
