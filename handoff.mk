@@ -180,7 +180,8 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
 	$(addprefix $(HANDOFF)/reports/,hold_report.txt crossings.txt standalone_sdc.txt)
 
 # Check that every view is there and sound, then list each with its size and sha256
-HANDOFF_CHECK = python3 flow/handoff/check_views.py --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+HANDOFF_CHECK = python3 flow/handoff/check_views.py --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	--supply $(foreach level,$(HANDOFF_LEVELS),$(level)=$(SUPPLY_LAYER_$(level)))
 
 handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) --dir $(HANDOFF) --manifest $(HANDOFF)/MANIFEST.txt

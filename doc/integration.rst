@@ -546,12 +546,13 @@ below.
      - 225.7 mW, an estimate (each channel taken at the 46.71 mW of its own run)
      - top-eco-3, ch-eco-3
    * - Static IR drop, VDD
-     - 0.049% in the top plus 0.195% in a channel
+     - 0.049% in the top, an estimate, plus 0.195% in a channel
      - top-eco-3, ch-eco-3
    * - Static IR drop, VSS
-     - 0.275% in the top plus 0.165% in a channel
+     - 0.275% in the top, an estimate, plus 0.165% in a channel
      - top-eco-3, ch-eco-3
 
+The top's drop counts the channels' currents from their own power runs, so it is an estimate too.
 The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
 channel.
 

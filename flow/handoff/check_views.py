@@ -11,6 +11,7 @@ parser.add_argument("--dir", required=True, help="the hand-off folder")
 parser.add_argument("--levels", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("--supply", nargs="+", required=True, metavar="LEVEL=LAYER", help="the layer of each level's supply pins")
 parser.add_argument("--manifest", required=True)
 args = parser.parse_args()
 
@@ -30,11 +31,21 @@ def text_has(path, pattern, where=head):
     return re.search(pattern.encode(), where(path)) is not None
 
 
+supply_layers = dict(entry.split("=", 1) for entry in args.supply)
+
+
 def lef_ok(path, level):
     with open(path) as source:
         text = source.read()
     if f"MACRO {level}" not in text or "END LIBRARY" not in text:
         return "no macro or no end"
+    for supply in ("VDD", "VSS"):
+        found = re.search(rf"^\s*PIN {supply}\n(.*?)^\s*END {supply}\s*$", text, re.S | re.M)
+        if not found:
+            return f"no supply pin {supply}"
+        layers = set(re.findall(r"LAYER (\S+) ;", found.group(1)))
+        if layers != {supply_layers[level]}:
+            return f"supply pin {supply} on {', '.join(sorted(layers))}, not on {supply_layers[level]}"
     signals = len(re.findall(r"USE SIGNAL", text))
     metal = len(re.findall(r"ANTENNAPARTIALMETALAREA", text))
     if signals != metal:
