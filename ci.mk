@@ -70,6 +70,7 @@ signoff:
 	done; \
 	$(MAKE) LEVEL=channel scan-sim || status=1; \
 	$(MAKE) LEVEL=top scan-sim || status=1; \
+	for level in channel top; do $(MAKE) LEVEL=$$level scan-capture || status=1; done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) LEVEL=channel equiv || status=1; \
 	$(MAKE) LEVEL=top equiv || status=1; \

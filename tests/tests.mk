@@ -1,6 +1,6 @@
 # Scan shift and reset checks
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad equiv equiv-bad
+.PHONY: scan-sim scan-sim-bad scan-capture scan-capture-bad xcheck xcheck-bad equiv equiv-bad
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -23,7 +23,7 @@ SCAN_BLOCKS_shaula_eom := $(SCAN_BUILD)/eom_channel.v
 
 # $(call write_netlist,DATABASE,NETLIST)
 define write_netlist
-	@test -f $(1) || { echo "scan-sim: no placed database $(1)"; exit 1; }
+	@test -f $(1) || { echo "no database $(1) to write a netlist from"; exit 1; }
 	@echo "writing $(2) from $(1)"
 	INPUT_DB=$(1) OUTPUT_V=$(2) $(call pnr_run,tests/scan/write_netlist.tcl,$(2:.v=.log))
 endef
@@ -62,6 +62,75 @@ scan-sim-bad: scan-sim
 	$(call scan_shift,$(SCAN_BUILD)/netlist.v,$(SCAN_BUILD)/short_chains.txt,$(SCAN_BUILD)/short)
 	@$(call scan_failed_one,$(SCAN_BUILD)/short) && echo "scan-sim failed the report one flop short, as it must" \
 	  || { echo "scan-sim did not fail the short chain alone"; exit 1; }
+
+# Capture one domain at a time in the routed level, and compare every chain with its load
+SCAN_CAP_BUILD := build/verif/scan_capture/$(DESIGN)
+SCAN_CAP_DB ?= $(BUILD)/final.odb
+SCAN_CAP_CHAINS ?= $(BUILD)/logs/place.log
+SCAN_CAP_CHANNEL_DB ?= build/eom_channel/final.odb
+SCAN_CAP_CHANNEL_CHAINS ?= build/eom_channel/logs/place.log
+SCAN_CAP_TIMEOUT ?= 1800
+SCAN_CAP_SEED ?= 1
+SCAN_CAP_ARGS_eom_channel = --sclk-ports cclk
+SCAN_CAP_ARGS_shaula_eom = --block-chains $(SCAN_CAP_CHANNEL_CHAINS) --blocks 4
+SCAN_CAP_BLOCKS_shaula_eom := $(SCAN_CAP_BUILD)/eom_channel.v
+SCAN_CAP_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_SRAM_MODELS)
+
+# Gate whose enable the bad netlist ties high, and the enable that names its domain
+SCAN_CAP_TIED_eom_channel := u_rxclk_scan_gate.u_cell
+SCAN_CAP_TIED_ENABLE_eom_channel := scan_cap_en
+SCAN_CAP_TIED_shaula_eom := u_pclk_scan_gate.u_cell
+SCAN_CAP_TIED_ENABLE_shaula_eom := scan_cap_en[1]
+
+# Map every chain to its capture enable by tracing its flops' clocks in the netlist
+# $(call scan_cap_map,NETLIST,RUN_DIR)
+define scan_cap_map
+	@mkdir -p $(2)
+	python3 tests/scan/capture_map.py $(addprefix --netlist ,$(1) $(SCAN_CAP_BLOCKS_$(DESIGN))) --top $(DESIGN) \
+	  $(addprefix --cells ,$(SCAN_CAP_MODELS)) --chains $(SCAN_CAP_CHAINS) $(SCAN_CAP_ARGS_$(DESIGN)) \
+	  --out $(2)/capture_level.svh --table $(2)/chains.txt --order $(2)/flops.txt
+endef
+
+# Build and run the capture testbench with the map in RUN_DIR, showing its progress, and keep its exit status
+# $(call scan_cap_run,NETLIST,RUN_DIR)
+define scan_cap_run
+	python3 tests/scan/make_bench.py --netlist $(1) --top $(DESIGN) --chains $(SCAN_CAP_CHAINS) $(SCAN_CAP_ARGS_$(DESIGN)) \
+	  --out $(2)/scan_level.svh
+	@printf '%s\n' tests/scan/capture_tb.sv $(1) $(SCAN_CAP_BLOCKS_$(DESIGN)) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  > $(2)/files.f
+	@echo "capturing each domain of $(DESIGN) in turn, log in $(2)/sim.log"
+	@rm -f $(2)/status && : > $(2)/sim.log; \
+	( timeout $(SCAN_CAP_TIMEOUT) $(call netsim_run,$(2)/files.f,capture_tb,$(SCAN_CAP_SEED),$(2)/sim.log,$(2)); echo $$? > $(2)/status ) & \
+	tail -n +1 -f --pid=$$! $(2)/sim.log | grep --line-buffered -e 'scan capture of' -e ': pattern' -e '^pattern' \
+	  -e '^shift' -e 'ERROR' -e '^CAPTURE' || true; \
+	test -f $(2)/status || echo 1 > $(2)/status; \
+	if [ "$$(cat $(2)/status)" = 124 ]; then echo "capture run of $(DESIGN) stopped after $(SCAN_CAP_TIMEOUT) s"; fi; \
+	grep -q '^CAPTURE' $(2)/sim.log || tail -5 $(2)/sim.log
+endef
+
+scan-capture:
+	@mkdir -p $(SCAN_CAP_BUILD)
+	$(call write_netlist,$(SCAN_CAP_DB),$(SCAN_CAP_BUILD)/netlist.v)
+	$(if $(SCAN_CAP_BLOCKS_$(DESIGN)),$(call write_netlist,$(SCAN_CAP_CHANNEL_DB),$(SCAN_CAP_BUILD)/eom_channel.v))
+	$(call scan_cap_map,$(SCAN_CAP_BUILD)/netlist.v,$(SCAN_CAP_BUILD)/good)
+	$(call scan_cap_run,$(SCAN_CAP_BUILD)/netlist.v,$(SCAN_CAP_BUILD)/good)
+	@test "$$(cat $(SCAN_CAP_BUILD)/good/status)" = 0 && grep -q '^CAPTURE PASS' $(SCAN_CAP_BUILD)/good/sim.log \
+	  || { echo "scan-capture failed on $(DESIGN)"; exit 1; }
+
+# Show the check failing on a copy of the netlist with one capture gate's enable tied high.
+# The run keeps the map of the good netlist, and every error must name a chain of the tied gate's domain.
+scan-capture-bad: scan-capture
+	@mkdir -p $(SCAN_CAP_BUILD)/tied
+	python3 tests/scan/bad_inputs.py tie $(SCAN_CAP_BUILD)/netlist.v $(SCAN_CAP_BUILD)/tied.v \
+	  --instance $(SCAN_CAP_TIED_$(DESIGN)) --pin GATE
+	cp $(SCAN_CAP_BUILD)/good/capture_level.svh $(SCAN_CAP_BUILD)/tied/
+	$(call scan_cap_run,$(SCAN_CAP_BUILD)/tied.v,$(SCAN_CAP_BUILD)/tied)
+	@log=$(SCAN_CAP_BUILD)/tied/sim.log; errors=$$(grep -c 'ERROR' $$log); \
+	tied=$$(grep 'ERROR' $$log | grep -c -F -e '($(SCAN_CAP_TIED_ENABLE_$(DESIGN)) (' ); \
+	test "$$(cat $(SCAN_CAP_BUILD)/tied/status)" != 0 && grep -q '^CAPTURE FAIL' $$log \
+	  && [ "$$tied" -gt 0 ] && [ "$$tied" = "$$errors" ] && [ "$$(grep -c 'differ from the load' $$log)" = "$$errors" ] \
+	  && echo "scan-capture failed the netlist with $(SCAN_CAP_TIED_$(DESIGN)) always enabled, on its own domain alone ($$tied errors), as it must" \
+	  || { echo "scan-capture did not fail the tied gate's domain alone ($$tied of $$errors errors)"; exit 1; }
 
 # Control outputs known after reset, in four-state simulation of the RTL
 # Run with every reset asserted at power-up, and with the front-end resets left high

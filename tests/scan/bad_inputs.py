@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs for the scan shift check"""
+"""Bad inputs for the scan shift and capture checks"""
 
 import argparse
 import re
@@ -44,14 +44,37 @@ def short_report(source, target):
     sys.exit(f"bad inputs: {source} reports no chain")
 
 
+def tie_pin(source, target, instance, pin):
+    text = Path(source).read_text()
+
+    # Tie one pin of the named instance high, as if its input were shorted to the supply
+    match = re.search(rf"^\s*\S+\s+\\?{re.escape(instance)}\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        sys.exit(f"bad inputs: no instance {instance} in {source}")
+    pins = match.group(1)
+    connection = re.search(rf"\.{re.escape(pin)}\(([^()]*)\)", pins)
+    if not connection:
+        sys.exit(f"bad inputs: {instance} has no pin {pin}")
+    start, end = match.span(1)
+    Path(target).write_text(text[:start] + pins.replace(connection.group(0), f".{pin}(1'b1)", 1) + text[end:])
+    print(f"bad inputs: {pin} of {instance} tied high, away from {connection.group(1).strip()}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cut", "short"], help="cut a chain in a netlist, or shorten one in a report")
+    parser.add_argument("kind", choices=["cut", "short", "tie"],
+                        help="cut a chain in a netlist, shorten one in a report, or tie a pin high in a netlist")
     parser.add_argument("source")
     parser.add_argument("target")
+    parser.add_argument("--instance", help="instance whose pin is tied")
+    parser.add_argument("--pin", help="pin that is tied")
     args = parser.parse_args()
     if args.kind == "cut":
         cut_chain(args.source, args.target)
+    elif args.kind == "tie":
+        if not args.instance or not args.pin:
+            sys.exit("bad inputs: tie needs --instance and --pin")
+        tie_pin(args.source, args.target, args.instance, args.pin)
     else:
         short_report(args.source, args.target)
 

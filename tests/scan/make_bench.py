@@ -8,6 +8,7 @@ from pathlib import Path
 
 CHAIN_LINE = re.compile(r"chain (\d+): (\d+) flops on (\S+)")
 FIXED_INPUTS = ("scan_in", "sclk", "test_mode", "scan_en", "rst_n")
+CAPTURE_ENABLE = "scan_cap_en"
 
 
 def fail(message):
@@ -90,7 +91,7 @@ def main():
     resets = []
     inputs = []
     for name, (direction, size) in ports.items():
-        if direction != "input" or name in FIXED_INPUTS or name in sclk_ports:
+        if direction != "input" or name in FIXED_INPUTS or name == CAPTURE_ENABLE or name in sclk_ports:
             continue
         if re.fullmatch(r"rxclk\d*|cclk|pclk", name):
             clocks[name] = 20.0 if name == "pclk" else 6.4
@@ -112,8 +113,15 @@ def main():
     out.append(f"wire [{width - 1}:0] scan_out;")
     for name in clocks:
         out.append(f"logic {name} = 1'b0;")
+    if CAPTURE_ENABLE in ports:
+        out.append(f"logic [{ports[CAPTURE_ENABLE][1] - 1}:0] {CAPTURE_ENABLE} = '0;")
+
+    # Feed each sclk port through a model of the capture gate that the level above puts in its leg
     for name in sclk_ports:
-        out.append(f"wire {name} = sclk;")
+        out.append(f"logic {name}_capture = 1'b0;")
+        out.append(f"logic {name}_open = 1'b1;")
+        out.append(f"always_latch if (!sclk) {name}_open = scan_en | {name}_capture;")
+        out.append(f"wire {name} = sclk & {name}_open;")
     for name in resets:
         out.append(f"logic {name} = 1'b0;")
     for name, size in inputs:
