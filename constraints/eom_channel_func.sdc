@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low so that every flop loads its functional input.
 set_case_analysis 0 [get_ports scan_en]
+# Hold scan_cap_en low, because its gate drives only the test leg of the rxclk multiplexer, which test_mode deselects.
+set_case_analysis 0 [get_ports scan_cap_en]
 # Hold sclk still, because the top drives it only in test mode.
 set_case_analysis 0 [get_ports sclk]
 

@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high so that every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Hold scan_cap_en high. scan_en opens the sclk gate in shift whatever the enable, but the sign-off
+# timer's case analysis reads the gate's enable pin alone and would stop sclk there if it were held low.
+set_case_analysis 1 [get_ports scan_cap_en]
 # Hold rxclk and rx_rst_n still, because the test multiplexers shut out the front end in test mode.
 set_case_analysis 0 [get_ports {rxclk rx_rst_n}]
 

@@ -11,6 +11,9 @@ create_clock -name sclk -period 40.0 [get_ports sclk]
 # Mode
 # Leave test_mode and scan_en free, so that the rxclk tree carries rxclk and sclk alike and every flop
 # has its functional and its scan arcs.
+# Hold scan_cap_en high, so that the view keeps its sclk arcs whichever timer writes it. The enable is
+# static, and the sign-off timer's case analysis reads the gate's enable pin alone, without scan_en.
+set_case_analysis 1 [get_ports scan_cap_en]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -15,6 +15,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low so that every flop loads its functional input and the resets come from their synchronizers.
 set_case_analysis 0 [get_ports scan_en]
+# Hold the capture enables low, because their gates drive only the test legs of the clock multiplexers, which test_mode deselects.
+set_case_analysis 0 [get_ports {scan_cap_en[*]}]
 # Hold sclk still, because the tester drives it only in test mode, and it reaches each channel's sclk pin without a multiplexer.
 set_case_analysis 0 [get_ports sclk]
 

@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks sclk]
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high so that every flop loads its scan input and every reset is held inactive.
 set_case_analysis 1 [get_ports scan_en]
+# Hold the capture enables high. scan_en opens all six sclk gates in shift whatever the enables, but the
+# sign-off timer's case analysis reads each gate's enable pin alone and would stop sclk at a gate held low.
+set_case_analysis 1 [get_ports {scan_cap_en[*]}]
 # Hold the front-end clocks and resets still, because each channel's test multiplexer and reset logic shut them out in test mode.
 set_case_analysis 0 [get_ports {rxclk0 rxclk1 rxclk2 rxclk3 rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
 
