@@ -43,7 +43,7 @@ export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place views grt cts taps repair shift_hold route eco eco_hold eco_shift final gds image routed-image check check_bad clean FORCE
+.PHONY: all synth floorplan place views grt cts taps repair repair_hold shift_hold route eco eco_hold eco_shift final gds image routed-image check check_bad clean FORCE
 all: place
 
 # Write FILE afresh only when the hash of its inputs changes, so that make reruns a stage by content.
@@ -87,10 +87,12 @@ $(eval $(call pnr_stage,place,$(PLACE_INPUT),flow/common/scan_stitch.tcl))
 $(eval $(call pnr_stage,grt,$(BUILD)/place.odb,))
 
 # Clock trees, timing repair in both modes, routing and the final database
+# Each repair stage loads one corner: setup at the slow corner, hold at the fast one.
 $(eval $(call pnr_stage,cts,$(BUILD)/place.odb,))
 $(eval $(call pnr_stage,taps,$(BUILD)/cts.odb,))
 $(eval $(call pnr_stage,repair,$(BUILD)/taps.odb,))
-$(eval $(call pnr_stage,shift_hold,$(BUILD)/repair.odb,))
+$(eval $(call pnr_stage,repair_hold,$(BUILD)/repair.odb,))
+$(eval $(call pnr_stage,shift_hold,$(BUILD)/repair_hold.odb,))
 $(eval $(call pnr_stage,route,$(BUILD)/shift_hold.odb,))
 
 # ECO rounds on the routed level, timed on its extracted wires: setup, then hold in each mode

@@ -1,6 +1,8 @@
-# Timing repair behind the clock trees
+# Setup repair behind the clock trees
 
-set timing_corners {slow fast}
+# Time the slow corner alone, as sign-off times setup
+# A session with several corners takes the port budgets' mean clock arrival from one corner for all.
+set ::env(CORNER) slow
 source $::env(FLOW_DIR)/common/setup.tcl
 set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
@@ -21,15 +23,6 @@ estimate_parasitics -placement
 log_step "setup repair"
 repair_timing -setup -setup_margin 0.1
 detailed_placement
-
-# Pad hold at the slow and fast corners, with delay cells allowed
-# The margin stands in for the routed wires to come, and covers the SRAM pins, whose hold is near 1 ns.
-estimate_parasitics -placement
-log_step "hold repair"
-unset_dont_use sg13g2_dlygate*
-pad_block_hold $block_hold_extra
-repair_timing -hold -hold_margin 0.1
-detailed_placement
 check_placement
 
 # Report the repaired design
@@ -40,10 +33,9 @@ report_worst_slack -max -digits 3 > $reports/repair_wns.txt
 report_tns -digits 3 >> $reports/repair_wns.txt
 report_worst_slack -min -digits 3 >> $reports/repair_wns.txt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/repair_paths.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/repair_hold_paths.txt
 report_clock_latency > $reports/repair_latency.txt
 report_design_area > $reports/repair_area.txt
-log_step "repaired: [exec cat $reports/repair_wns.txt]"
+log_step "repaired at the slow corner: [join [split [exec cat $reports/repair_wns.txt] \n] {, }]"
 
 log_step "writing $::env(OUTPUT_DB)"
 write_db $::env(OUTPUT_DB)

@@ -1,6 +1,8 @@
 # Global and detailed routing
 
-set timing_corners {slow fast}
+# Time the slow corner alone, as sign-off times setup
+# Fast-corner hold is mended on the extracted wires by the ECO rounds.
+set ::env(CORNER) slow
 source $::env(FLOW_DIR)/common/setup.tcl
 set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
@@ -38,7 +40,7 @@ global_route -start_incremental
 repair_design {*}$repair_design_options
 
 # Repair timing on the global routes
-log_step "setup and hold repair on global routes"
+log_step "setup and hold repair on global routes, slow corner"
 unset_dont_use sg13g2_dlygate*
 pad_block_hold $block_hold_extra
 repair_timing -setup -setup_margin 0.1

@@ -102,3 +102,17 @@ proc read_routed_parasitics {spef corners} {
         }
     }
 }
+
+# Time on global routes
+# The placement estimate reads the long sclk legs about 0.5 ns slower than their routes, which run on
+# the upper layers, so stages that balance or pad against those legs route them first. The router
+# keeps its reserve on the lower layers, as in the route stage.
+proc route_for_timing {} {
+    set top_layer [dict get {eom_channel Metal5 shaula_eom TopMetal1} $::design]
+    set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}

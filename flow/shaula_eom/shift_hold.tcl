@@ -1,9 +1,14 @@
 # Top scan shift legs and hold
 
-set timing_corners {slow fast}
+# Time the fast corner alone, as sign-off times hold
+# The legs are delay cells, which gain more at this corner than the wire-heavy cclk tree. Balanced at
+# the slow corner, they left the pclk registers 0.36 ns ahead of the mean here and 30 APB outputs
+# short of hold.
+set ::env(CORNER) fast
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/block_views.tcl
 source $::env(FLOW_DIR)/common/clock_taps.tcl
+source $::env(FLOW_DIR)/shaula_eom/channel_legs.tcl
 
 read_db $::env(INPUT_DB)
 apply_tool_settings
@@ -11,23 +16,23 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+route_for_timing
 
 set block [ord::get_db_block]
 
-# Latency of a channel's own tree behind one of its clock pins, from its slow view
+# Latency of a channel's own tree behind one of its clock pins, from its view at this corner
 proc channel_tree_latency {pin} {
-    set file [open $::channel_views/eom_channel_slow.lib]
+    set file [open $::channel_views/eom_channel_$::corner.lib]
     set text [read $file]
     close $file
     set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} { error "no pin $pin in the channel's slow view" }
+    if {$start < 0} { error "no pin $pin in the channel's $::corner view" }
     set end [string first "\n    pin(" $text [expr {$start + 1}]]
     set latest ""
     foreach {match value} [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*(?:index_1\([^)]*\);\s*)?values\("([-0-9.]+)} [string range $text $start $end]] {
         if {$latest eq "" || $value > $latest} { set latest $value }
     }
-    if {$latest eq ""} { error "no clock tree latency for pin $pin in the channel's slow view" }
+    if {$latest eq ""} { error "no clock tree latency for pin $pin in the channel's $::corner view" }
     return $latest
 }
 
@@ -54,6 +59,7 @@ proc shift_trees {} {
 # rxclk trees behind their own multiplexers.
 set sclk_internal [channel_tree_latency sclk]
 log_step [format "channel rxclk tree behind its sclk pin: %.3f ns" $sclk_internal]
+global_route -start_incremental
 for {set round 0} {$round < 12} {incr round} {
     set trees [shift_trees]
     set latest [tcl::mathfunc::max {*}[dict values $trees]]
@@ -68,25 +74,31 @@ for {set round 0} {$round < 12} {incr round} {
     }
     if {!$padded} break
     detailed_placement
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
 }
 if {$padded} { error "sclk legs did not settle within 0.3 ns of each other" }
 
-# Pad the shift paths along each chain, without costing them setup at 40 ns
+# Pad each channel's leg for its threshold outputs, then the shift paths along each chain
+# Only ends that miss are padded, because many ends meet narrowly in this mode, and padding them too
+# took 234 cells against 15 in a trial.
 log_step "shift hold repair"
+pad_channel_legs 0.05
 unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
 detailed_placement
+global_route -end_incremental
 check_placement
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set reports $build/reports
 file mkdir $reports
 report_worst_slack -max -digits 3 > $reports/shift_wns.txt
 report_worst_slack -min -digits 3 >> $reports/shift_wns.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/shift_hold_paths.txt
 report_clock_latency -include_internal_latency > $reports/shift_latency.txt
-log_step "shift repaired: [exec cat $reports/shift_wns.txt]"
+log_step "shift repaired at the fast corner: [join [split [exec cat $reports/shift_wns.txt] \n] {, }]"
 
 log_step "writing $::env(OUTPUT_DB)"
 write_db $::env(OUTPUT_DB)
