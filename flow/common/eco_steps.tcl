@@ -67,6 +67,11 @@ proc report_eco_slack {file title} {
     close $out
 }
 
+# Worst slack of a check
+proc eco_worst {check} {
+    return [expr {$check eq "setup" ? [worst_slack -max] : [worst_slack -min]}]
+}
+
 # One ECO round in one mode at one corner, as sign-off times them
 # The port budgets count from the mean clock arrival at the port registers, which a session with
 # several corners takes from one corner for all, so each round loads a single corner.
@@ -94,7 +99,11 @@ proc run_eco {sdc check margin} {
     log_step "before the ECO: [join [split [exec cat $summary] \n] {, }]"
 
     # Repair on the extracted wires, with new and changed nets timed on global routes
+    # The round is a trial, taken back whole if the extracted result is worse than where it started.
+    # Rerouting in the crowded hub of the top has turned a 0.07 ns miss into 1.3 ns.
+    set routed_worst [eco_worst $check]
     set before [placement_snapshot]
+    begin_trial
     remove_fillers
     global_route -start_incremental
     if {[info exists ::eco_extra_steps]} { {*}$::eco_extra_steps }
@@ -102,18 +111,26 @@ proc run_eco {sdc check margin} {
     # Repair only below the margin
     # Repair on global routes finds work that the extracted wires do not show, and its buffers on a
     # threshold output would cost that output's functional setup.
-    set worst [expr {$check eq "setup" ? [worst_slack -max] : [worst_slack -min]}]
+    set worst [eco_worst $check]
+    set repair_args [expr {[info exists ::eco_repair_args] ? $::eco_repair_args : {}}]
     if {$worst < $margin} {
         log_step [format "%s repair from %.3f ns" $check $worst]
-        repair_timing -$check -${check}_margin $margin
+        repair_timing -$check -${check}_margin $margin {*}$repair_args
     } else {
         log_step [format "no %s repair: worst slack %.3f ns" $check $worst]
     }
     finish_eco $before
 
-    # Time the result on a fresh extraction
+    # Time the result on a fresh extraction, and keep it only if it gained
     log_step "extraction after the ECO"
     read_routed_parasitics $build/${stage}_after.spef $::corner
+    set after [eco_worst $check]
+    if {$after < $routed_worst} {
+        log_step [format "ECO took %s from %.3f to %.3f ns, taken back" $check $routed_worst $after]
+        end_trial -undo
+    } else {
+        end_trial -keep
+    }
     report_eco_slack $summary "after ECO"
     report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/${stage}_paths.txt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/${stage}_hold_paths.txt
