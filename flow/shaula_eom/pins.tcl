@@ -65,10 +65,10 @@ foreach inst [$block getInsts] {
 }
 set_io_pin_constraint -pin_names [get_ports res_*] -region bottom:[expr {$stage_right + 5}]-[expr {$qtable_left - 5}]
 
-# Put each channel's scan ports below it, and the top's own next to the test controls
+# Put each channel's scan ports and capture enable below it, and the top's own next to the test controls
 set own_scan {}
 set channel_scan {0 {} 1 {} 2 {} 3 {}}
-foreach port [get_ports {scan_in* scan_out*}] {
+foreach port [get_ports {scan_in* scan_out* scan_cap_en*}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   set owner ""
   if {$net ne "NULL"} {
