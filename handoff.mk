@@ -20,6 +20,9 @@ HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom
 # A missing database then stops the hand-off.
 final = $(CURDIR)/build/$(1)/final
 
+# $(call run_label,LEVEL): the layout run with the start of its final DEF's sha256, for the shell
+run_label = "$(LAYOUT_RUN_$(1)) (final.def $$$$(sha256sum $(call final,$(1)).def | cut -c1-12))"
+
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	RM_IHPSG13_2P_256x32_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
@@ -74,7 +77,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/layout.done $(call final,$(1)).de
 
 $(HANDOFF)/$(1)/$(1)_views.sdc: $(VIEW_SDC_$(1)) flow/handoff/standalone_sdc.py
 	@mkdir -p $$(@D)
-	python3 flow/handoff/standalone_sdc.py --sdc $(VIEW_SDC_$(1)) --run $(LAYOUT_RUN_$(1)) --out $$@
+	python3 flow/handoff/standalone_sdc.py --sdc $(VIEW_SDC_$(1)) --run $(call run_label,$(1)) --out $$@
 
 # Scan chains traced in the final database
 $(HANDOFF_WORK)/$(1)/chains.tsv: $(call final,$(1)).odb flow/handoff/scan_chains.tcl $(HANDOFF_SCRIPTS) $(call BELOW_$(1),slow)
@@ -84,7 +87,7 @@ $(HANDOFF_WORK)/$(1)/chains.tsv: $(call final,$(1)).odb flow/handoff/scan_chains
 
 $(HANDOFF)/$(1)/$(1)_scan.txt: $(HANDOFF_WORK)/$(1)/chains.tsv flow/handoff/scan_description.py $(if $(filter shaula_eom,$(1)),$(HANDOFF_WORK)/eom_channel/chains.tsv)
 	@mkdir -p $$(@D)
-	python3 flow/handoff/scan_description.py --level $(1) --chains $(HANDOFF_WORK)/$(1)/chains.tsv --run $(LAYOUT_RUN_$(1)) \
+	python3 flow/handoff/scan_description.py --level $(1) --chains $(HANDOFF_WORK)/$(1)/chains.tsv --run $(call run_label,$(1)) \
 	  $(if $(filter shaula_eom,$(1)),--block-chains $(HANDOFF_WORK)/eom_channel/chains.tsv) --out $$@
 
 # Power and IR drop of the sign-off run, which must have judged this layout
@@ -134,7 +137,7 @@ define handoff_mode
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/arrival_$(2)_$(corner).tsv) flow/handoff/standalone_sdc.py
 	python3 flow/handoff/standalone_sdc.py --sdc constraints/$(1)_$(2).sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/$(1)/arrival_$(2)_$(corner).tsv) \
-	  --run $(LAYOUT_RUN_$(1)) --out $$@
+	  --run $(call run_label,$(1)) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
