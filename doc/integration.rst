@@ -16,8 +16,8 @@ the port arrivals from ``make handoff`` on the databases of ch-eco-3 and top-eco
 Views
 -----
 
-``make handoff`` builds every view from the final databases of both levels into ``build/handoff``
-and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt`` gives the size and
+``make handoff`` builds every view from the final databases of both levels into
+``build/handoff/LEVEL`` and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt`` gives the size and
 sha256 of each file.
 
 .. list-table::
@@ -32,8 +32,8 @@ sha256 of each file.
      - abstract with pins, obstructions on every layer over the whole outline, supply pins, and
        antenna figures on every signal pin
    * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing view of one corner each, with the functional clocks and sclk and the arcs of the scan
-       and test ports
+     - timing view of one corner each, with the functional clocks and sclk, and the arcs of the
+       scan ports, ``test_mode`` and ``scan_en``
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - netlist without and with supply pins
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
