@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set north_blockage [odb::dbBlockage_create $block [$die xMin] $channel_top [$die xMax] [$die yMax]]
 
+# Spread the fitter's multipliers with a site of padding on each side
+# The six products of the least-squares stage, 5,229 cells between the sum and product registers, sat
+# in about 600 um of the 208 um strip and made most of the hub's horizontal overflow. Padded, the
+# overflow before detailed routing halved, while two sites on each side moved it beside the pins at
+# the south centre and left more of it.
+set product_ends [get_pins u_fit.prod_*/D]
+foreach cell [get_fanout -from [get_pins u_fit.sum_*/Q] -only_cells -flat] {
+  set from_sums([get_full_name $cell]) 1
+}
+set multiplier {}
+foreach cell [get_fanin -to $product_ends -only_cells -flat] {
+  if {[info exists from_sums([get_full_name $cell])] && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    lappend multiplier $cell
+  }
+}
+if {![llength $multiplier]} {
+  error "place: no cells between u_fit.sum_* and u_fit.prod_*"
+}
+set_placement_padding -instances $multiplier -left 1 -right 1
+log_step "place: [llength $multiplier] multiplier cells padded"
+
 # Place globally for timing
 log_step "global placement"
 global_placement -timing_driven -density 0.65
