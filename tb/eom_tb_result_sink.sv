@@ -14,6 +14,8 @@ module eom_tb_result_sink #(
   // Settings from the test
   input  var real     period_ns,
   input  int          ready_permille,
+  input  int          hold_max,
+  input  int          open_max,
   input  logic        stall
 );
 
@@ -40,6 +42,13 @@ module eom_tb_result_sink #(
   int  aborts = 0;
   longint stalled_cycles = 0;
   longint ready_low_cycles = 0;
+  int  stall_run = 0;
+  int  longest_stall = 0;
+  int  hold_left = 0;
+  int  open_left = 0;
+  int  drain_words = 0;
+  int  deepest_drain = 0;
+  bit  draining = 0;
 
   // Last fit header of each channel in the running sweep
   logic [31:0] last_fit [4];
@@ -195,12 +204,44 @@ module eom_tb_result_sink #(
   always @(posedge cclk) begin
     if (rst_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1)
       take(res_data);
-    if (res_valid === 1'b1 && res_ready !== 1'b1)
+
+    // Count the words taken after a low stretch until the stream runs dry, a lower bound on what was buffered
+    if (draining && res_valid === 1'b1 && res_ready === 1'b1)
+      drain_words++;
+    if (draining && res_valid !== 1'b1) begin
+      draining = 0;
+      if (drain_words > deepest_drain)
+        deepest_drain = drain_words;
+    end
+    if (res_valid === 1'b1 && res_ready !== 1'b1) begin
       stalled_cycles++;
+      stall_run++;
+      if (stall_run > longest_stall)
+        longest_stall = stall_run;
+    end else
+      stall_run = 0;
     #(period_ns * 0.15);
     if (stall)
       res_ready = 1'b0;
-    else if (ready_permille >= 1000)
+    else if (hold_max > 0) begin
+      // Alternate a low stretch of random length with an open stretch drawn cycle by cycle
+      if (hold_left == 0 && open_left == 0) begin
+        hold_left = 1 + draw() % hold_max;
+        open_left = 1 + draw() % open_max;
+        draining = 0;
+      end
+      if (hold_left == 1) begin
+        draining = 1;
+        drain_words = 0;
+      end
+      if (hold_left > 0) begin
+        hold_left--;
+        res_ready = 1'b0;
+      end else begin
+        open_left--;
+        res_ready = (draw() % 1000) < ready_permille;
+      end
+    end else if (ready_permille >= 1000)
       res_ready = 1'b1;
     else
       res_ready = (draw() % 1000) < ready_permille;

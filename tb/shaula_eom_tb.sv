@@ -162,6 +162,8 @@ module shaula_eom_tb;
   end
 
   int  ready_permille = 1000;
+  int  hold_max = 0;
+  int  open_max = 1;
   logic stall = 1'b0;
 
   eom_tb_result_sink sink (
@@ -172,6 +174,8 @@ module shaula_eom_tb;
     .res_data       (res_data),
     .period_ns      (period_ns),
     .ready_permille (ready_permille),
+    .hold_max       (hold_max),
+    .open_max       (open_max),
     .stall          (stall)
   );
 
@@ -750,7 +754,7 @@ module shaula_eom_tb;
   task automatic hook_sweep(input int number);
     if (test_name == "userpat" && number == 1)
       conflicts();
-    if (test_name == "backpressure")
+    if (test_name == "b2b")
       fill_stage();
   endtask
 
@@ -889,7 +893,7 @@ module shaula_eom_tb;
     return value;
   endfunction
 
-  // Hold the stream off until the sweep stops stepping, then drain it at random
+  // Hold the stream off until the sweep stops stepping, then drain it at full rate
   task automatic fill_stage();
     int done_before;
     int quiet;
@@ -909,7 +913,6 @@ module shaula_eom_tb;
       fail("the sweep ran to its end with the stream held off");
     $display("%0t: sweep stalled after %0d windows of lane 0 with the stream held off for %0d cycles",
              $time, lane_done[0], sink.stalled_cycles);
-    ready_permille = 400;
     stall = 1'b0;
   endtask
 
@@ -1384,21 +1387,69 @@ module shaula_eom_tb;
     $display("small RJ: %0d fit packets, all flagged invalid", checked);
   endtask
 
+  // Gate time-outs: the record of channel 2 at code 80, and the DDJ packet of every lane whose
+  // reference window ends by time-out, which must carry bit 13 and not bit 15
   task automatic check_gate_timeout();
     int flagged;
+    int ddj_flagged;
+    int ddj_checked;
+    int length;
+    bit timed_out;
     flagged = 0;
-    for (int i = 0; i + 4 < sink.expected_count; i++) begin
-      if (sink.got[i][31:28] == 4'h1) begin
-        if (sink.got[i][13]) begin
-          flagged++;
-          if (sink.got[i][27:26] != 2 || sink.got[i][23:16] != 8'h80)
-            fail($sformatf("gate time-out flag on the wrong record: %08h", sink.got[i]));
-        end
-        i += 4;
+    ddj_flagged = 0;
+    ddj_checked = 0;
+    for (int i = 0; i < sink.expected_count; i += length) begin
+      case (sink.got[i][31:28])
+        4'h1: length = 5;
+        4'h2: length = 2;
+        default: length = 1;
+      endcase
+      if (sink.got[i][31:28] == 4'h1 && sink.got[i][13]) begin
+        flagged++;
+        if (sink.got[i][27:26] != 2 || sink.got[i][23:16] != 8'h80)
+          fail($sformatf("gate time-out flag on the wrong record: %08h", sink.got[i]));
+      end
+      if (sink.got[i][31:28] == 4'h2) begin
+        ddj_checked++;
+        timed_out = lane_reference_kind(sink.got[i][27:26]) == 2;
+        if (sink.got[i][13] !== timed_out || (timed_out && sink.got[i][15] !== 1'b0))
+          fail($sformatf("DDJ word 0 %08h of channel %0d has bits 15 and 13 at %b%b, its reference dwell %0s",
+                         sink.got[i], sink.got[i][27:26], sink.got[i][15], sink.got[i][13],
+                         timed_out ? "timed out" : "ran without time-out"));
+        if (sink.got[i][13])
+          ddj_flagged++;
       end
     end
     if (flagged != 1)
       fail($sformatf("%0d records carry the gate time-out flag, expected 1", flagged));
+    if (ddj_checked != 4 || ddj_flagged != 1)
+      fail($sformatf("%0d DDJ packets, %0d with the gate time-out flag, expected 4 and 1", ddj_checked, ddj_flagged));
+    $display("gate time-out: %0d record and %0d of %0d DDJ packets flagged", flagged, ddj_flagged, ddj_checked);
+  endtask
+
+  // Kind of a lane's reference window, its first window after the acquisition
+  function automatic int lane_reference_kind(input int channel);
+    case (channel)
+      0: return g_lane[0].front_end.window_kind[1];
+      1: return g_lane[1].front_end.window_kind[1];
+      2: return g_lane[2].front_end.window_kind[1];
+      default: return g_lane[3].front_end.window_kind[1];
+    endcase
+  endfunction
+
+  // The stream must have been held off for long stretches, so that words waited in the staging buffer
+  task automatic check_backpressure();
+    $display("backpressure: res_ready low in %0d cycles, a word waited in %0d, longest wait %0d cycles",
+             sink.ready_low_cycles, sink.stalled_cycles, sink.longest_stall);
+    $display("backpressure: at most %0d words taken after one low stretch before the stream ran dry",
+             sink.deepest_drain);
+    if (sink.longest_stall < 1000)
+      fail($sformatf("longest wait of a word was %0d cycles, expected at least 1000", sink.longest_stall));
+
+    // More words than the output queue holds must have waited, so that the buffer memory was used
+    if (sink.deepest_drain <= 4)
+      fail($sformatf("at most %0d words drained after a low stretch, so the buffer memory was never used",
+                     sink.deepest_drain));
   endtask
 
   // Figures of the sustained run
@@ -1461,7 +1512,6 @@ module shaula_eom_tb;
 
     // Map the run to its case
     case (test_name)
-      "backpressure": name = "b2b";
       "apbreset": name = "corereset";
       default: name = test_name;
     endcase
@@ -1481,7 +1531,11 @@ module shaula_eom_tb;
     // Traffic shape of each run
     case (test_name)
       "workload", "b2b": ;
-      "backpressure": ready_permille = 1000;
+      "backpressure": begin
+        ready_permille = 500;
+        hold_max = 3000;
+        open_max = 120;
+      end
       "timeout": ready_permille = 800;
       default: begin
         ready_permille = 700;
@@ -1507,6 +1561,7 @@ module shaula_eom_tb;
         test_mode_resets();
       end
       "smallrj": check_small_rj_invalid();
+      "backpressure": check_backpressure();
       "timeout": check_gate_timeout();
       "userpat": check_unchanged();
       "corereset": abort_sweeps();
