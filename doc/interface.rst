@@ -752,6 +752,38 @@ While ``presetn`` is low no access completes (``pready`` is low), and for 3
 pclk cycles after its release none is taken. An access that started in that
 time completes afterwards as usual.
 
+Protocol errors and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above assume that you keep to the APB protocol and that you hold
+``rst_n`` low for at least 3 pclk cycles (60 ns), so that both ends of the APB
+bridge see every core reset. The table gives the outcome when you do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - Outcome
+   * - ``penable`` high while ``psel`` is low
+     - Ignored. No access starts, and ``pready`` stays low.
+   * - ``psel`` and ``penable`` fall before ``pready`` (an access cut by the
+       master)
+     - The access is still executed, once. Its ``pready`` rises when the
+       answer arrives and stays high until ``penable`` is next high. The next
+       access therefore completes in its first access cycle with the
+       ``prdata`` and ``pslverr`` of the cut access, and it is not executed.
+       Accesses after that one are served as usual.
+   * - ``presetn`` low during an access
+     - The access never completes. An access that the core had already
+       executed stays done and is not executed again.
+   * - ``rst_n`` pulse shorter than 3 pclk cycles
+     - The core can leave reset before the APB side has seen the reset. It
+       then executes the last access that the APB side passed to it before
+       the pulse a second time, with the same direction, address and data.
+       A repeated read changes nothing. A repeated write takes effect again,
+       so its register holds the written value instead of its reset value.
+
 
 Top registers
 -------------

@@ -1096,6 +1096,69 @@ module shaula_eom_tb;
     apb_expect(REG_CODE_STEP, config_value(REG_CODE_STEP), 32'hFF);
   endtask
 
+  // A read whose pwdata is not zero, as APB allows
+  task automatic read_carrying_data(input logic [15:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = address;
+    pwdata = data;
+    expect_error = 1'b0;
+    expect_any = 1'b0;
+    @(posedge pclk);
+    #(1.0);
+    penable = 1'b1;
+    do
+      @(posedge pclk);
+    while (pready !== 1'b1);
+    if (pslverr !== 1'b0)
+      fail($sformatf("read at %04h carrying pwdata %08h was refused", address, data));
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwdata = 32'h0;
+    apb_end_time = $realtime;
+  endtask
+
+  // Pulse rst_n for 2 ns at 32 points of the pclk and cclk cycles, each time after a read of CODE_START
+  // that carries pwdata. A pulse that ends before the APB side sees it lets the core take that read a
+  // second time, and the repeat must stay a read, so every register keeps its reset value.
+  task automatic short_core_resets();
+    logic [31:0] data;
+    logic got_error;
+    int   tries;
+
+    for (int i = 0; i < CHANNELS; i++)
+      lane_mute[i] = 1'b1;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      // Add a core read in every other attempt, so that the request toggle is left at either level
+      if (attempt % 2 == 1)
+        apb_read(REG_CODE_STOP, data);
+      read_carrying_data(REG_CODE_START, 32'h0000_0033);
+      wait_pclk(1 + attempt / 16);
+      #(((attempt / 2) % 8) * 2.5);
+      rst_n = 1'b0;
+      #(2.0);
+      rst_n = 1'b1;
+
+      // Wait until the core is served again
+      tries = 0;
+      do begin
+        apb_access(1'b0, REG_CODE_STEP, 32'h0, EITHER, data, got_error);
+        tries++;
+      end while (got_error && tries < 50);
+      if (got_error) begin
+        fail($sformatf("core registers still refused 50 accesses after a 2 ns rst_n pulse (attempt %0d)", attempt));
+        return;
+      end
+      apb_expect(REG_CODE_START, 32'h0000_0000, 32'hFF);
+      apb_expect(REG_CODE_STEP, 32'h0000_0001, 32'hFF);
+    end
+    $display("%0t: 64 rst_n pulses of 2 ns after a read left every register at its reset value", $time);
+  endtask
+
   // Assert presetn while the core waits on a pattern write; the write stays done and the next accesses are served
   task automatic apb_reset_during_channel_write();
     apb_write(channel_register(0, CH_PAT_ADDR), 32'h0000_0020);
@@ -1131,6 +1194,72 @@ module shaula_eom_tb;
     apb_write(channel_register(0, CH_SETTLE), lane_settle[0]);
     apb_expect(channel_register(0, CH_PAT_ADDR), 32'h0000_0022);
     apb_expect(channel_register(0, CH_SETTLE), lane_settle[0]);
+  endtask
+
+  // penable without psel starts nothing. A read cut by the master is still executed, and its answer
+  // completes the next access in its first access cycle, which is then not executed.
+  task automatic apb_protocol_errors();
+    int cycles;
+
+    apb_write(REG_CODE_START, 32'h0000_0011);
+    apb_write(REG_CODE_STOP, 32'h0000_0022);
+
+    // Drive penable alone with a write for four cycles
+    @(posedge pclk);
+    #(1.0);
+    penable = 1'b1;
+    pwrite = 1'b1;
+    paddr = REG_CODE_START;
+    pwdata = 32'h0000_0055;
+    repeat (4) begin
+      @(posedge pclk);
+      if (pready !== 1'b0)
+        fail("pready rose with penable high and psel low");
+    end
+    #(1.0);
+    penable = 1'b0;
+    $display("%0t: penable without psel started nothing", $time);
+    apb_expect(REG_CODE_START, 32'h0000_0011, 32'hFF);
+
+    // Cut a read of CODE_STOP after its first access cycle, then let its answer arrive
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = REG_CODE_STOP;
+    pwdata = 32'h0;
+    @(posedge pclk);
+    #(1.0);
+    penable = 1'b1;
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    wait_pclk(16);
+
+    // Start a write, which must complete at once with the cut read's answer
+    #(1.0);
+    psel = 1'b1;
+    pwrite = 1'b1;
+    paddr = REG_CODE_START;
+    pwdata = 32'h0000_0077;
+    @(posedge pclk);
+    #(1.0);
+    penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (pready !== 1'b1 && cycles < 64);
+    if (cycles != 1 || prdata !== 32'h0000_0022 || pslverr !== 1'b0)
+      fail($sformatf("access after a cut read completed after %0d cycles with %08h, pslverr %b, expected 1, 00000022, 0",
+                     cycles, prdata, pslverr));
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_end_time = $realtime;
+    apb_expect(REG_CODE_START, 32'h0000_0011, 32'hFF);
+    $display("%0t: a cut read answered the next access, which was not executed", $time);
   endtask
 
   // Channel 3 finishes its reference dwell on junk and loses rxclk while its first bank is read, so it is dropped
@@ -1564,8 +1693,14 @@ module shaula_eom_tb;
       "backpressure": check_backpressure();
       "timeout": check_gate_timeout();
       "userpat": check_unchanged();
-      "corereset": abort_sweeps();
-      "apbreset": apb_reset_during_channel_write();
+      "corereset": begin
+        abort_sweeps();
+        short_core_resets();
+      end
+      "apbreset": begin
+        apb_reset_during_channel_write();
+        apb_protocol_errors();
+      end
       "stoppedclk": begin
         pattern_write_loses_rxclk();
         sweep_with_reset_held();
