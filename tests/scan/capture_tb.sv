@@ -110,7 +110,7 @@ module capture_tb;
   endtask
 
   initial begin
-    int checked = 0;
+    automatic int checked = 0;
     $timeformat(-9, 1, " ns", 0);
     $display("%s: scan capture of %0d chains, %0d patterns of %0d cycles", LEVEL, CHAINS, PATTERNS, SPACING);
     for (int pattern = 0; pattern < PATTERNS; pattern++)
