@@ -22,12 +22,20 @@ proc register_arrival {root_name} {
     return [expr {$total / $count}]
 }
 
+# Cell for one step of a tap, by the time still to be made up
+proc tap_step {short} {
+    if {$short > 0.45} { return sg13g2_dlygate4sd3_1 }
+    if {$short > 0.15} { return sg13g2_dlygate4sd1_1 }
+    return sg13g2_buf_2
+}
+
 # Hang clock pins on a branch of their own from the tree's root net
 # The branch buffer stands at the root's driver, so that the root sees one short stub, and drives a
 # leaf buffer at each group of pins within 60 um, so that every pin gets a sharp edge. Delay cells
 # then go either in front of the register tree or in front of the branch, until the pins lead the
-# registers by the offset.
-proc tap_early {root_name pins offset name} {
+# registers by the offset within the tolerance. Steps under 0.15 ns take a buffer, since the smallest
+# delay cell moves a tap by about 0.2 ns.
+proc tap_early {root_name pins offset name {tolerance 0.15}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
@@ -94,7 +102,7 @@ proc tap_early {root_name pins offset name} {
         set srams [tcl::mathfunc::max {*}[lmap pin $sram_pins { clock_arrival $pin }]]
         set lead [expr {$registers - $srams}]
         log_step [format "%s: registers at %.3f ns, tapped pins at %.3f ns, lead %.3f ns" $name $registers $srams $lead]
-        if {abs($lead - $offset) <= 0.15} return
+        if {abs($lead - $offset) <= $tolerance} return
 
         # Delay the registers when the lead is short, else the branch
         if {$lead < $offset} {
@@ -104,10 +112,10 @@ proc tap_early {root_name pins offset name} {
                     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 }
             }
-            set cell [expr {$offset - $lead > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            set cell [tap_step [expr {$offset - $lead}]]
             insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${name}_register_delay_buffer -net_name ${name}_register_delay
         } else {
-            set cell [expr {$lead - $offset > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            set cell [tap_step [expr {$lead - $offset}]]
             insert_buffer -buffer_cell $cell -load_pins [get_pins [$entry getName]/A] -buffer_name ${name}_branch_delay_buffer -net_name ${name}_branch_delay
             foreach iterm [[[$entry findITerm A] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} { set entry [$iterm getInst] }
