@@ -12,9 +12,12 @@ NUMBERS = {
     "sram": ["pins", "arrival_min", "arrival_max", "register_mean", "offset_min", "offset_max",
              "flat_mean", "flat_offset_min", "flat_offset_max"],
     "slack": ["paths"],
+    "miss": ["slack"],
 }
 NAMES = {
     "corner": ["name"],
+    "mode": ["name"],
+    "miss": ["kind", "start", "end"],
     "input": ["kind", "path"],
     "latency": ["clock", "group", "earliest", "latest"],
     "sram": ["clock", "group"],
@@ -24,6 +27,8 @@ OPTIONAL = {"input": ["instance"], "slack": ["worst", "failing", "start", "end"]
 
 CHANNELS = [f"u_channel{index}" for index in range(4)]
 CLOCKS = ["cclk", "pclk"] + [f"rxclk{index}" for index in range(4)]
+MODE_CLOCKS = {"func": CLOCKS, "shift": ["sclk"]}
+LISTED_MISSES = 20
 
 # Targets at the slow corner, from the specification's timing budget
 TARGETS = [("cclk insertion", "cclk", "all", "late_max", 5.1),
@@ -72,10 +77,17 @@ def find(records, record_kind, **keys):
     return found[0] if len(found) == 1 else None
 
 
-def check_complete(corner, records, problems):
+def check_complete(corner, mode, records, problems):
     corners = [record["name"] for record in records if record["record"] == "corner"]
     if corners != [corner]:
         problems.append(f"{corner}: report names corner {corners}")
+    modes = [record["name"] for record in records if record["record"] == "mode"]
+    if modes != [mode]:
+        problems.append(f"{corner}: report names mode {modes}, not {mode}")
+    crossings = sorted(record.get("instance", "") for record in records
+                       if record["record"] == "input" and record["kind"] == "channel_crossings")
+    if crossings != CHANNELS:
+        problems.append(f"{corner}: channel crossing exceptions read for {crossings}")
     channel_spefs = sorted(record.get("instance", "") for record in records
                            if record["record"] == "input" and record["kind"] == "channel_spef")
     if channel_spefs != CHANNELS:
@@ -88,6 +100,17 @@ def check_complete(corner, records, problems):
         problems.append(f"{corner}: register clock pins without a clock: {registers and registers['unclocked']}")
 
     # Every figure of the report must be there
+    for kind in ("setup", "hold"):
+        for scope in ["all"] + MODE_CLOCKS[mode]:
+            record = find(records, "slack", kind=kind, scope=scope)
+            if record is None or record["paths"] != 1 or "worst" not in record or "failing" not in record:
+                problems.append(f"{corner}: missing figure: worst {kind} slack over {scope}")
+        record = find(records, "slack", kind=kind, scope="all")
+        listed = len([miss for miss in records if miss["record"] == "miss" and miss["kind"] == kind])
+        if record is not None and "failing" in record and listed != record["failing"]:
+            problems.append(f"{corner}: {listed} {kind} misses listed for {record['failing']:.0f} failing")
+    if mode != "func":
+        return
     wanted = [("latency", "cclk", group) for group in ["all", "top", "channels"] + CHANNELS]
     wanted += [("latency", "pclk", "all")]
     wanted += [("latency", f"rxclk{index}", group) for index in range(4) for group in ("all", f"u_channel{index}")]
@@ -96,11 +119,6 @@ def check_complete(corner, records, problems):
     for kind, clock, group in wanted:
         if find(records, kind, clock=clock, group=group) is None:
             problems.append(f"{corner}: missing figure: {kind} of {clock} over {group}")
-    for kind in ("setup", "hold"):
-        for scope in ["all"] + CLOCKS:
-            record = find(records, "slack", kind=kind, scope=scope)
-            if record is None or record["paths"] != 1 or "worst" not in record or "failing" not in record:
-                problems.append(f"{corner}: missing figure: worst {kind} slack over {scope}")
 
     # Each rxclk must stay inside its own channel
     for index in range(4):
@@ -123,63 +141,85 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--judged", required=True, help="CORNER=REPORT held to the targets")
     parser.add_argument("--reported", action="append", default=[], help="CORNER=REPORT shown beside")
+    parser.add_argument("--mode", choices=sorted(MODE_CLOCKS), default="func")
     parser.add_argument("--label", default="")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
+    clocks = MODE_CLOCKS[args.mode]
 
     problems = []
     corners = []
     for pair in [args.judged] + args.reported:
         corner, path = pair.split("=", 1)
-        print(f"flat timing: reading the {corner} corner from {path}")
+        print(f"flat timing: reading the {corner} corner of {args.mode} mode from {path}")
         records = parse(path, problems)
-        check_complete(corner, records, problems)
+        check_complete(corner, args.mode, records, problems)
         corners.append((corner, records))
     judged_corner, judged = corners[0]
 
     out = []
-    out.append(f"Flat clock timing {args.label}".rstrip())
-    beside = ", ".join(corner for corner, _ in corners[1:])
-    out.append(f"Targets judged at the {judged_corner} corner" + (f", {beside} shown beside." if beside else "."))
-    out.append("")
-    header = f"{'verdict':8} {'target':20} {'limit':>7} " + " ".join(f"{corner:>8}" for corner, _ in corners)
-    out.append(header)
+    out.append(f"Flat timing in {args.mode} mode {args.label}".rstrip())
     failed = 0
-    for name, clock, group, field, limit in TARGETS:
-        values = [figure(records, "latency", field, clock=clock, group=group) for _, records in corners]
-        verdict = "PASS" if values[0] is not None and values[0] <= limit else "FAIL"
-        failed += verdict == "FAIL"
-        out.append(f"{verdict:8} {name:20} {limit:7.3f} " + " ".join(f"{text(value):>8}" for value in values))
+    if args.mode == "func":
+        beside = ", ".join(corner for corner, _ in corners[1:])
+        out.append(f"Clock targets judged at the {judged_corner} corner" + (f", {beside} shown beside." if beside else "."))
+        out.append("")
+        header = f"{'verdict':8} {'target':20} {'limit':>7} " + " ".join(f"{corner:>8}" for corner, _ in corners)
+        out.append(header)
+        for name, clock, group, field, limit in TARGETS:
+            values = [figure(records, "latency", field, clock=clock, group=group) for _, records in corners]
+            verdict = "PASS" if values[0] is not None and values[0] <= limit else "FAIL"
+            failed += verdict == "FAIL"
+            out.append(f"{verdict:8} {name:20} {limit:7.3f} " + " ".join(f"{text(value):>8}" for value in values))
 
-    out.append("")
-    out.append("cclk per level (late latency min, max and spread, ns)")
-    for group in ["top", "channels"] + CHANNELS:
-        cells = []
-        for corner, records in corners:
-            cells.append(f"{corner} " + "/".join(text(figure(records, "latency", field, clock="cclk", group=group))
-                                                 for field in ("late_min", "late_max", "late_skew")))
-        out.append(f"  {group:10} " + "   ".join(cells))
-
-    out.append("")
-    out.append("SRAM clock pins ahead of the mean register arrival of their clock in their partition (ns)")
-    for clock in CLOCKS:
-        for group in ["top"] + CHANNELS:
-            if find(judged, "sram", clock=clock, group=group) is None:
-                continue
+        out.append("")
+        out.append("cclk per level (late latency min, max and spread, ns)")
+        for group in ["top", "channels"] + CHANNELS:
             cells = []
             for corner, records in corners:
-                cells.append(f"{corner} " + " to ".join(text(figure(records, "sram", field, clock=clock, group=group))
-                                                        for field in ("offset_min", "offset_max")))
-            out.append(f"  {clock:7} {group:10} " + "   ".join(cells))
+                cells.append(f"{corner} " + "/".join(text(figure(records, "latency", field, clock="cclk", group=group))
+                                                     for field in ("late_min", "late_max", "late_skew")))
+            out.append(f"  {group:10} " + "   ".join(cells))
 
-    out.append("")
-    out.append("Worst slack with the top's functional constraints alone (ns, for information)")
+        out.append("")
+        out.append("SRAM clock pins ahead of the mean register arrival of their clock in their partition (ns)")
+        for clock in CLOCKS:
+            for group in ["top"] + CHANNELS:
+                if find(judged, "sram", clock=clock, group=group) is None:
+                    continue
+                cells = []
+                for corner, records in corners:
+                    cells.append(f"{corner} " + " to ".join(text(figure(records, "sram", field, clock=clock, group=group))
+                                                            for field in ("offset_min", "offset_max")))
+                out.append(f"  {clock:7} {group:10} " + "   ".join(cells))
+        out.append("")
+
+    # Setup and hold over all paths, judged at every corner
+    out.append("Worst slack with the top's constraints and each channel's crossing exceptions (ns)")
     for kind in ("setup", "hold"):
-        for scope in ["all"] + CLOCKS:
+        for corner, records in corners:
+            worst = figure(records, "slack", "worst", kind=kind, scope="all")
+            count = figure(records, "slack", "failing", kind=kind, scope="all") or 0
+            verdict = "PASS" if worst is not None and worst >= 0 else "FAIL"
+            failed += verdict == "FAIL"
+            out.append(f"{verdict:8} {kind:5} {'all paths':16} {corner:5} {text(worst):>8} ({count:.0f} failing)")
+        for scope in clocks:
             cells = [f"{corner} {text(figure(records, 'slack', 'worst', kind=kind, scope=scope)):>7}"
                      f" ({figure(records, 'slack', 'failing', kind=kind, scope=scope) or 0:.0f} failing)"
                      for corner, records in corners]
-            out.append(f"  {kind:5} {scope + (' to ' + scope if scope != 'all' else ''):16} " + "   ".join(cells))
+            out.append(f"  {'':6} {kind:5} {scope + ' to ' + scope:16} " + "   ".join(cells))
+
+    # Failing endpoints, worst first
+    for corner, records in corners:
+        misses = sorted((miss for miss in records if miss["record"] == "miss"), key=lambda miss: miss["slack"])
+        if not misses:
+            continue
+        out.append("")
+        out.append(f"Failing endpoints at the {corner} corner, worst first")
+        for miss in misses[:LISTED_MISSES]:
+            out.append(f"  {miss['kind']:5} {miss['slack']:+.3f}  {miss['start']} -> {miss['end']}")
+        if len(misses) > LISTED_MISSES:
+            out.append(f"  and {len(misses) - LISTED_MISSES} more")
 
     out.append("")
     for problem in problems:

@@ -6,52 +6,25 @@ file mkdir [file dirname $report_path]
 set report [open $report_path w]
 puts $report "corner name=$corner"
 
-# Link the top over its four channels
-log_step "linking shaula_eom over eom_channel at the $corner corner"
-read_verilog $::env(CHANNEL_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design -hier shaula_eom
-puts $report "input kind=channel_netlist path=$::env(CHANNEL_NETLIST)"
-puts $report "input kind=top_netlist path=$::env(TOP_NETLIST)"
+set mode $::env(FLAT_MODE)
+puts $report "mode name=$mode"
+source tests/timing/flat_load.tcl
 
-# Read the parasitics of the top and of each channel
-log_step "reading $::env(TOP_SPEF)"
-read_spef $::env(TOP_SPEF)
-puts $report "input kind=top_spef path=$::env(TOP_SPEF)"
-set channels {}
-foreach spef $::env(CHANNEL_SPEFS) {
-    set instance u_channel[llength $channels]
-    log_step "reading $spef into $instance"
-    read_spef -path $instance $spef
-    puts $report "input kind=channel_spef instance=$instance path=$spef"
-    lappend channels $instance
-}
-if {[llength $channels] != 4} { error "expected four channel parasitics files, got [llength $channels]" }
-
-# Constrain the functional mode with the trees propagated
+# Constrain the mode with the trees propagated, and each channel's crossings inside it
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 read_sdc $::env(FLAT_SDC)
 puts $report "input kind=sdc path=$::env(TOP_SDC)"
 puts $report "input kind=sdc path=$::env(FLAT_SDC)"
-log_step "timing the flat design"
+if {$mode eq "func"} {
+    apply_channel_crossings $::env(CHANNEL_CROSSINGS) cclk {rxclk0 rxclk1 rxclk2 rxclk3}
+} else {
+    apply_channel_crossings $::env(CHANNEL_CROSSINGS) sclk {sclk sclk sclk sclk}
+}
+log_step "timing the flat design in $mode mode"
 report_worst_slack -max -digits 3
 
-# Count drivers that have loads but no parasitics
-# The write ports' read data of the two-port SRAMs and a few dangling gates have no net to annotate.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-set loaded 0
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    incr unannotated
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
-        incr loaded
-        log_step "no parasitics on the loaded net of $name"
-    }
-}
+lassign [count_unannotated] unannotated loaded
 puts $report "annotation unannotated=$unannotated loaded=$loaded"
 
 # Latency of the active edge at a clock pin
@@ -177,6 +150,10 @@ proc slack_line {kind delay scope args} {
 }
 foreach {kind delay} {setup max hold min} {
     puts $report [slack_line $kind $delay all]
+    foreach end [find_timing_paths -path_delay $delay -slack_max -0.0005 -group_path_count 100000 -endpoint_path_count 1] {
+        puts $report [format "miss kind=%s slack=%.3f start=%s end=%s" $kind [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
     foreach clock $register_clocks {
         puts $report [slack_line $kind $delay $clock -from [get_clocks $clock] -to [get_clocks $clock]]
     }
