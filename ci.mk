@@ -50,11 +50,14 @@ ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
 
-# Flat clock timing across the levels, the hold report by cause and the crossing bounds, each with its run that must fail
+# Flat timing across the levels, the hold report by cause, the crossing bounds, scan enable timing and
+# capture timing by enable, each with its run that must fail
 ci-timing:
 	$(MAKE) flat-timing flat-timing-bad
 	$(MAKE) hold-report hold-report-bad
 	$(MAKE) crossing-report crossing-report-bad
+	$(MAKE) scan-enable-timing scan-enable-timing-bad
+	$(MAKE) capture-timing capture-timing-bad
 
 ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
@@ -77,4 +80,6 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) crossing-report || status=1; \
+	$(MAKE) scan-enable-timing || status=1; \
+	$(MAKE) capture-timing || status=1; \
 	exit $$status
