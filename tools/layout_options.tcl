@@ -11,3 +11,9 @@ set cts_options {-max_skew 0 -no_gate_clones}
 
 # Keep a buffer of its own at every port through all repairs
 set opt_config_options {-keep_port_buffers 1}
+
+# Leave out the layout tool's own cures of nets that neighbours could disturb, which no sign-off
+# limit asks for. In a session with one corner loaded, design repair on the top's global routes
+# otherwise put 11,484 buffers on nets into or over the channels, 113,000 um2 or 22% of the top's
+# cells.
+set tool_setting_commands {{set_signoff_parts -noise_cures 0}}
