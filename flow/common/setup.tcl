@@ -39,11 +39,13 @@ if {[info exists timing_corners]} {
 set repair_design_options {}
 set cts_options {}
 set opt_config_options {}
+set tool_setting_commands {}
 if {[file exists tools/layout_options.tcl]} { source tools/layout_options.tcl }
 
 # Apply the tool's own repair settings, once a design is loaded
 proc apply_tool_settings {} {
     if {[llength $::opt_config_options]} { set_opt_config {*}$::opt_config_options }
+    foreach command $::tool_setting_commands { {*}$command }
 }
 
 # Keep delay cells for hold and the plain clock gate out of repair
