@@ -5,9 +5,12 @@ cclk enters at the south edge, crosses the die in the top's tree and then runs t
 channel's own tree, so its insertion and skew exist only with both levels linked. The rxclk and
 pclk trees are checked in the same run. ``make flat-timing`` links the routed top over four copies
 of the routed channel, reads the top's parasitics and the channel's parasitics into each of
-``u_channel0`` to ``u_channel3``, applies the top's functional constraints with propagated clocks,
-and measures every clock pin. Each corner runs in a session of its own, because a session with
-several corners loaded mixes their latencies. A session takes about 10 s.
+``u_channel0`` to ``u_channel3``, applies the top's constraints of each mode with propagated clocks
+and every channel's crossing exceptions inside its placement, and measures every clock pin. Each
+corner runs in a session of its own, because a session with several corners loaded mixes their
+latencies. Since run flat-3 both modes are timed, each corner reads the extraction scaled for it as
+sign-off scales it (``final_slow.spef``, ``final_fast.spef``), and setup and hold over all paths are
+judged at both corners.
 
 Run flat-1 timed the routed databases of run top-lead-2 and of its channel (``build/shaula_eom``
 and ``build/eom_channel``, final netlists and parasitics), with the scripts at commit ``1da549c``.
@@ -129,9 +132,9 @@ corners.
 Slack
 -----
 
-The slack below comes from the top's functional constraints alone and is given for information.
-The channels' crossing constraints are not read, so the rxclk-to-cclk crossings inside each
-channel are timed as if synchronous.
+In runs flat-1 and flat-2 the slack came from the top's functional constraints alone and was
+given for information. The channels' crossing constraints were not read, so the rxclk-to-cclk
+crossings inside each channel were timed as if synchronous.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +207,8 @@ Run flat-2
 
 Run flat-2 is ``make flat-timing`` at commit 3335111, on the levels of runs ch-eco-3 and top-eco-3,
 after the channel's views were written with their wires (``views_wires.rst``) and the ECO rounds
-were added (``eco_rounds.rst``). The parasitics are now the flow's extraction scaled as sign-off
-scales it. Every target passes, and the cross-level setup miss of flat-1 is gone.
+were added (``eco_rounds.rst``). It read the flow's extraction unscaled (``final.spef``) at both
+corners. Every target passes, and the cross-level setup miss of flat-1 is gone.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +239,91 @@ The worst hold over all paths is still negative (-0.211 ns slow, -0.270 ns fast,
 endpoints) for the reason given above: these are the channels' crossings, whose constraints the
 flat run leaves out. Hold within each clock is met at both corners.
 
+Run flat-3
+----------
+
+Run flat-3 is ``make flat-timing`` at commit cd1a32f on the databases in ``build/eom_channel`` and
+``build/shaula_eom`` built from commit 49af22b, the first layout with the capture gates. The channel's
+``constraints/eom_channel_crossings.sdc`` is now read once for each placement, with its control
+clock cclk (sclk in shift mode) and its sample clock the placement's own rxclk (sclk in shift mode).
+The layout tool's ``current_instance`` does not narrow object searches, so while the file is read
+``get_cells`` and ``get_pins`` put the instance's name in front of each plain pattern. Every
+exception of the file names the channel's own cells or pins on at least one side, so a pattern such
+as ``all_registers -clock cclk``, which also finds the top's registers, widens none of them to
+paths outside the channel's crossings.
+
+To see what the crossing exceptions change, the script of run flat-2 was run once more on the same
+databases and the same scaled parasitics. All figures are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the crossings, slow
+     - Without, fast
+     - flat-3, slow
+     - flat-3, fast
+   * - Functional setup, all paths
+     - +0.132
+     - +0.350
+     - +0.132
+     - +0.350
+   * - Functional hold, all paths
+     - -0.428 (42 endpoints)
+     - -0.180 (47 endpoints)
+     - +0.267
+     - +0.054
+   * - Shift setup, all paths
+     - not run
+     - not run
+     - +1.423
+     - +4.470
+   * - Shift hold, all paths
+     - not run
+     - not run
+     - -0.108 (25 endpoints)
+     - -0.144 (37 endpoints)
+
+Every functional hold miss without the exceptions was a synchronizer first stage of a channel
+(``u_control.u_sync_levels.stage1[0]``, -0.428 ns in ``u_channel2``). With them functional setup and
+hold are met at both corners, and every clock target passes (cclk insertion 3.342 ns and skew 0.465
+ns, rxclk insertion at most 2.457 ns and skew 0.140 ns, pclk insertion 0.846 ns).
+
+The shift-mode hold misses are real and stand in ``signoff/pending`` under the key
+``flat_shift_hold``. While that row stands, ``make flat-timing`` shows them as ``LISTED`` and ends
+with ``FLAT TIMING OPEN`` (exit 0), and a row of that kind with no miss under it fails the check.
+Clock targets cannot be listed. The misses are the top's own outputs
+(``res_data``, ``res_valid``, ``prdata`` and the top's chains at ``scan_out[45]`` and ``scan_out[46]``)
+and, by 0.002 ns, the end of one of ``u_channel3``'s chains at ``scan_out[38]``. The top's output
+budgets in shift mode count from the mean sclk arrival (``at_mean_arrival``), and in the flat design
+that mean is taken over the 15,792 channel registers as well as the top's 4,291. The channels'
+registers arrive later, so the reference pin moves to a channel register, after the top's own output
+flops. Lines from ``build/verif/flat/shift/slow_paths.txt``::
+
+     3.752    3.752   clock network delay (propagated)
+     0.335    4.087 v u_stage.out_data[0][13]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+     0.176    4.263 v output4926/X (sg13g2_buf_1)
+     4.377    4.377   clock network delay (propagated)
+              4.372 ^ u_channel0/u_correlator.count_next[19]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+     0.000    4.372   output external delay
+    -0.108   slack (VIOLATED)
+
+The top's own sign-off reads the channels by their views, so its mean covers the top's registers
+alone and it cannot see these misses. In shift mode the top's sclk registers arrive from 3.710 to
+4.367 ns at the slow corner and the channels' from 3.902 to 4.766 ns, 1.056 ns across all registers.
+
+``make flat-timing-bad`` still fails rxclk2 insertion (3.543 ns) and skew (0.848 ns) alone among the
+clock targets, and with slack now judged it also fails setup (-0.082 ns) and hold (-0.163 ns) on
+paths from ``u_channel2``'s threshold flops, which its heavier tree clocks late.
+
 Not checked here
 ----------------
 
-- The parasitics are the flow's own extraction, one set read at both corners. Sign-off extracts
-  with maximum RC at the slow corner and minimum RC at the fast one, about 11% either side, which
-  is not applied here.
-- Only functional mode is timed. The sclk legs of shift mode are not measured flat.
+- The parasitics are the flow's extraction scaled by 1.12 at the slow corner and 0.88 at the fast
+  one, as sign-off scales it. Sign-off extracts afresh, and its figures may differ slightly.
 - The typical corner is not run.
 - Skew is the spread of late latencies. The spread of early latencies is in the reports
-  (0.578 ns for cclk at the slow corner), and skew with the late and early derates combined is not
-  judged.
-- Slack leaves out the channels' crossing constraints, as above, and is not judged.
+  (0.578 ns for cclk at the slow corner in run flat-2), and skew with the late and early derates
+  combined is not judged.
+- Port budgets count from the mean clock arrival of the flat design, which differs from each level's
+  own, as above.

@@ -28,7 +28,8 @@ flat_env = CORNER=$$corner DESIGN=shaula_eom BUILD=$(1) FLOW_DIR=flow \
 
 # Time every corner in a session of its own, because a session with several corners loaded mixes
 # their latencies on generated clocks.
-# $(call flat_run,RUN_DIR,MODE,CORNERS,CHANNEL_SPEFS)
+# A slack miss of a mode passes as open only while signoff/pending lists it under flat_MODE_KIND.
+# $(call flat_run,RUN_DIR,MODE,CORNERS,CHANNEL_SPEFS,PENDING)
 define flat_run
 	@mkdir -p $(1)
 	@failed=""; for corner in $(3); do \
@@ -42,15 +43,15 @@ define flat_run
 	done; \
 	python3 tests/timing/flat_judge.py --mode $(2) --judged $(firstword $(3))=$(1)/$(firstword $(3)).txt \
 	  $(foreach corner,$(wordlist 2,9,$(3)),--reported $(corner)=$(1)/$(corner).txt) \
-	  --label "$(FLAT_LABEL)" --summary $(1)/summary.txt; status=$$?; \
+	  $(if $(5),--pending $(5)) --label "$(FLAT_LABEL)" --summary $(1)/summary.txt; status=$$?; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL: sessions failed at$$failed"; status=1; fi; \
 	echo $$status > $(1)/status
 endef
 
 # Both modes, each with the top's constraints and every channel's crossing exceptions
 flat-timing:
-	$(call flat_run,$(FLAT_BUILD)/func,func,slow fast,$(FLAT_CHANNEL_SPEFS))
-	$(call flat_run,$(FLAT_BUILD)/shift,shift,slow fast,$(FLAT_CHANNEL_SPEFS))
+	$(call flat_run,$(FLAT_BUILD)/func,func,slow fast,$(FLAT_CHANNEL_SPEFS),signoff/pending)
+	$(call flat_run,$(FLAT_BUILD)/shift,shift,slow fast,$(FLAT_CHANNEL_SPEFS),signoff/pending)
 	@test "$$(cat $(FLAT_BUILD)/func/status)" = 0 && test "$$(cat $(FLAT_BUILD)/shift/status)" = 0
 
 # Show the check failing on a copy of the channel's parasitics with the rxclk tree's wire capacitance

@@ -128,6 +128,17 @@ def check_complete(corner, mode, records, problems):
             problems.append(f"{corner}: rxclk{index} clocks registers outside u_channel{index}")
 
 
+def read_pending(path):
+    if path is None:
+        return set()
+    keys = set()
+    for line in open(path):
+        fields = line.split()
+        if fields and not fields[0].startswith("#"):
+            keys.add(fields[0])
+    return keys
+
+
 def figure(records, record_kind, field, **keys):
     record = find(records, record_kind, **keys)
     return None if record is None else record.get(field)
@@ -143,9 +154,11 @@ def main():
     parser.add_argument("--reported", action="append", default=[], help="CORNER=REPORT shown beside")
     parser.add_argument("--mode", choices=sorted(MODE_CLOCKS), default="func")
     parser.add_argument("--label", default="")
+    parser.add_argument("--pending", help="open items; a row flat_MODE_KIND lists that mode's setup or hold misses")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     clocks = MODE_CLOCKS[args.mode]
+    pending = read_pending(args.pending)
 
     problems = []
     corners = []
@@ -196,18 +209,27 @@ def main():
 
     # Setup and hold over all paths, judged at every corner
     out.append("Worst slack with the top's constraints and each channel's crossing exceptions (ns)")
+    listed = 0
     for kind in ("setup", "hold"):
+        key = f"flat_{args.mode}_{kind}"
+        missed = False
         for corner, records in corners:
             worst = figure(records, "slack", "worst", kind=kind, scope="all")
             count = figure(records, "slack", "failing", kind=kind, scope="all") or 0
             verdict = "PASS" if worst is not None and worst >= 0 else "FAIL"
+            if verdict == "FAIL" and worst is not None and key in pending:
+                verdict = "LISTED"
+            missed |= verdict != "PASS"
             failed += verdict == "FAIL"
+            listed += verdict == "LISTED"
             out.append(f"{verdict:8} {kind:5} {'all paths':16} {corner:5} {text(worst):>8} ({count:.0f} failing)")
         for scope in clocks:
             cells = [f"{corner} {text(figure(records, 'slack', 'worst', kind=kind, scope=scope)):>7}"
                      f" ({figure(records, 'slack', 'failing', kind=kind, scope=scope) or 0:.0f} failing)"
                      for corner, records in corners]
             out.append(f"  {'':6} {kind:5} {scope + ' to ' + scope:16} " + "   ".join(cells))
+        if key in pending and not missed:
+            problems.append(f"{args.pending} lists {key}, but no {kind} path misses")
 
     # Failing endpoints, worst first
     for corner, records in corners:
@@ -226,6 +248,8 @@ def main():
         out.append(f"FAIL     {problem}")
     if failed or problems:
         out.append(f"FLAT TIMING FAIL: {failed} targets missed, {len(problems)} problems")
+    elif listed:
+        out.append(f"FLAT TIMING OPEN: {listed} slack checks missed, each listed in {args.pending}")
     else:
         out.append("FLAT TIMING PASS")
 
