@@ -28,14 +28,11 @@ SRAM_LEF := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPS
 	RM_IHPSG13_2P_256x32_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
 HANDOFF_SCRIPTS := $(wildcard flow/common/setup.tcl flow/*/block_views.tcl tools/layout_options.tcl)
 
-# Supply layer, views read from below and parasitics of each level and corner
+# Supply layer, views read from below and constraints of the timing views of each level
 SUPPLY_LAYER_eom_channel := TopMetal1
 SUPPLY_LAYER_shaula_eom := TopMetal2
 BELOW_eom_channel :=
 BELOW_shaula_eom = $(HANDOFF)/eom_channel/eom_channel.lef $(HANDOFF)/eom_channel/eom_channel_$(1).lib
-SPEF_slow := final_slow.spef
-SPEF_typ := final.spef
-SPEF_fast := final_fast.spef
 VIEW_SDC_eom_channel := constraints/eom_channel_views.sdc
 VIEW_SDC_shaula_eom := flow/handoff/shaula_eom_views.sdc
 
@@ -99,11 +96,10 @@ endef
 
 # Views of one level at one corner: parasitics and timing view
 define handoff_corner
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call final,$(1)).odb $(call final,$(1)).def
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call final,$(1)).odb $(call final,$(1)).spef flow/handoff/scale_spef.py flow/common/setup.tcl
 	@mkdir -p $$(@D)
-	@test -f build/$(1)/$(SPEF_$(2)) || { echo "handoff: no parasitics build/$(1)/$(SPEF_$(2))"; exit 1; }
-	@test build/$(1)/$(SPEF_$(2)) -nt $(call final,$(1)).def || { echo "handoff: build/$(1)/$(SPEF_$(2)) is older than the final layout"; exit 1; }
-	cp build/$(1)/$(SPEF_$(2)) $$@
+	@test $(call final,$(1)).spef -nt $(call final,$(1)).def || { echo "handoff: build/$(1)/final.spef is older than the final layout"; exit 1; }
+	python3 flow/handoff/scale_spef.py --setup flow/common/setup.tcl --corner $(2) --spef $(call final,$(1)).spef --out $$@
 
 # Write each corner in a session of its own, because with several corners loaded the fast view takes
 # the slow corner's clock to output and hides hold misses at the level above.
