@@ -72,6 +72,11 @@ proc eco_worst {check} {
     return [expr {$check eq "setup" ? [worst_slack -max] : [worst_slack -min]}]
 }
 
+# Pins over their slew or capacitance limit
+proc eco_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # One ECO round in one mode at one corner, as sign-off times them
 # The port budgets count from the mean clock arrival at the port registers, which a session with
 # several corners takes from one corner for all, so each round loads a single corner.
@@ -99,9 +104,11 @@ proc run_eco {sdc check margin} {
     log_step "before the ECO: [join [split [exec cat $summary] \n] {, }]"
 
     # Repair on the extracted wires, with new and changed nets timed on global routes
-    # The round is a trial, taken back whole if the extracted result is worse than where it started.
-    # Rerouting in the crowded hub of the top has turned a 0.07 ns miss into 1.3 ns.
+    # The round is a trial, taken back whole if the extracted result is worse than where it started:
+    # more pins over their limits, or less slack without fewer such pins or below zero. Rerouting in
+    # the crowded hub of the top has turned a 0.07 ns miss into 1.3 ns.
     set routed_worst [eco_worst $check]
+    set routed_violations [eco_violations]
     set before [placement_snapshot]
     begin_trial
     remove_fillers
@@ -125,10 +132,14 @@ proc run_eco {sdc check margin} {
     log_step "extraction after the ECO"
     read_routed_parasitics $build/${stage}_after.spef $::corner
     set after [eco_worst $check]
-    if {$after < $routed_worst} {
-        log_step [format "ECO took %s from %.3f to %.3f ns, taken back" $check $routed_worst $after]
+    set violations [eco_violations]
+    set lost [expr {$after < $routed_worst && ($violations >= $routed_violations || $after < 0)}]
+    if {$violations > $routed_violations || $lost} {
+        log_step [format "ECO took %s from %.3f to %.3f ns and limit violations from %d to %d, taken back" \
+            $check $routed_worst $after $routed_violations $violations]
         end_trial -undo
     } else {
+        log_step "limit violations from $routed_violations to $violations"
         end_trial -keep
     }
     report_eco_slack $summary "after ECO"
