@@ -36,13 +36,13 @@ log_step "[llength $rxclk_srams] rxclk and [llength $cclk_srams] cclk SRAM clock
 tap_early $rxclk_root $rxclk_srams 0.8 rxclk_sram
 tap_early $cclk_root $cclk_srams 0.8 cclk_sram
 
-# Clock the threshold output flops about 0.05 ns after the other rxclk registers, on a branch of their own
-# Their outputs must meet hold in shift mode, where the budget counts from the mean register arrival,
-# and hold buffers there cost about four times their fast-corner delay in functional setup at the
-# slow corner. A lead of 0.3 ns left them 0.06 ns short of hold, and one of 0.13 ns 0.014 ns within
-# the repair margin. A lag of 0.145 ns, which a tolerance of 0.15 ns allowed, cost the functional
-# budget 0.026 ns after routing while shift hold kept 0.124 ns, so the tap now aims between.
-tap_early $rxclk_root $threshold_clocks -0.05 rxclk_threshold 0.06
+# Clock the threshold output flops about 0.03 ns ahead of the other rxclk registers, on a branch of their own
+# Their outputs bind the functional budget, and must also meet hold in shift mode, where the budget
+# counts from the mean register arrival. Hold buffers there cost about four times their fast-corner
+# delay in functional setup at the slow corner, so the tap sets the balance. A lead of 0.3 ns left
+# them 0.06 ns short of hold. At a lag of 0.04 ns sign-off read +0.094 ns of setup at the outputs,
+# with every other path above 0.39 ns, and +0.119 ns of shift hold.
+tap_early $rxclk_root $threshold_clocks 0.03 rxclk_threshold 0.04
 
 # Report the trees with their taps
 set reports $build/reports
