@@ -757,7 +757,8 @@ Protocol errors and resets
 
 The rules above assume that you keep to the APB protocol and that you hold
 ``rst_n`` low for at least 3 pclk cycles (60 ns), so that both ends of the APB
-bridge see every core reset. The table gives the outcome when you do not.
+bridge see every core reset. The table gives the outcome when you do not, and
+when you stop a channel's sclk in test mode.
 
 .. list-table::
    :header-rows: 1
@@ -783,6 +784,12 @@ bridge see every core reset. The table gives the outcome when you do not.
        the pulse a second time, with the same direction, address and data.
        A repeated read changes nothing. A repeated write takes effect again,
        so its register holds the written value instead of its reset value.
+   * - In test mode with ``scan_en`` low, the ``scan_cap_en`` bit of a
+       channel whose sample side runs on sclk falls
+     - The channel's ready level falls and stays low until ``rst_n``, also
+       when the bit rises again. The control side resets a stopped sample
+       side only in functional mode, because in test mode every domain takes
+       its reset from ``rst_n``.
 
 
 Top registers

@@ -1340,6 +1340,7 @@ module shaula_eom_tb;
     @(negedge sclk);
     rst_n = 1'b1;
     sclk_round_trips();
+    sclk_capture_enables();
 
     @(negedge sclk);
     test_mode = 1'b0;
@@ -1382,6 +1383,42 @@ module shaula_eom_tb;
     if (table_cycles < top_cycles + 2)
       fail($sformatf("Q-table read completed in %0d sclk cycles, a top register read in %0d", table_cycles,
                      top_cycles));
+  endtask
+
+  // With scan_en low in test mode a sample side runs on sclk only while its bit of scan_cap_en is high,
+  // so the ready mask in STATUS must follow bits 5 to 2: none, channels 0 and 2, then all four.
+  // No channel is stopped once it runs, because the control side's reset of a stopped sample side
+  // is bypassed in test mode and such a channel stays not ready until rst_n.
+  task automatic sclk_capture_enables();
+    logic [3:0]  masks [3] = '{4'b0000, 4'b0101, 4'b1111};
+    logic [31:0] status;
+    logic got_error;
+    int   cycles;
+    int   waited;
+
+    foreach (masks[step]) begin
+      // Change the enables 30 ns into the test cycle, as for a capture
+      @(negedge sclk);
+      #(10.0);
+      scan_cap_en = {masks[step], 2'b11};
+
+      // A sample side that starts clears its correlator first, which takes 256 of its cycles, so
+      // give a clock that should be off as long to show itself
+      if (masks[step] == 4'b0000)
+        repeat (300) @(posedge sclk);
+      waited = 0;
+      do begin
+        sclk_access(1'b0, REG_STATUS, 32'h0, status, got_error, cycles);
+        waited += cycles + 2;
+      end while ((got_error || status[11:8] !== masks[step]) && waited < 800);
+      if (got_error || status[11:8] !== masks[step])
+        fail($sformatf("ready mask %h on sclk with scan_cap_en %b after %0d cycles, expected %h (pslverr %b)",
+                       status[11:8], scan_cap_en, waited, masks[step], got_error));
+      $display("%0t: ready mask %h on sclk with scan_cap_en %b", $time, status[11:8], scan_cap_en);
+    end
+    @(negedge sclk);
+    #(10.0);
+    scan_cap_en = 6'b000011;
   endtask
 
   // One access on sclk, counting the cycles of its access phase
