@@ -107,6 +107,19 @@ foreach row [lreverse $rows] {
     lappend pin_channels [list $pin_edge $row_bottom]
 }
 
+# Close the gap between the two SRAMs of each row to vertical routes
+# The gap and its halos hold a few Metal2 and Metal4 tracks inside one gcell that is otherwise all
+# SRAM, and global routing filled them past the router's reserve (17 of the 20 tracks of overflow
+# left before detailed routing). The corridors beside the stack have room for those routes.
+foreach row $rows {
+    set west_box [[find_macro [lindex $row 0]] getBBox]
+    set east_box [[find_macro [lindex $row 1]] getBBox]
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$west_box xMax] \
+            [expr {min([$west_box yMin], [$east_box yMin])}] [$east_box xMin] [expr {max([$west_box yMax], [$east_box yMax])}]
+    }
+}
+
 # Keep cells off the SRAM edges
 set halo 5.0
 foreach inst [$block getInsts] {
