@@ -55,6 +55,17 @@ The reports beside them are the hold report by cause, the crossing bounds, the p
 of each level from its sign-off run, and the comparison of the standalone constraints with the
 project's own.
 
+To build the views of a release, name the layout runs and the sign-off runs whose power and ir
+checks judged those layouts, for example::
+
+    make handoff LAYOUT_RUN_eom_channel=ch-eco-3 LAYOUT_RUN_shaula_eom=top-eco-3 \
+        HANDOFF_SIGNOFF_eom_channel=build/signoff/eom_channel HANDOFF_SIGNOFF_shaula_eom=build/signoff/shaula_eom
+
+The hand-off stops when a sign-off report did not read the final DEF that is handed off, and when
+the hold or crossing report cannot be run again on the final databases. ``make handoff-bad`` shows
+the view check failing on a copy without the channel's fast timing view, and the comparison of
+constraints failing on standalone constraints whose clock arrivals are all zero.
+
 The documents are *Shaula-EOM specification* (design, clocking, floorplan and budgets),
 *Shaula-EOM interface* (ports, registers, packets and the test procedure), *Shaula-EOM
 algorithms* (the bit-exact arithmetic), the integration notes (placement, pins, clocks, resets,
