@@ -3,8 +3,9 @@ Mutants of the top
 
 The sign-off command draws 30 mutants over all modules of ``shaula_eom`` and needs 26 of them
 caught. The mutants run mut-top-bench and the last full run, top-eco-3, both caught 25, with the
-same five survivors. Each attempt below was measured with ``signoff run signoff/shaula_eom.toml --only bench,mutants -j 4`` on a clean checkout
-of the commit named, into the run folder named.
+same five survivors. Each attempt below was measured with ``signoff run
+signoff/shaula_eom.toml --only bench,mutants -j 4`` on a clean checkout of the commit named, into
+the run folder named.
 
 .. list-table::
    :header-rows: 1
