@@ -291,6 +291,131 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - 520,747
      - eco_rounds.rst
+   * - ch-split-1
+     - eom_channel
+     - final database
+     - +0.122
+     - 0.000
+     - +0.067 (fast)
+     - 225
+     - 0
+     - not recorded
+     - pre_route_repair.rst
+   * - top-split-2
+     - shaula_eom
+     - final database
+     - -0.185
+     - not recorded
+     - +0.080 (fast)
+     - 5,025
+     - 0
+     - not recorded
+     - pre_route_repair.rst
+   * - top-split-3
+     - shaula_eom
+     - final database
+     - -1.320
+     - not recorded
+     - +0.093 (fast)
+     - not recorded
+     - 0
+     - not recorded
+     - top_route.rst
+   * - top-pad-1
+     - shaula_eom
+     - global route
+     - +0.396
+     - 0.000
+     - not recorded
+     - 1,635
+     - not run
+     - not recorded
+     - top_route.rst
+   * - ch-int-2
+     - eom_channel
+     - GDS and views
+     - +0.069 (sign-off +0.094)
+     - 0.000
+     - +0.054 (fast; sign-off +0.101)
+     - 52
+     - 0
+     - not recorded
+     - channel_route.rst
+   * - top-int-1
+     - shaula_eom
+     - GDS
+     - +0.151
+     - 0.000
+     - +0.096 (fast)
+     - 1,316
+     - 0
+     - 633,685
+     - pre_route_repair.rst
+   * - ch-int-4
+     - eom_channel
+     - GDS and views
+     - +0.118 (sign-off +0.141)
+     - 0.000
+     - +0.102 (fast; sign-off +0.079)
+     - 52
+     - 0
+     - 514,054
+     - pre_route_repair.rst
+   * - top-int-2
+     - shaula_eom
+     - GDS
+     - +0.137
+     - 0.000
+     - +0.103 (fast)
+     - 2,021
+     - 0
+     - 509,812
+     - pre_route_repair.rst
+   * - ch-int-5
+     - eom_channel
+     - GDS and views
+     - +0.127
+     - 0.000
+     - +0.162 (fast)
+     - 4
+     - 0
+     - 525,908
+     - pre_route_repair.rst
+   * - top-int-3
+     - shaula_eom
+     - GDS
+     - +0.166
+     - 0.000
+     - +0.162 (fast)
+     - 3,119
+     - 0
+     - 514,617
+     - top_route.rst
+   * - ch-int-6
+     - eom_channel
+     - GDS and views
+     - +0.133
+     - 0.000
+     - +0.090 (fast)
+     - 4
+     - 0
+     - 519,755
+     - channel_route.rst
+   * - top-int-4
+     - shaula_eom
+     - GDS
+     - +0.151
+     - 0.000
+     - +0.092 (fast)
+     - 2,681
+     - 0
+     - 511,744
+     - top_route.rst
+
+Runs ch-split-1 to top-pad-1 took the frozen netlist of runs ch-eco-3 and top-eco-3 through the
+flow with repair split by corner, in scratch build folders. Runs ch-int-2 to top-int-4 are the
+builds of the RTL with the scan capture gates and ``cb_ref_flags``, each channel run followed by a
+top run on its views.
 
 The flow's figures of the runs before ch-eco-3 and top-eco-3 were timed without the extracted
 wires, which the final stage wrote but never read back (``views_wires.rst``), and read up to 0.5 ns

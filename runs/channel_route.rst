@@ -145,3 +145,42 @@ Not run here: the other sign-off checks (DRC and LVS of the GDS among them, and 
 IR drop), and a flat timing run across the levels. The table's figures are the flow's own, with the
 platform's nominal extraction rules; sign-off's own extraction gave 0.216 ns of setup and 0.039 ns of
 hold slack over both modes and all corners.
+
+Overflow beside the SRAM rows
+-----------------------------
+
+Run ch-eco-3 left 290 tracks over the router's reserve before detailed routing. Nearly all of it was
+vertical, in the east corridor beside the middle SRAM row (x = 1200 to 1320 um, y = 300 to 500 um)
+and in the column of the gaps between the two SRAMs of each row (x = 800 to 840 um). The nets there
+run between the correlator and its two SRAMs, which stand at the east end of the two lower rows, and
+between the logic above the stack and the control strip below it. With the repair stages split by
+corner (``pre_route_repair.rst``) and the new netlist, the route stage's global route left 52 tracks
+(run ch-int-2), 17 of the 20 left after its repairs in the gap column. The gap between two SRAMs
+and its halos hold a few Metal2 and Metal4 tracks inside one gcell that is otherwise all SRAM, and
+the router filled them. The floorplan now closes the gaps to those two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Route stage, first global route
+     - After its repairs
+     - Where
+   * - ch-eco-3
+     - 290
+     - not recorded
+     - east corridor, gap column
+   * - ch-int-2
+     - 52
+     - 20
+     - gap column (17)
+   * - ch-int-5, gaps closed
+     - 4
+     - 25
+     - west end of the pointer logic (x = 160 to 280 um, y = 900 um)
+
+A trial route on the same netlist gave 38 tracks with the gaps open and 8 closed. Moving the stack
+west by six sites, to widen the east corridor within the floorplan check's 95 to 105 um, was tried
+once with constraints that did not match its netlist, and dropped without a judgement. The 25
+tracks after the route stage's repairs lie at buffers that its design repair added in the pointer
+logic. No gcell edge was short of tracks, and detailed routing ended with no violation.

@@ -135,3 +135,84 @@ Not run or not met: the top's own scan chains are not stitched, because the RTL 
 and its 4,289 flops need at least 8 chains of 600. The sign-off run, DRC and LVS of the merged GDS,
 and flat timing across the levels were not run. The channels are timed by their views, written from
 the flow's nominal extraction.
+
+The hub's overflow
+------------------
+
+Global routing before detailed routing left 5,051 tracks over the router's reserve in run
+top-eco-3. Detailed routing ended clean, but the setup ECO round rerouted nets there: on the
+frozen netlist one round that resized 65 cells took the routed setup from +0.014 to -0.185 ns, and
+one that added 632 buffers took it from -0.065 to -1.320 ns, on paths of the fitter's multipliers
+that had found detours (run top-split-1). The ECO rounds are now taken back when they lose slack
+(``eco_rounds.rst``), and the hub was looked at again.
+
+A count over the congestion report put 95% of the overflow between x = 2250 and 2850 um, over the
+whole height of the strip, and 94% of it on horizontal gcell edges. Following each net of those
+gcells through buffers to its ends, 58% of the crossings belonged to the fitter: nets between its
+registers and logic, and logic-to-logic nets that named no register. The channel buses took about
+a quarter. The registers placed there were the six products of the least-squares stage
+(``u_fit.prod_*``, from ``sum_q``, ``sum_t``, ``sum_qq``, ``sum_tq`` and ``sum_np``), whose 5,229
+cells between the sum and product registers had been placed in about 600 um of the strip.
+
+Placement now pads those cells by one site on each side, found by query as the cells in the fanout
+of ``u_fit.sum_*`` and the fanin of ``u_fit.prod_*``. Judged at the trial global route on the
+frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Trial route overflow
+     - Tightest gcell
+     - Placed WNS (ns)
+   * - top-pad-0
+     - none
+     - 4,220
+     - 111%
+     - +0.453
+   * - top-pad-1
+     - multipliers padded one site each side
+     - 1,635
+     - 101%
+     - +0.396
+   * - top-pad-2
+     - two sites each side
+     - 4,411
+     - 114%
+     - +0.404
+   * - top-pad-r
+     - one site, routability-driven placement
+     - 1,635
+     - 101%
+     - +0.396
+   * - top-pad-d55
+     - one site, density 0.55
+     - 1,841
+     - 102%
+     - +0.383
+   * - top-pad-all
+     - one site on all of the fitter's logic
+     - 1,555
+     - 102%
+     - +0.363
+   * - top-seq-mid
+     - one site, sequencer fenced within 250 um of the middle
+     - 10,946
+     - 178%
+     - +0.457
+
+Two sites moved the crowding beside the pins at the south centre. Padding all of the fitter's logic
+gained 80 tracks and cost 0.03 ns of placed slack, so it was not kept. Fencing the sequencer's
+registers in the middle, where the buses meet, put it on top of the multipliers and made the hub far
+worse. Through the whole flow on the frozen netlist, the route stage's global route fell from 5,025
+to 2,409 tracks.
+
+On the new netlist (scan capture gates and ``cb_ref_flags``) the route stage's global route left
+1,316 (top-int-1), 2,021 (top-int-2), 3,119 (top-int-3) and 2,681 tracks (top-int-4), with the
+channels' views changing between the runs. In top-int-3 the overflow had moved to a band at x = 2600 to 3000 um
+over the whole strip, 94% of it horizontal: the middle of the die, which every net between the
+west half (the divider ``u_div`` and the buses of channels 0 and 1) and the east half (the
+sequencer, the rest of the fitter, the result stage and the SRAMs) must cross, in a strip that
+holds about 660 horizontal tracks after the reserve. The overflow is open, with that cause. Every
+gcell edge kept free tracks in all runs, and detailed routing ended with no violation.
