@@ -39,6 +39,10 @@ SDC_ALL := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/common/$(1).tcl)
 FLOW_SCRIPTS := $(sort $(wildcard flow/common/*.tcl flow/$(DESIGN)/*.tcl))
 
+# Scripts that stages source, as opposed to the stage scripts themselves
+PNR_STAGES := floorplan pins pdn place grt cts taps repair repair_hold shift_hold route eco eco_hold eco_shift final views image
+SHARED_SCRIPTS := $(filter-out $(foreach stage,$(PNR_STAGES),%/$(stage).tcl),$(FLOW_SCRIPTS))
+
 export DESIGN BUILD SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(BUILD)/synth.v
 export FLOW_DIR := flow
@@ -65,11 +69,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 
 synth: $(BUILD)/synth.v
 
-# One layout stage: database and DEF, rerun when the input database, a flow script or the constraints change.
+# One layout stage: database and DEF, rerun when the input database, its own script, a shared flow script
+# or the constraints change, so that a change to one stage reruns the flow from that stage.
 # $(call pnr_stage,STAGE,INPUT_DB,EXTRA_INPUTS)
 define pnr_stage
 $(BUILD)/$(1).sum: $(2) FORCE
-	$$(call stamp,$$@,$(2) $(FLOW_SCRIPTS) $(wildcard tools/layout_options.tcl) $(SDC_ALL) $(3),$(PNR_VERSION))
+	$$(call stamp,$$@,$(2) $(call stage_script,$(1)) $(SHARED_SCRIPTS) $(wildcard tools/layout_options.tcl) $(SDC_ALL) $(3),$(PNR_VERSION))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(DESIGN), log in $(LOGS)/$(1).log"
@@ -117,7 +122,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_INPUT ?= $(BUILD)/final.odb
 
 $(BUILD)/views.sum: $(VIEW_INPUT) FORCE
-	$(call stamp,$@,$(VIEW_INPUT) $(FLOW_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))
+	$(call stamp,$@,$(VIEW_INPUT) $(call stage_script,views) $(SHARED_SCRIPTS) $(SDC_ALL),$(PNR_VERSION))
 
 view_run = STAGE=views INPUT_DB=$(VIEW_INPUT) VIEW_DIR=$(VIEWS) $(call pnr_run,$(call stage_script,views),$(1))
 
