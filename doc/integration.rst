@@ -567,11 +567,14 @@ Known limitations
 * A tail is fitted only when it holds two usable points. At the reset dwell the resolvable RJ is
   38 to 134 ps at zero DJ, and below 19 ps every fit is flagged invalid (*Shaula-EOM
   specification*, section "Resolvable RJ").
-* The top is not signed off. Its mutant bar stands at 25 of 30 caught against 26 (run
-  mut-top-bench), and its five survivors change no output that any specified input reaches.
 * The global routes of both levels leave tracks over the router's reserve, 290 in a channel and
   5,051 at the top, although detailed routing of both ends with no violation (ch-eco-3,
   top-eco-3).
+* Timed flat over both levels in shift mode, hold at the top's outputs misses the mean sclk arrival
+  over all registers by up to 0.144 ns at the fast corner and 0.108 ns at the slow one, on 37 and
+  25 endpoints (``res_data``, ``res_valid``, ``prdata[0]`` and three ``scan_out`` bits, run
+  flat-3). The channels' trees, which run later than the top's, move that mean after the top's
+  output flops. The top's own sign-off counts its own registers and passes them.
 * Scan capture reached every tree at once in the layouts of runs ch-eco-3 and top-eco-3, which
   predate the capture enables. The release run will state whether the per-domain capture is closed.
 * The IR drop was analysed with ideal supplies on every strap, and the power total rests on each

@@ -85,7 +85,8 @@ Status
      - SIGNOFF PASS
      - ch-eco-3
    * - ``shaula_eom``
-     - SIGNOFF OPEN, every check but the mutant bar (25 of 30 caught against 26)
+     - SIGNOFF OPEN, every check but the mutant bar (25 of 30 caught against 26), which run
+       bench_mutants_2 has since met with 26 of 30
      - top-eco-3
 
 The runs and their check lines are in ``runs/signoff_runs.rst``, and every open item stands in
@@ -102,6 +103,8 @@ Known limitations
   invalid.
 * The top is not signed off, as above. The global routes of both levels leave tracks over the
   router's reserve, while detailed routing ends with no violation.
+* Timed flat in shift mode, hold at the top's outputs misses the mean sclk arrival over both
+  levels' registers by up to 0.144 ns (run flat-3).
 * The power figure (225.7 mW, typical) is an estimate, since each channel counts with the power of
   its own run, and the IR drop was analysed with every supply strap held ideally.
 
