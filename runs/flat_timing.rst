@@ -316,6 +316,74 @@ alone and it cannot see these misses. In shift mode the top's sclk registers arr
 clock targets, and with slack now judged it also fails setup (-0.082 ns) and hold (-0.163 ns) on
 paths from ``u_channel2``'s threshold flops, which its heavier tree clocks late.
 
+Run flat-4
+----------
+
+Run flat-4 is ``make flat-timing`` at commit 3816d5e on the databases of runs ch-int-6 and
+top-int-4. Functional mode passes every clock target and both slacks at both corners. Shift mode
+misses hold at more outputs and by more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (ns)
+     - flat-3, slow
+     - flat-3, fast
+     - flat-4, slow
+     - flat-4, fast
+   * - cclk insertion (5.1) and skew (0.8)
+     - 3.342, 0.465
+     - 1.319, 0.126
+     - 3.325, 0.277
+     - 1.388, 0.119
+   * - rxclk insertion (2.7) and skew (0.5), worst channel
+     - 2.457, 0.140
+     - 1.030, 0.075
+     - 2.336, 0.183
+     - 0.953, 0.065
+   * - pclk insertion (2.7)
+     - 0.846
+     - 0.343
+     - 1.019
+     - 0.404
+   * - Functional setup, all paths
+     - +0.132
+     - +0.350
+     - +0.133
+     - +0.281
+   * - Functional hold, all paths
+     - +0.267
+     - +0.054
+     - +0.300
+     - +0.092
+   * - Shift setup, all paths
+     - +1.423
+     - +4.470
+     - +0.987
+     - +4.368
+   * - Shift hold, all paths
+     - -0.108 (25)
+     - -0.144 (37)
+     - -0.791 (44)
+     - -0.311 (47)
+
+In shift mode the top's sclk registers now arrive from 3.936 to 4.213 ns at the slow corner and the
+channels' from 3.994 to 5.775 ns, so the flat mean moves further past the top's output flops::
+
+     3.580    3.580   clock network delay (propagated)
+     0.351    3.932 v u_stage.out_data[0][5]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+     0.189    4.121 v output5333/X (sg13g2_buf_1)
+     4.915    4.915   clock network delay (propagated)
+              4.911 ^ u_channel1/u_dwell.bank_write[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    -0.791   slack (VIOLATED)
+
+Besides ``res_data`` and ``res_valid``, the misses now take in the top's chain ends
+(``scan_out[41]`` to ``scan_out[46]``) and the ends of the channels' control-side chains, which run
+on the top's cclk tree (``scan_out[8]``, ``[9]``, ``[18]``, ``[19]``, ``[28]``, ``[29]``, ``[38]``,
+``[39]``, worst -0.159 ns at the fast corner). The row ``flat_shift_hold`` in ``signoff/pending``
+carries these figures. The bad-input run failed rxclk2 insertion (3.545 ns) and skew (1.043 ns) and
+nothing else among the clock targets.
+
 Not checked here
 ----------------
 

@@ -128,14 +128,55 @@ reaches them 12.9 ns after the pin, through a string of single-drive repair buff
     -0.420   42.992   library setup time
      0.091   slack (MET)
 
+Run se-4 is the same target at commit 3816d5e on the databases of runs ch-int-6 and top-int-4. Every
+pin passes again, and the scan enable tree has more room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - scan_enable_rise
+     - +2.821
+     - +26.637
+     - +7.342
+     - +28.618
+   * - scan_enable_fall
+     - +25.025
+     - +9.639
+     - +27.906
+     - +9.729
+   * - capture_gate
+     - +6.749
+     - +27.253
+     - +8.517
+     - +29.011
+   * - functional_gate
+     - +4.526
+     - +32.327
+     - +7.736
+     - +30.763
+   * - reset
+     - +4.797
+     - +28.408
+     - +7.829
+     - +29.306
+
+The tightest scan enables are again the SRAM read data registers, now of ``u_channel0`` (+2.821 ns).
+The margin moved by 2.7 ns between two placements of the same RTL, because ``scan_en`` has no buffer
+tree of its own and its delay is whatever repair leaves on the net.
+
 Bad input
 ---------
 
 ``make scan-enable-timing-bad`` moves the change to 5 ns after the sclk rise (15 ns before the fall)
 at the fast corner. The falling-edge flops then lose ``scan_en`` before their last shift edge, which
 is the failure that the stated change point prevents, and the check must fail there with no problem
-reported. On the databases of run se-3 it failed hold at all 516 falling-edge flops (worst -15.5 ns)
-and passed every other group. The judge was also seen to fail a report with an unreadable line, a
+reported. On the databases of runs se-3 and se-4 it failed hold at all 516 falling-edge flops (worst
+-15.2 ns in se-4) and passed every other group. The judge was also seen to fail a report with an unreadable line, a
 report cut short of its closing count, and a missing report.
 
 Not checked here
@@ -146,3 +187,5 @@ Not checked here
 - The reset pins are timed for a pattern that holds ``rst_n`` low through capture. Whether the
   pattern set uses one is not checked here.
 - The typical corner is not run.
+- ``scan_en`` reaches the flops through repair buffers rather than a tree of its own, so its margin
+  follows each placement (+0.091 ns in run se-3, +2.821 ns in run se-4) and is not held by design.
