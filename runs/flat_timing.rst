@@ -384,6 +384,48 @@ on the top's cclk tree (``scan_out[8]``, ``[9]``, ``[18]``, ``[19]``, ``[28]``, 
 carries these figures. The bad-input run failed rxclk2 insertion (3.545 ns) and skew (1.043 ns) and
 nothing else among the clock targets.
 
+Run flat-5
+----------
+
+The shift-mode misses of run flat-4 come from the trees that sclk drives in shift mode, which land
+apart. The specification asks that the padded sclk legs bring every tree within 0.8 ns of the
+others (2% of the sclk period), and sign-off checks that at each level on its own, where the channel
+counts its cclk and sclk ports from separate clocks and the top sees each channel through its view.
+Since run flat-5 the shift-mode run therefore also reports the late sclk latency of every register
+on a port path (the start of each path to an output, the end of each path from an input) over both
+levels, and judges its spread against 0.8 ns at the slow corner.
+
+Run flat-5 is ``make flat-timing`` at commit de454e5 on the databases that the flow wrote at 02:23
+(channel) and 02:25 (top). Functional mode passes. In shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - sclk at the top's 241 port registers
+     - 4.713 to 5.073
+     - 1.813 to 1.937
+   * - sclk at the channels' 612 port registers
+     - 4.654 to 6.142
+     - 1.804 to 2.347
+   * - Spread over both levels (limit 0.8 at slow)
+     - 1.488
+     - 0.543
+   * - Setup, all paths
+     - +0.612
+     - +4.233
+   * - Hold, all paths
+     - -0.647 (39 endpoints)
+     - -0.312 (44 endpoints)
+
+The earliest port register is ``u_channel0/u_control.cb_ack`` on the cclk tree and the latest
+``u_channel0/u_counters.top[107]`` on the rxclk tree, so one channel alone spreads over 1.5 ns
+between its two trees. The spread stands in ``signoff/pending`` as ``flat_shift_ports``, and the
+hold misses as ``flat_shift_hold``, both with their figures. Both need the sclk legs padded across
+the levels, which is the layout's to do.
+
 Not checked here
 ----------------
 

@@ -28,7 +28,8 @@ flat_env = CORNER=$$corner DESIGN=shaula_eom BUILD=$(1) FLOW_DIR=flow \
 
 # Time every corner in a session of its own, because a session with several corners loaded mixes
 # their latencies on generated clocks.
-# A slack miss of a mode passes as open only while signoff/pending lists it under flat_MODE_KIND.
+# A slack miss of a mode, or the shift-mode port spread, passes as open only while signoff/pending
+# lists it under flat_MODE_setup, flat_MODE_hold or flat_shift_ports.
 # $(call flat_run,RUN_DIR,MODE,CORNERS,CHANNEL_SPEFS,PENDING)
 define flat_run
 	@mkdir -p $(1)

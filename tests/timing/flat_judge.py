@@ -9,6 +9,7 @@ NUMBERS = {
     "annotation": ["unannotated", "loaded"],
     "registers": ["total", "clocked", "unclocked"],
     "latency": ["registers", "late_min", "late_max", "late_skew", "early_min", "early_max", "early_skew"],
+    "ports": ["registers", "late_min", "late_max", "late_skew", "early_min", "early_max", "early_skew"],
     "sram": ["pins", "arrival_min", "arrival_max", "register_mean", "offset_min", "offset_max",
              "flat_mean", "flat_offset_min", "flat_offset_max"],
     "slack": ["paths"],
@@ -20,6 +21,7 @@ NAMES = {
     "miss": ["kind", "start", "end"],
     "input": ["kind", "path"],
     "latency": ["clock", "group", "earliest", "latest"],
+    "ports": ["clock", "group", "earliest", "latest"],
     "sram": ["clock", "group"],
     "slack": ["kind", "scope"],
 }
@@ -29,6 +31,9 @@ CHANNELS = [f"u_channel{index}" for index in range(4)]
 CLOCKS = ["cclk", "pclk"] + [f"rxclk{index}" for index in range(4)]
 MODE_CLOCKS = {"func": CLOCKS, "shift": ["sclk"]}
 LISTED_MISSES = 20
+
+# Spread of sclk at the registers on port paths in shift mode, 2% of the sclk period
+PORT_SPREAD = 0.8
 
 # Targets at the slow corner, from the specification's timing budget
 TARGETS = [("cclk insertion", "cclk", "all", "late_max", 5.1),
@@ -110,6 +115,9 @@ def check_complete(corner, mode, records, problems):
         if record is not None and "failing" in record and listed != record["failing"]:
             problems.append(f"{corner}: {listed} {kind} misses listed for {record['failing']:.0f} failing")
     if mode != "func":
+        for group in ("all", "top", "channels"):
+            if find(records, "ports", clock="sclk", group=group) is None:
+                problems.append(f"{corner}: missing figure: sclk at the port registers of {group}")
         return
     wanted = [("latency", "cclk", group) for group in ["all", "top", "channels"] + CHANNELS]
     wanted += [("latency", "pclk", "all")]
@@ -154,7 +162,7 @@ def main():
     parser.add_argument("--reported", action="append", default=[], help="CORNER=REPORT shown beside")
     parser.add_argument("--mode", choices=sorted(MODE_CLOCKS), default="func")
     parser.add_argument("--label", default="")
-    parser.add_argument("--pending", help="open items; a row flat_MODE_KIND lists that mode's setup or hold misses")
+    parser.add_argument("--pending", help="open items; a row flat_MODE_setup, flat_MODE_hold or flat_shift_ports lists that miss")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     clocks = MODE_CLOCKS[args.mode]
@@ -206,10 +214,31 @@ def main():
                                                             for field in ("offset_min", "offset_max")))
                 out.append(f"  {clock:7} {group:10} " + "   ".join(cells))
         out.append("")
+    else:
+        # sclk at the registers on port paths, over both levels
+        key = f"flat_{args.mode}_ports"
+        spread = figure(judged, "ports", "late_skew", clock="sclk", group="all")
+        verdict = "PASS" if spread is not None and spread <= PORT_SPREAD else "FAIL"
+        if verdict == "FAIL" and spread is not None and key in pending:
+            verdict = "LISTED"
+        if key in pending and verdict == "PASS":
+            problems.append(f"{args.pending} lists {key}, but the spread is met")
+        failed += verdict == "FAIL"
+        listed_ports = verdict == "LISTED"
+        out.append(f"sclk at the registers on port paths, late latency (ns), judged at the {judged_corner} corner")
+        out.append(f"{verdict:8} {'spread, both levels':20} {PORT_SPREAD:7.3f} "
+                   + " ".join(f"{text(figure(records, 'ports', 'late_skew', clock='sclk', group='all')):>8}"
+                              for _, records in corners))
+        for group in ("top", "channels"):
+            cells = [f"{corner} " + "/".join(text(figure(records, "ports", field, clock="sclk", group=group))
+                                             for field in ("late_min", "late_max"))
+                     for corner, records in corners]
+            out.append(f"  {group:10} " + "   ".join(cells))
+        out.append("")
 
     # Setup and hold over all paths, judged at every corner
     out.append("Worst slack with the top's constraints and each channel's crossing exceptions (ns)")
-    listed = 0
+    listed = 1 if args.mode != "func" and listed_ports else 0
     for kind in ("setup", "hold"):
         key = f"flat_{args.mode}_{kind}"
         missed = False
@@ -249,7 +278,7 @@ def main():
     if failed or problems:
         out.append(f"FLAT TIMING FAIL: {failed} targets missed, {len(problems)} problems")
     elif listed:
-        out.append(f"FLAT TIMING OPEN: {listed} slack checks missed, each listed in {args.pending}")
+        out.append(f"FLAT TIMING OPEN: {listed} checks missed, each listed in {args.pending}")
     else:
         out.append("FLAT TIMING PASS")
 

@@ -136,6 +136,32 @@ foreach key [group_keys sram] {
     log_step [format "%s SRAMs in %s lead their registers by %.3f to %.3f ns" $clock $partition [expr {$mean - $last}] [expr {$mean - $first}]]
 }
 
+# Report the sclk arrival at the registers on port paths in shift mode, over both levels
+# Only the flat design holds every tree that sclk drives, and the trees must land within 0.8 ns.
+if {$mode eq "shift"} {
+    set port_registers {}
+    foreach port [get_ports {scan_out[*] res_valid res_data[*] prdata[*] pready pslverr rx*_threshold[*]}] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] { lappend port_registers [get_cells -of_objects $pin] }
+    }
+    foreach port [get_ports {scan_in[*] res_ready psel penable pwrite paddr[*] pwdata[*] rx*_samples[*] rx*_dwell}] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend port_registers [get_cells -of_objects $pin] }
+    }
+    set entries {}
+    foreach cell [lsort -unique $port_registers] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {![get_property $pin is_register_clock] || ![llength [get_property $pin clocks]]} continue
+            lappend entries [list [get_full_name $pin] [edge_arrival $pin max] [edge_arrival $pin min]]
+        }
+    }
+    set top_entries [lsearch -all -inline -not -glob -index 0 $entries u_channel*]
+    set channel_entries [lsearch -all -inline -glob -index 0 $entries u_channel*]
+    puts $report [string map {latency ports} [latency_line sclk all $entries]]
+    puts $report [string map {latency ports} [latency_line sclk top $top_entries]]
+    puts $report [string map {latency ports} [latency_line sclk channels $channel_entries]]
+    log_step [format "sclk reaches %d registers on port paths from %.3f to %.3f ns" [llength $entries] \
+        [lindex [lsort -real -index 1 $entries] 0 1] [lindex [lsort -real -index 1 $entries] end 1]]
+}
+
 # Report the worst setup and hold slack, over all paths and within each clock
 set paths_file [file rootname $report_path]_paths.txt
 set paths [open $paths_file w]
