@@ -394,9 +394,9 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
    * - ch-int-6
      - eom_channel
      - GDS and views
-     - +0.133
+     - +0.133 (sign-off +0.261)
      - 0.000
-     - +0.090 (fast)
+     - +0.090 (fast; sign-off +0.109)
      - 4
      - 0
      - 519,755
@@ -404,16 +404,36 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
    * - top-int-4
      - shaula_eom
      - GDS
-     - +0.151
+     - +0.151 (sign-off +0.266)
      - 0.000
-     - +0.092 (fast)
+     - +0.092 (fast; sign-off +0.097)
      - 2,681
      - 0
      - 511,744
      - top_route.rst
+   * - ch-int-7
+     - eom_channel
+     - GDS and views
+     - +0.132 (sign-off +0.260)
+     - 0.000
+     - +0.088 (fast; sign-off +0.109)
+     - 4
+     - 0
+     - 520,154
+     - pre_route_repair.rst
+   * - top-int-5
+     - shaula_eom
+     - GDS
+     - +0.166 (sign-off +0.129)
+     - 0.000
+     - +0.065 (fast; sign-off +0.123)
+     - 7,000
+     - 0
+     - 513,936
+     - top_route.rst
 
 Runs ch-split-1 to top-pad-1 took the frozen netlist of runs ch-eco-3 and top-eco-3 through the
-flow with repair split by corner, in scratch build folders. Runs ch-int-2 to top-int-4 are the
+flow with repair split by corner, in scratch build folders. Runs ch-int-2 to top-int-5 are the
 builds of the RTL with the scan capture gates and ``cb_ref_flags``, each channel run followed by a
 top run on its views.
 

@@ -209,10 +209,21 @@ worse. Through the whole flow on the frozen netlist, the route stage's global ro
 to 2,409 tracks.
 
 On the new netlist (scan capture gates and ``cb_ref_flags``) the route stage's global route left
-1,316 (top-int-1), 2,021 (top-int-2), 3,119 (top-int-3) and 2,681 tracks (top-int-4), with the
-channels' views changing between the runs. In top-int-3 the overflow had moved to a band at x = 2600 to 3000 um
-over the whole strip, 94% of it horizontal: the middle of the die, which every net between the
-west half (the divider ``u_div`` and the buses of channels 0 and 1) and the east half (the
-sequencer, the rest of the fitter, the result stage and the SRAMs) must cross, in a strip that
-holds about 660 horizontal tracks after the reserve. The overflow is open, with that cause. Every
-gcell edge kept free tracks in all runs, and detailed routing ended with no violation.
+1,316 (top-int-1), 2,021 (top-int-2), 3,119 (top-int-3), 2,681 (top-int-4) and 7,000 tracks
+(top-int-5), with the channels' views, and so the top's netlist, changing between the runs. The
+overflow lies in a band over the whole strip, 94% to 97% of it horizontal, which moves with the
+sequencer: at x = 2600 to 3000 um in top-int-3, with the median of ``u_seq``'s registers at
+x = 3637 um, and at x = 2800 to 3500 um in top-int-5, with that median at 4112 um and ``u_apb``'s at
+3873 um. Every bus of a channel west of the sequencer crosses the band, as do the nets between the
+divider ``u_div`` in the west and the fitter, the result stage and the SRAMs in the east, in a strip
+that holds about 660 horizontal tracks after the reserve. With the sequencer at the middle of the
+die only two buses would cross any cut.
+
+Holding the sequencer there did not work. A fence of its registers within 250 um of the middle
+(top-seq-mid above) pushed the fitter out of the middle, and fences within 700 um, with and without
+``u_apb``, left 54,873 and 63,904 tracks of trial route overflow. A suggested region, which the
+placer follows as a guide, for ``u_seq`` alone or with ``u_apb`` within 500 or 1,000 um of the
+middle, gave placed slack from -5.09 to +0.36 ns and 40,415 to 58,699 tracks, with gcells up to
+477% full where the two blocks crowded under the channels' bus pins. The overflow is therefore open, with that cause and
+the figure of the last run. Every gcell edge kept free tracks in all runs, and detailed routing
+ended with no violation.
