@@ -241,10 +241,11 @@ Second reading
        latencies may differ by 0.8 ns, so a short crossing path of about
        0.4 ns can be captured a cycle early, and no timing check sees it.
      - serious
-     - Open. The fix needs a clock gate in each root's sclk leg under static
-       test controls, so that one domain captures at a time, and those test
-       ports are not in the specification.
-     - None.
+     - Fixed by CH-17: a clock gate in each test multiplexer's sclk leg
+       under ``scan_cap_en``, so that every domain shifts and one captures.
+     - Gate-level capture per enable (run capture-0, ``make
+       scan-capture``), capture timing per enable (run cap-3) and scan
+       enable timing (run se-4) pass.
 
 Changes since the plan
 ----------------------
@@ -307,10 +308,10 @@ break. The fourth column gives the case that was worked through.
      - A gate time-out in the reference dwell is not flagged in the DDJ
        packet.
      - The packet format is kept as it is for now.
-     - A front end that holds its gate low in the reference dwell gives a DDJ
-       reduced from a short dwell, which cannot be told apart in the stream.
-       This is open.
-     - None.
+     - A front end that holds its gate low in the reference dwell gave a DDJ
+       reduced from a short dwell, which could not be told apart in the
+       stream. Closed by CH-18.
+     - See CH-18.
    * - CH-6
      - The channel is built with K = 1 error class instead of 4.
      - Synthesis at K = 1, 2, 4 and 5 gave 26,423, 30,389, 38,540 and 42,888
@@ -428,3 +429,32 @@ break. The fourth column gives the case that was worked through.
      - The outline stays as frozen, and the corridors shrink from 99.84 to
        97.92 um, within the floorplan check's 95 to 105 um.
      - Channel DRC passes (run ch-eco-3).
+   * - CH-17
+     - Scan capture runs one domain at a time. The top has
+       ``scan_cap_en[5:0]`` (cclk, pclk, rxclk0 to rxclk3) and each channel
+       ``scan_cap_en``. A clock gate in each test multiplexer's sclk leg is
+       enabled by ``scan_en`` or its bit, and ``scan_en`` and the enables
+       change 30 ns into the 40 ns test cycle.
+     - DR2-6: one capture pulse in every tree let a short path between
+       trees capture early. The change point of ``scan_en`` had not been
+       stated, and the falling-edge chain heads see sclk's fall late.
+     - Functional and shift modes hold the enables by case analysis (run
+       sdc-cap-4). With the enables free, every scan enable pin of both edge
+       types and every clock gate enable meets setup and hold at both
+       corners (run se-4). With the clock at one gate's output and no
+       crossing exceptions, each domain meets hold and setup (run cap-3).
+     - Gate-level capture per enable at both levels with a tied gate that
+       fails (run capture-0); bench run ``thresholds`` checks each
+       channel's enable in test mode.
+   * - CH-18
+     - The channel latches the reference dwell's flags when that dwell
+       ends and drives them on ``cb_ref_flags[1:0]``. DDJ word 0 carries
+       them in bit 15 (complete) and bit 13 (gate time-out).
+     - CH-5: a DDJ packet reduced from a reference dwell that timed out
+       looked valid.
+     - The flags cross to cclk under the record flags' rule, held from the
+       full toggle and bounded by the same 6.4 ns maximum delay. The
+       timeout case's channel 3 times out in its reference dwell, so its
+       DDJ word 0 is 0x2e7c2016.
+     - Bench run ``timeout`` compares word 0 with the model and checks the
+       two bits against its own stimulus; a wrong expected word fails it.
