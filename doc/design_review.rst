@@ -415,7 +415,8 @@ break. The fourth column gives the case that was worked through.
        levels (runs ch-eco-3 and top-eco-3).
    * - CH-15
      - The threshold output flops are clocked about 0.1 ns after the other
-       rxclk registers instead of 0.35 ns ahead.
+       rxclk registers instead of 0.35 ns ahead. Since run ch-int-7 they are
+       clocked 0.03 ns ahead.
      - With the lead their outputs missed shift-mode hold by 0.06 ns, and the
        buffers that mend it cost four times their delay in functional setup.
      - Functional setup at the outputs +0.162 ns and shift hold +0.128 ns in

@@ -818,15 +818,18 @@ has about 1.8 ns of its own. Padding its root towards 2.2 ns slowed the delay
 cells under the root's load and failed setup at the fast corner (run
 ch-rxclk-pad), so the tree is left at its own delay.
 
-The eight threshold flops are clocked from a branch of their own, about 0.1 ns
-after the other rxclk registers. Their outputs must meet two budgets. In func
+The eight threshold flops are clocked from a branch of their own, about 0.03 ns
+ahead of the other rxclk registers. Their outputs must meet two budgets. In func
 mode they must leave within 3.3 ns of the rxclk edge at the pin, and in shift
 mode they must not change before the mean sclk arrival at the rxclk tree's
 registers. A buffer that mends shift hold costs about four times its fast-corner
 delay in functional setup at the slow corner, so the branch sets the balance
 instead: a lead of 0.3 ns left the outputs 0.06 ns short of shift hold, while
-0.1 ns behind the registers leaves +0.080 ns of shift hold and +0.131 ns of
-functional setup (run ch-eco-3). The channel's constraints ask 0.2 ns more of
+0.1 ns behind the registers left +0.080 ns of shift hold and +0.131 ns of
+functional setup (run ch-eco-3). Once the shift-mode hold repair of the top
+was timed at the fast corner alone, the lead could return: at 0.03 ns ahead
+the outputs set the channel's worst setup at +0.260 ns and meet shift hold
+(run ch-int-7). The channel's constraints ask 0.2 ns more of
 these outputs than the top's buffers need (3.3 ns of output delay), because
 the top's derate scales the channel's arc again. At the top, each channel's
 sclk leg is padded until its threshold outputs meet the top's shift budget.
