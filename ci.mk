@@ -3,10 +3,10 @@
 SIGNOFF_LEVELS := eom_channel shaula_eom
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Flags of the full sign-off runs; a release adds --release
+# Flags of the full sign-off runs
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing signoff bench model
+.PHONY: release ci ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing signoff bench model
 
 # Reference model self-test
 model ci-model:
@@ -82,4 +82,12 @@ signoff:
 	$(MAKE) crossing-report || status=1; \
 	$(MAKE) scan-enable-timing || status=1; \
 	$(MAKE) capture-timing || status=1; \
+	exit $$status
+
+# Release bars at both levels, on the build and the figures that make signoff left
+release:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --release --out build/signoff/release_$$level || status=1; \
+	done; \
 	exit $$status
