@@ -143,8 +143,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 	$(eval $(call handoff_mode_corner,$(level),$(mode),$(corner))))))
 
 # Time both levels in each mode at the sign-off corners under the standalone constraints. Their slack
-# may differ from that of the project's own by half the spread between early and late clock arrival,
-# which the project's reference register carries, and 10 ps more.
+# may be lower than under the project's own by the spread between early and late clock arrival, and
+# higher by 10 ps at most.
 SLACK_CORNERS := slow fast
 SLACK_PAIRS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),\
 	$(level)/$(mode)/$(corner))))

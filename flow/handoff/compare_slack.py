@@ -29,14 +29,14 @@ def read(path):
 
 
 def spread(path):
-    # Half the spread between early and late arrival, which the project's reference register carries
-    # and a number at the mean does not
+    # The spread between early and late arrival, the most by which a number at the mean can be
+    # stricter than the project's reference register with its shared clock path
     widest = 0.0
     with open(path) as source:
         for line in source:
             fields = line.split("\t")
             if fields[0] == "arrival":
-                widest = max(widest, (float(fields[3]) - float(fields[2])) / 2)
+                widest = max(widest, float(fields[3]) - float(fields[2]))
     return widest
 
 
@@ -62,8 +62,9 @@ for label, project_path, standalone_path, arrivals_path in args.pair:
             verdict = "PASS" if ours is None and theirs is None else "FAIL"
             text = f"{'none' if theirs is None else f'{theirs:+.4f}'} / {'none' if ours is None else f'{ours:+.4f}'}"
         else:
-            verdict = "PASS" if abs(ours - theirs) <= allowed else "FAIL"
-            text = f"{theirs:+.4f} / {ours:+.4f} ns, difference {ours - theirs:+.4f}, allowed {allowed:.3f}"
+            # The standalone constraints may be stricter by the reference's spread, and looser by the tolerance alone
+            verdict = "PASS" if -allowed <= ours - theirs <= args.tolerance else "FAIL"
+            text = f"{theirs:+.4f} / {ours:+.4f} ns, difference {ours - theirs:+.4f}, allowed -{allowed:.3f} to +{args.tolerance:.3f}"
         misses += verdict == "FAIL"
         lines.append(f"{verdict}  {label:28s} {name:13s} {text}")
 status = "PASS" if not misses and not problems else "FAIL"

@@ -53,30 +53,26 @@ def arrival_block():
     lines = ["# Time the built clock trees",
              "set_propagated_clock [all_clocks]",
              "",
-             f"# Mean early, late and middle clock arrival at the registers of each clock, in ns, measured on the",
+             f"# Mean early and late clock arrival at the registers of each clock, in ns, measured on the",
              f"# routed level of run {args.run}. Set corner to slow, typ or fast before reading this file. It is",
              "# slow when unset.",
              "if {![info exists corner]} { set corner slow }"]
-    for kind in ("early", "late", "mean"):
+    for index, kind in enumerate(("early", "late")):
         lines.append(f"array set {kind} [dict get {{")
         for corner, table in arrivals.items():
-            values = []
-            for clock in clocks:
-                early, late = table[clock]
-                value = {"early": early, "late": late, "mean": (early + late) / 2}[kind]
-                values.append(f"{clock} {value:.4f}")
-            lines.append(f"    {corner} {{" + " ".join(values) + "}")
+            lines.append(f"    {corner} {{" + " ".join(f"{clock} {table[clock][index]:.4f}" for clock in clocks) + "}")
         lines.append("} $corner]")
     return lines
 
 
 def shifted(kind, bound, clock, value):
-    # Inputs take the late arrival for setup and the early one for hold, as a reference register would.
-    # Outputs take the middle, because the launching register shares most of its tree with that register.
+    # Take the arrival that makes each check harder, as a reference register at the mean would give
+    # without the credit of the clock path that it shares with the launching register
     if kind == "input":
         side = "late" if bound == "max" else "early"
         return f"[expr {{${side}({clock}) + {value}}}]"
-    return f"[expr {{{value} - $mean({clock})}}]"
+    side = "early" if bound == "max" else "late"
+    return f"[expr {{{value} - ${side}({clock})}}]"
 
 
 def scan_block():
@@ -148,7 +144,8 @@ header = [f"{title}, standalone", f"# Written by flow/handoff/standalone_sdc.py 
 if outside:
     header += [f"# The clock arrivals of run {args.run} stand as numbers. Input delays add the arrival and output",
                "# delays subtract it, so each budget counts from the mean clock arrival at the registers, as in",
-               "# the project's own constraints, which take it from the register nearest the mean."]
+               "# the project's own constraints, which take it from the register nearest the mean. Each check",
+               "# takes the early or late mean that makes it harder, so these constraints are never looser."]
 text = "\n".join(header + body[1:]) + "\n"
 for word in ("source ", "at_mean_arrival", "mean_clock_arrival"):
     if re.search(rf"^\s*{word}|\[{word}", text, re.M):
