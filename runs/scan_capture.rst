@@ -63,15 +63,15 @@ that were loaded into it. A run fails on any of these:
 Runs
 ----
 
-Run capture-0 took the committed RTL at ``cfe292f``, which has the capture gates, through the
-full flow of both levels in a separate checkout (``make LEVEL=channel final views``, then ``make
-LEVEL=top final``), and ran both targets on its final databases with seeds 1, 2 and 3. Each run
-took less than 30 s at either level.
+Run capture-1 is both targets at commit ``2e89742`` on the final databases of layout runs ch-int-7
+and top-int-5, the builds of the RTL with the capture gates, with seeds 1, 2 and 3. Each run took
+less than 30 s at either level. Every run of ``scan-capture`` passed, and every shift outside the captures passed the
+pattern at all 50 chains of the top and all 10 of the channel.
 
 The chains map as expected. At the top, ``scan_cap_en[0]`` covers the top's nine cclk chains and
 the two cclk chains of every channel, 17 chains in all.
 
-.. list-table:: Run capture-0, top, seed 1
+.. list-table:: Run capture-1, top, seed 1
    :header-rows: 1
 
    * - Enable
@@ -85,49 +85,49 @@ the two cclk chains of every channel, 17 chains in all.
    * - ``scan_cap_en[0]``
      - cclk
      - 17
-     - 6042
-     - 2292
-     - 14023
+     - 6052
+     - 2089
+     - 14031
      - 0
      - 0
    * - ``scan_cap_en[1]``
      - pclk
      - 1
      - 99
-     - 6
-     - 19966
+     - 10
+     - 19984
      - 0
      - 0
    * - ``scan_cap_en[2]``
      - rxclk0
      - 8
-     - 3481
-     - 968
-     - 16584
+     - 3483
+     - 1259
+     - 16600
      - 0
      - 0
    * - ``scan_cap_en[3]``
      - rxclk1
      - 8
-     - 3481
-     - 1345
-     - 16584
+     - 3483
+     - 1299
+     - 16600
      - 0
      - 0
    * - ``scan_cap_en[4]``
      - rxclk2
      - 8
-     - 3481
-     - 1296
-     - 16584
+     - 3483
+     - 1340
+     - 16600
      - 0
      - 0
    * - ``scan_cap_en[5]``
      - rxclk3
      - 8
-     - 3481
-     - 1105
-     - 16584
+     - 3483
+     - 1149
+     - 16600
      - 0
      - 0
    * - none
@@ -135,11 +135,11 @@ the two cclk chains of every channel, 17 chains in all.
      - 0
      - 0
      -
-     - 20065
+     - 20083
      - 0
      - 0
 
-.. list-table:: Run capture-0, channel, seed 1
+.. list-table:: Run capture-1, channel, seed 1
    :header-rows: 1
 
    * - Enable
@@ -153,17 +153,17 @@ the two cclk chains of every channel, 17 chains in all.
    * - ``scan_cap_en``
      - rxclk
      - 8
-     - 3481
-     - 1093
-     - 463
+     - 3483
+     - 1084
+     - 465
      - 0
      - 0
    * - testbench gate on ``cclk``
      - cclk
      - 2
-     - 463
-     - 139
-     - 3481
+     - 465
+     - 154
+     - 3483
      - 0
      - 0
    * - none
@@ -171,14 +171,20 @@ the two cclk chains of every channel, 17 chains in all.
      - 0
      - 0
      -
-     - 3944
+     - 3948
      - 0
      - 0
 
-Seeds 2 and 3 passed as well. The changed bits of the enabled domain were 2122, 12, 1317, 1429,
-1126 and 1307 for bits 0 to 5 at seed 2, and 2173, 6, 1064, 1122, 1077 and 1143 at seed 3. At the
-channel they were 1399 and 153 at seed 2, and 1333 and 146 at seed 3. Every shift outside the
-captures passed at all 50 and all 10 chains.
+With seeds 2 and 3 the other domains again came back unchanged. The changed bits of the enabled
+domain were 2227, 12, 1240, 1278, 1092 and 1136 for bits 0 to 5 at seed 2, and 2204, 5, 1168,
+1112, 1419 and 1103 at seed 3. At the channel they were 1069 and 151 at seed 2, and 1223 and 143
+at seed 3.
+
+Run capture-0 came first. It took the committed RTL at ``cfe292f`` through the full flow of both
+levels in a separate checkout (``make LEVEL=channel final views``, then ``make LEVEL=top final``)
+and ran both targets on those final databases with seeds 1, 2 and 3. Its netlists held a few flops fewer
+(3944 scan flops at the channel and 20065 at the top, against 3948 and 20083), and it passed in
+the same way.
 
 Bad netlist
 -----------
@@ -188,28 +194,33 @@ netlist, ``u_pclk_scan_gate`` at the top and ``u_rxclk_scan_gate`` at the channe
 testbench on it with the map of the good netlist. The target passes only when the run fails and
 every error is a difference from the load in a chain of the tied gate's domain.
 
-.. list-table:: Run capture-0, tied gates, seed 1
+.. list-table:: Tied gates
    :header-rows: 1
 
-   * - Level
+   * - Run
+     - Level
      - Tied gate
      - Errors
      - Where
-   * - ``shaula_eom``
+   * - capture-1, seed 1
+     - ``shaula_eom``
      - ``u_pclk_scan_gate``
      - 6
-     - chain 40 in every pattern but the pclk one, with 6, 7, 7, 28, 6 and 13 bits changed
-   * - ``eom_channel``
+     - chain 40 in every pattern but the pclk one, with 10, 6, 6, 10, 6 and 5 bits changed
+   * - capture-1, seed 1
+     - ``eom_channel``
      - ``u_rxclk_scan_gate``
      - 16
      - all 8 rxclk chains in the cclk pattern and in the pattern with no enable
-   * - ``shaula_eom``
+   * - capture-0, seed 1
+     - ``shaula_eom``
      - ``u_cclk_scan_gate`` (by ``SCAN_CAP_TIED_shaula_eom``, once)
      - 102
      - all 17 cclk chains in the six other patterns
 
-Seeds 2 and 3 gave the same errors with other bit counts. The map itself also refuses the tied
-netlist, since the tied gate no longer takes its enable from ``scan_cap_en``::
+Seeds 2 and 3 gave the same errors with other bit counts (5 to 41 bits of chain 40 at the top). The
+map itself also refuses the tied netlist, since the tied gate no longer takes its enable from
+``scan_cap_en``::
 
     capture map: chain 0 is clocked from sclk with no capture gate
 
@@ -237,7 +248,7 @@ What is not checked
   the scan-enable and capture timing runs.
 - The captured values of the enabled domain are not compared with an expected response. The run
   asks only that some bit changed and that none is unknown. The pclk domain changes few bits when
-  it captures (6 to 12 of 99), so a stray pclk capture shows in few bits.
+  it captures (5 to 12 of 99 in run capture-1), so a stray pclk capture shows in few bits.
 - Several enables at once. The interface leaves that outcome undefined.
 - State outside the chains, such as SRAM contents and the latches of the clock gates.
 - The real top cclk gate at the channel level. The channel runs against the testbench's model of
