@@ -40,6 +40,9 @@ for name in ("power", "ir"):
     check = report.get("checks", {}).get(name)
     if not check or not isinstance(check.get("items"), list) or not check["items"]:
         fail(f"{args.report} has no items of the {name} check")
+    if check.get("status") != "pass":
+        reasons = "; ".join(f"{item['name']}: {item['text']}" for item in check["items"] if item.get("status") != "pass")
+        fail(f"the {name} check of {args.report} did not pass ({check.get('status')}): {reasons}")
     lines.append(f"{name}: {check['status']}")
     for item in check["items"]:
         lines.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
