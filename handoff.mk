@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-.PHONY: handoff handoff-bad handoff-antennas integration-pins
+.PHONY: handoff handoff-unlist handoff-bad handoff-antennas integration-pins
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -90,6 +90,7 @@ $(HANDOFF)/$(1)/$(1)_scan.txt: $(HANDOFF_WORK)/$(1)/chains.tsv flow/handoff/scan
 # Power and IR drop of the sign-off run, which must have judged this layout
 $(HANDOFF)/reports/$(1)_power_ir.txt: $(call final,$(1)).def flow/handoff/signoff_summary.py FORCE
 	@mkdir -p $$(@D)
+	@rm -f $$@
 	python3 flow/handoff/signoff_summary.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
 	  --def build/$(1)/final.def --out $$@
 endef
@@ -164,11 +165,13 @@ newer_than_layouts = test -f $(1) $(foreach level,$(HANDOFF_LEVELS),&& test $(1)
 
 $(HANDOFF)/reports/hold_report.txt: $(foreach level,$(HANDOFF_LEVELS),$(call final,$(level)).odb) FORCE
 	@mkdir -p $(@D)
+	@rm -f $@
 	@$(call newer_than_layouts,$(HOLD_REPORT)) || $(MAKE) hold-report
 	cp $(HOLD_REPORT) $@
 
 $(HANDOFF)/reports/crossings.txt: $(foreach level,$(HANDOFF_LEVELS),$(call final,$(level)).odb) FORCE
 	@mkdir -p $(@D)
+	@rm -f $@
 	@$(call newer_than_layouts,$(CROSSING_SUMMARY)) || $(MAKE) crossing-report
 	cp $(CROSSING_SUMMARY) $@
 
@@ -182,8 +185,12 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
 HANDOFF_CHECK = python3 flow/handoff/check_views.py --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	--supply $(foreach level,$(HANDOFF_LEVELS),$(level)=$(SUPPLY_LAYER_$(level)))
 
-handoff: $(HANDOFF_VIEWS)
+# Drop the last manifest first, so that a hand-off that stops leaves none behind
+handoff: handoff-unlist $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) --dir $(HANDOFF) --manifest $(HANDOFF)/MANIFEST.txt
+
+handoff-unlist:
+	@rm -f $(HANDOFF)/MANIFEST.txt
 
 # Show the hand-off failing on a copy without the channel's fast timing view, and the comparison of
 # constraints failing on standalone constraints whose clock arrivals are all zero
