@@ -86,6 +86,39 @@ top's 520,747 um2 of standard cells, as sign-off counts it) and would take a new
 and a new sign-off run. If the top is routed again for another reason, the diodes on channel
 inputs can be placed only where this check asks for them.
 
+Run ant-lef-2 on the final layouts
+----------------------------------
+
+Run ant-lef-2 is the same check on the layouts of runs ch-int-7 and top-int-5, which carry the scan
+capture gates and ``cb_ref_flags``. The channel's abstract again agrees with the layout tool's on
+gate and diffusion area (45.90 and 67.90 um2 over its 300 signal pins). The top has 1,193 diodes at
+the channels' edges, 804 of them on channel inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diodes at the channels' edges
+     - Kept
+     - Nets over a ratio, hand-off abstract
+     - Nets over a ratio, layout tool's abstract
+   * - all kept (as routed)
+     - 1,193
+     - 0
+     - 0
+   * - those on channel inputs removed
+     - 389
+     - 0
+     - 0
+   * - all removed
+     - 0
+     - 57
+     - 57
+
+All 57 nets break the ratio at top-level gates that a channel output drives, up to 1,039 on
+``_00068_`` at ``rebuffer3873/A``. On this route the diodes on channel inputs protect nothing, so
+the next route of the top can leave them out and save about 4,380 um2 (0.85% of its 513,936 um2 of
+standard cells), with this check run again on that route. The release keeps the layout as routed.
+
 Not checked
 -----------
 
