@@ -9,8 +9,8 @@ and power it. What the ports and registers do is specified in *Shaula-EOM interf
 in *Shaula-EOM specification*.
 
 The figures below come from the runs named beside them (records in ``runs/``). Layout figures are
-from the channel's run ch-eco-3 and the top's run top-eco-3, flat clock figures from run flat-2, and
-the port arrivals from ``make handoff`` on the databases of ch-eco-3 and top-eco-3.
+from the channel's run ch-int-7 and the top's run top-int-5, flat clock figures from run flat-5, and
+the port arrivals and scan chains from ``make handoff`` on the databases of ch-int-7 and top-int-5.
 
 
 Views
@@ -52,9 +52,13 @@ sha256 of each file.
        of the standalone constraints with the project's own
 
 The standalone constraints read a Tcl variable ``corner`` (``slow``, ``typ`` or ``fast``, slow when
-unset) to pick the clock arrivals of that corner. Under them both levels time within half the
-spread between early and late clock arrival of the project's own constraints, at most 0.15 ns, and
-the rxclk and front-end paths agree to a few picoseconds (``reports/standalone_sdc.txt``).
+unset) to pick the clock arrivals of that corner. Each port check takes the early or late mean
+arrival that makes it harder, so they are never looser than the project's own constraints, which
+count from the register nearest the mean. On the final layouts the input paths agree with those
+within 0.04 ns, and the output paths read up to 0.20 ns tighter. The top's shift-mode output hold at
+the fast corner reads -0.016 ns under them against +0.065 ns under the project's own
+(``reports/standalone_sdc.txt``). This is the miss that flat timing finds at those outputs (see
+`Known limitations`_).
 
 
 Outline and placement
@@ -112,102 +116,102 @@ top's two SRAMs. The table is written from the hand-off abstract by ``flow/hando
      - input
      - north
      - Metal4
-     - 316.70 to 683.62
-   * - ``rxclk0``
-     - input
-     - north
-     - Metal4
-     - 394.94 to 395.14
-   * - ``rx0_rst_n``
-     - input
-     - north
-     - Metal4
-     - 401.18 to 401.38
+     - 353.18 to 644.26
    * - ``rx0_dwell``
      - input
      - north
      - Metal4
-     - 423.26 to 423.46
+     - 469.34 to 469.54
+   * - ``rx0_rst_n``
+     - input
+     - north
+     - Metal4
+     - 471.26 to 471.46
+   * - ``rxclk0``
+     - input
+     - north
+     - Metal4
+     - 474.62 to 474.82
    * - ``rx0_threshold[7:0]``
      - output
      - north
      - Metal4
-     - 846.62 to 948.58
+     - 881.18 to 921.70
    * - ``rx1_samples[127:0]``
      - input
      - north
      - Metal4
-     - 1665.98 to 2032.90
-   * - ``rxclk1``
-     - input
-     - north
-     - Metal4
-     - 1744.70 to 1744.90
-   * - ``rx1_rst_n``
-     - input
-     - north
-     - Metal4
-     - 1750.46 to 1750.66
+     - 1702.46 to 1993.54
    * - ``rx1_dwell``
      - input
      - north
      - Metal4
-     - 1772.54 to 1772.74
+     - 1818.62 to 1818.82
+   * - ``rx1_rst_n``
+     - input
+     - north
+     - Metal4
+     - 1820.54 to 1820.74
+   * - ``rxclk1``
+     - input
+     - north
+     - Metal4
+     - 1824.38 to 1824.58
    * - ``rx1_threshold[7:0]``
      - output
      - north
      - Metal4
-     - 2195.90 to 2297.86
+     - 2230.46 to 2270.98
    * - ``rx2_samples[127:0]``
      - input
      - north
      - Metal4
-     - 3015.26 to 3382.18
-   * - ``rxclk2``
-     - input
-     - north
-     - Metal4
-     - 3093.50 to 3093.70
-   * - ``rx2_rst_n``
-     - input
-     - north
-     - Metal4
-     - 3099.74 to 3099.94
+     - 3051.74 to 3342.82
    * - ``rx2_dwell``
      - input
      - north
      - Metal4
-     - 3121.82 to 3122.02
+     - 3167.90 to 3168.10
+   * - ``rx2_rst_n``
+     - input
+     - north
+     - Metal4
+     - 3169.82 to 3170.02
+   * - ``rxclk2``
+     - input
+     - north
+     - Metal4
+     - 3173.18 to 3173.38
    * - ``rx2_threshold[7:0]``
      - output
      - north
      - Metal4
-     - 3545.18 to 3647.14
+     - 3579.74 to 3620.26
    * - ``rx3_samples[127:0]``
      - input
      - north
      - Metal4
-     - 4364.54 to 4731.46
-   * - ``rxclk3``
-     - input
-     - north
-     - Metal4
-     - 4443.26 to 4443.46
-   * - ``rx3_rst_n``
-     - input
-     - north
-     - Metal4
-     - 4449.02 to 4449.22
+     - 4401.02 to 4692.10
    * - ``rx3_dwell``
      - input
      - north
      - Metal4
-     - 4471.10 to 4471.30
+     - 4517.18 to 4517.38
+   * - ``rx3_rst_n``
+     - input
+     - north
+     - Metal4
+     - 4519.10 to 4519.30
+   * - ``rxclk3``
+     - input
+     - north
+     - Metal4
+     - 4522.94 to 4523.14
    * - ``rx3_threshold[7:0]``
      - output
      - north
      - Metal4
-     - 4894.46 to 4996.42
+     - 4929.02 to 4969.54
    * - ``scan_in[49:0]``
      - input
      - south
@@ -217,17 +221,22 @@ top's two SRAMs. The table is written from the hand-off abstract by ``flow/hando
      - output
      - south
      - Metal4
-     - 471.74 to 4641.22
+     - 459.26 to 4619.14
+   * - ``scan_cap_en[5:0]``
+     - input
+     - south
+     - Metal4
+     - 470.78 to 4519.30
    * - ``scan_en``
      - input
      - south
      - Metal4
-     - 2528.06 to 2528.26
+     - 2516.54 to 2516.74
    * - ``sclk``
      - input
      - south
      - Metal4
-     - 2529.02 to 2529.22
+     - 2528.06 to 2528.26
    * - ``rst_n``
      - input
      - south
@@ -247,7 +256,12 @@ top's two SRAMs. The table is written from the hand-off abstract by ``flow/hando
      - input
      - south
      - Metal4
-     - 2593.34 to 2632.90
+     - 2593.34 to 2633.86
+   * - ``pclk``
+     - input
+     - south
+     - Metal4
+     - 2599.10 to 2599.30
    * - ``paddr[15:0]``
      - input
      - south
@@ -257,33 +271,28 @@ top's two SRAMs. The table is written from the hand-off abstract by ``flow/hando
      - output
      - south
      - Metal4
-     - 2633.66 to 2633.86
+     - 2634.62 to 2634.82
    * - ``psel``
      - input
      - south
      - Metal4
-     - 2634.62 to 2634.82
+     - 2635.58 to 2635.78
    * - ``presetn``
      - input
      - south
      - Metal4
-     - 2635.58 to 2635.78
+     - 2636.54 to 2636.74
    * - ``pready``
      - output
      - south
      - Metal4
-     - 2636.54 to 2636.74
+     - 2637.50 to 2637.70
    * - ``prdata[31:0]``
      - output
      - south
      - Metal4
-     - 2637.50 to 2682.82
+     - 2638.46 to 2683.78
    * - ``penable``
-     - input
-     - south
-     - Metal4
-     - 2683.58 to 2683.78
-   * - ``pclk``
      - input
      - south
      - Metal4
@@ -307,7 +316,7 @@ top's two SRAMs. The table is written from the hand-off abstract by ``flow/hando
      - output
      - south
      - Metal4
-     - 5081.66 to 5140.42
+     - 5079.74 to 5140.42
    * - ``VDD``
      - power
      - straps
@@ -327,7 +336,7 @@ budgets below assume. Each port has a buffer of its own inside the block.
 Each signal pin carries ``ANTENNAGATEAREA`` (inputs), ``ANTENNADIFFAREA`` (outputs) and
 ``ANTENNAPARTIALMETALAREA`` on its layer, worked out from the final layout, so your antenna check
 sees the gates behind each pin. The block's own diodes at the channels' edges stay in place (run
-ant-lef-1, ``runs/channel_antenna_lef.rst``).
+ant-lef-2, ``runs/channel_antenna_lef.rst``).
 
 
 Clocks
@@ -346,28 +355,29 @@ Clocks
      - front end, with each lane's samples
      - 6.4 ns
      - asynchronous to every other clock
-     - 2.350 ns at most, skew 0.240 ns in a channel (flat-2)
+     - 2.336 ns at most, skew 0.183 ns in a channel (flat-5)
    * - ``cclk``
      - channel controller side, south center
      - 6.4 ns
      - main clock of the top and of every channel's control side
-     - 3.092 ns at most, skew 0.572 ns over both levels (flat-2)
+     - 3.325 ns at most, skew 0.277 ns over both levels (flat-5)
    * - ``pclk``
      - APB, south
      - 20 ns
      - asynchronous to every other clock
-     - 0.937 ns at most (flat-2)
+     - 1.019 ns at most (flat-5)
    * - ``sclk``
      - tester, south
      - 40 ns
      - scan only, drives every root in test mode
-     - 4.882 ns mean at the top's registers, port-register skew 0.453 ns (top-eco-3)
+     - 4.580 ns mean at the top's registers, port registers of both levels within
+       4.654 to 6.142 ns (flat-5)
 
 Every crossing between these clocks is synchronized inside the block, so you need no timing
 relation between them. The south-edge budgets count from the mean clock arrival at the block's
-registers, which at the slow corner is 2.912 ns for cclk and 0.907 ns for pclk at the top's
-registers (``make handoff`` on top-eco-3). At the fast corner they are 1.180 ns and 0.359 ns. The
-standalone constraints hold these numbers for every corner.
+registers, which at the slow corner is 3.371 ns for cclk and 1.235 ns for pclk at the top's
+registers (``make handoff`` on top-int-5). At the fast corner they are 1.372 ns and 0.475 ns. The
+standalone constraints hold these numbers, early and late, for every corner.
 
 
 Resets
@@ -510,7 +520,7 @@ A capture with no enable changes nothing, and one with several enables gives und
    * - 10\ *i* + 8, 10\ *i* + 9
      - cclk, channel *i*
      - ``scan_cap_en[0]``
-     - 232, 231
+     - 233, 232
    * - 40
      - pclk
      - ``scan_cap_en[1]``
@@ -520,7 +530,7 @@ A capture with no enable changes nothing, and one with several enables gives und
      - ``scan_cap_en[0]``
      - 465 or 466
 
-The chains hold 20,065 flops in all, and the longest takes 466 shift cycles (run top-eco-3).
+The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (run top-int-5).
 
 
 Power
@@ -540,19 +550,23 @@ below.
    :header-rows: 1
 
    * - Figure, typical corner
-     - Value
-     - Run
+     - Channel
+     - Top
    * - Power in the sustained workload
-     - 225.7 mW, an estimate (each channel taken at the 46.71 mW of its own run)
-     - top-eco-3, ch-eco-3
+     - 45.81 mW (ch-int-7)
+     - 225.7 mW with four channels, an estimate (top-eco-3)
    * - Static IR drop, VDD
-     - 0.049% in the top, an estimate, plus 0.195% in a channel
-     - top-eco-3, ch-eco-3
+     - 0.156% (ch-int-7)
+     - 0.049%, an estimate (top-eco-3)
    * - Static IR drop, VSS
-     - 0.275% in the top, an estimate, plus 0.165% in a channel
-     - top-eco-3, ch-eco-3
+     - 0.143% (ch-int-7)
+     - 0.275%, an estimate (top-eco-3)
 
-The top's drop counts the channels' currents from their own power runs, so it is an estimate too.
+The channel's figures come from sign-off's power and ir checks on its final layout (run
+handoff_eom_channel). The same checks could not run on the top's final layout of run top-int-5 (see
+`Known limitations`_), so the top's figures are those of run top-eco-3, whose channels drew 46.71 mW
+each. The top's power counts each channel at the power of its own run, and its drop counts the
+channels' currents from those runs, so both are estimates.
 The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
 channel.
 
@@ -567,15 +581,20 @@ Known limitations
 * A tail is fitted only when it holds two usable points. At the reset dwell the resolvable RJ is
   38 to 134 ps at zero DJ, and below 19 ps every fit is flagged invalid (*Shaula-EOM
   specification*, section "Resolvable RJ").
-* The global routes of both levels leave tracks over the router's reserve, 290 in a channel and
-  5,051 at the top, although detailed routing of both ends with no violation (ch-eco-3,
-  top-eco-3).
-* Timed flat over both levels in shift mode, hold at the top's outputs misses the mean sclk arrival
-  over all registers by up to 0.144 ns at the fast corner and 0.108 ns at the slow one, on 37 and
-  25 endpoints (``res_data``, ``res_valid``, ``prdata[0]`` and three ``scan_out`` bits, run
-  flat-3). The channels' trees, which run later than the top's, move that mean after the top's
-  output flops. The top's own sign-off counts its own registers and passes them.
-* Scan capture reached every tree at once in the layouts of runs ch-eco-3 and top-eco-3, which
-  predate the capture enables. The release run will state whether the per-domain capture is closed.
-* The IR drop was analysed with ideal supplies on every strap, and the power total rests on each
-  channel's own run, as above.
+* The global routes leave tracks over the router's reserve before detailed routing, 25 in a
+  channel (ch-int-5) and 7,000 at the top (top-int-5), in a band that follows the sequencer.
+  Detailed routing of both ends with no violation.
+* In shift mode sclk reaches the registers on port paths of both levels over 1.488 ns at the slow
+  corner (4.654 to 6.142 ns), against the 0.8 ns within which the padded sclk legs should bring
+  every tree (run flat-5). Each level's own sign-off sees only its own trees and passes.
+* Timed flat in shift mode, hold at the outputs whose flops sit on the top's sclk trees misses the
+  mean sclk arrival over both levels' registers by up to 0.791 ns at the slow corner and 0.311 ns
+  at the fast one, on 44 and 47 endpoints (``res_data``, ``res_valid`` and the ``scan_out`` bits of
+  the cclk chains, run flat-4). The channels' rxclk trees, which run later, move that mean after
+  those flops.
+* Sign-off's power and ir checks stop on the top's layout of run top-int-5, because the port
+  buffers of ``scan_cap_en`` are named with the bus brackets (``port_scan_cap_en[0]5526``), which
+  the checks cannot match between netlist and parasitics. The top's power and drop above are
+  therefore those of run top-eco-3.
+* The IR drop was analysed with ideal supplies on every strap, and the top's power and drop rest
+  on each channel's own run, as above.
