@@ -2,7 +2,7 @@ Shaula-EOM 1.0 release notes
 ============================
 
 This is a draft. The release commit and the figures of the release run will be entered when that
-run has passed. Until then the figures are those of runs ch-eco-3 and top-eco-3.
+run has passed. Until then the layout figures are those of runs ch-int-7 and top-int-5.
 
 Shaula-EOM 1.0 is the four-channel eye capture and jitter decomposition block of a serial tester's
 timing ASIC, in IHP SG13G2. It takes one 128-bit oversampled word per rxclk cycle from each of four
@@ -17,7 +17,7 @@ Contents
 ``make handoff`` builds the views below into ``build/handoff`` from the final databases of the
 channel (``eom_channel``, placed four times) and the top (``shaula_eom``), checks that each is there
 and sound, and lists every file with its size and sha256 in ``build/handoff/MANIFEST.txt``. Sizes
-are those of runs ch-eco-3 and top-eco-3.
+are those of runs ch-int-7 and top-int-5.
 
 .. list-table::
    :header-rows: 1
@@ -27,29 +27,29 @@ are those of runs ch-eco-3 and top-eco-3.
      - ``eom_channel``
      - ``shaula_eom``
    * - GDS (the top with the channels merged)
-     - 41.1 MB
-     - 85.7 MB
+     - 41.4 MB
+     - 85.8 MB
    * - LEF abstract with antenna figures
-     - 0.08 MB, supplies on TopMetal1
+     - 0.09 MB, supplies on TopMetal1
      - 0.23 MB, supplies on TopMetal2
    * - Liberty, slow, typical and fast, one corner a session
-     - 1.6 MB each
-     - 5.3 MB each
+     - 1.5 to 1.6 MB each
+     - 5.2 to 5.3 MB each
    * - Verilog netlist, without and with supply pins
-     - 5.2 MB, 7.2 MB
+     - 5.3 MB, 7.3 MB
      - 5.6 MB, 7.9 MB
    * - SPEF, slow, typical and fast
-     - 49.2 MB each
-     - 53.4 MB each
+     - 49.9 MB each
+     - 53.5 MB each
    * - SDC, func and shift, standalone, and the views' SDC
      - 14 kB, 14 kB, 1 kB
      - 9 kB, 7 kB, 1 kB
    * - Scan description
-     - 10 chains, 3,944 flops
-     - 50 chains, 20,065 flops
+     - 10 chains, 3,948 flops
+     - 50 chains, 20,083 flops
    * - Final database and DEF
-     - 62.3 MB, 37.9 MB
-     - 66.1 MB, 41.5 MB
+     - 64.1 MB, 38.4 MB
+     - 72.1 MB, 41.2 MB
 
 The reports beside them are the hold report by cause, the crossing bounds, the power and IR drop
 of each level from its sign-off run, and the comparison of the standalone constraints with the
@@ -75,6 +75,9 @@ budgets, test and power), the design review, and the records of the runs in ``ru
 Status
 ------
 
+The last full sign-off runs were made on the layouts of runs ch-eco-3 and top-eco-3, before the
+scan capture enables and ``cb_ref_flags``. The release run on the final layouts will replace them.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,8 +92,9 @@ Status
        bench_mutants_2 has since met with 26 of 30
      - top-eco-3
 
-The runs and their check lines are in ``runs/signoff_runs.rst``, and every open item stands in
-``signoff/pending``.
+On the final layouts, the channel's power and ir checks pass (45.81 mW, drop 0.156% on VDD and
+0.143% on VSS), and the same checks stop on the top (see below). The runs and their check lines are
+in ``runs/signoff_runs.rst``, and every open item stands in ``signoff/pending``.
 
 
 Known limitations
@@ -101,11 +105,14 @@ Known limitations
 * User patterns are multiples of 32 bits, from 32 to 8192.
 * RJ can be resolved from 38 to 134 ps at the reset dwell. Below 19 ps every fit is flagged
   invalid.
-* The top is not signed off, as above. The global routes of both levels leave tracks over the
-  router's reserve, while detailed routing ends with no violation.
-* Timed flat in shift mode, hold at the top's outputs misses the mean sclk arrival over both
-  levels' registers by up to 0.144 ns (run flat-3).
-* The power figure (225.7 mW, typical) is an estimate, since each channel counts with the power of
-  its own run, and the IR drop was analysed with every supply strap held ideally.
+* The global routes of both levels leave tracks over the router's reserve (25 in a channel, 7,000
+  at the top), while detailed routing ends with no violation.
+* In shift mode sclk reaches the port registers of both levels over 1.488 ns against 0.8 ns, and
+  hold at the top's outputs on its sclk trees misses the flat mean sclk arrival by up to 0.791 ns
+  (runs flat-5 and flat-4).
+* Sign-off's power and ir checks cannot read the top's final layout, whose ``scan_cap_en`` port
+  buffers carry the bus brackets in their names. Its power (225.7 mW, typical) and drop are those
+  of run top-eco-3, and are estimates, since each channel counts with the power of its own run.
+  The IR drop was analysed with every supply strap held ideally.
 
 The integration notes give each limitation with its figures and run.
