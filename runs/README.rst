@@ -444,10 +444,10 @@ optimistic. Sign-off figures stand beside them where a run had one.
 Equivalence runs have none of these figures, so they stand in ``equivalence.rst`` instead of a row.
 The final netlists of both levels were proven equal to their RTL there (channel 503 s, top 29 s).
 
-The flat timing of both levels (runs flat-1 to flat-5) has none of them either and stands in
-``flat_timing.rst``. So do the scan enable timing (runs se-1 to se-4, ``scan_enable_timing.rst``),
-the capture timing by enable (runs cap-1 to cap-3, ``capture_timing.rst``) and the sign-off
-constraint checks of the capture enables (runs sdc-cap-1 to sdc-cap-4,
+The flat timing of both levels (runs flat-1 to flat-6) has none of them either and stands in
+``flat_timing.rst``. So do the scan enable timing (runs se-1 to se-5, ``scan_enable_timing.rst``),
+the capture timing by enable (runs cap-1 to cap-4, ``capture_timing.rst``) and the sign-off
+constraint checks of the capture enables (runs sdc-cap-1 to sdc-cap-5,
 ``capture_enable_constraints.rst``).
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which

@@ -94,8 +94,9 @@ mode and no entry, and run sdc-cap-3 on the databases in ``build/eom_channel`` a
      - 9 of 9
      - 9 of 9
 
-Run sdc-cap-4 on the databases of runs ch-int-6 and top-int-4 gave the same counts as sdc-cap-3.
-Every check passes at both levels in runs sdc-cap-2 to sdc-cap-4. With the enables held at 1 the
+Runs sdc-cap-4 and sdc-cap-5, on the databases of runs ch-int-6 with top-int-4 and of the final
+layout ch-int-7 with top-int-5, gave the same counts as sdc-cap-3. Every check passes at both levels
+in runs sdc-cap-2 to sdc-cap-5. With the enables held at 1 the
 channel times 17,422 endpoints over both modes, against 10,153 in run sdc-cap-1, where its rxclk
 chains had no clock in shift mode.
 

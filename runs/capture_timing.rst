@@ -70,6 +70,11 @@ Run cap-3 is the same target at commit 3816d5e on the databases of runs ch-int-6
 Every enable passes with the same clock pins. Setup is +33.751 ns (cclk), +36.365 ns (pclk) and
 +18.721 ns (each rxclk), and hold +0.092 ns (cclk), +0.170 ns (pclk) and +0.092 ns (each rxclk).
 
+Run cap-4 is the same target at commit 0f12019 on the databases of runs ch-int-7 and top-int-5, the
+final layout. Every enable passes with the same clock pins and none outside its domain. Setup is
++33.783 ns (cclk), +36.414 ns (pclk) and +18.721 ns (each rxclk), and hold +0.128 ns (cclk),
++0.153 ns (pclk) and +0.121 ns (each rxclk).
+
 Bad input
 ---------
 
@@ -81,8 +86,8 @@ problem reported. On the databases of run cap-2 it did::
       enable 0 fast hold -0.311: u_channel1/u_control.free_toggle[0]$_DFFE_PN0P_/Q -> u_channel1/u_link.u_sync_toggles.stage1[0]$_DFF_PN0_/D
       enable 0 fast hold -0.308: u_channel1/u_control.u_sync_reset.stage2$_DFF_PN1_/Q -> u_channel1/u_link.u_sync_echo.stage1$_DFF_PN0_/D
 
-On the databases of run cap-3 it failed the same way, with 353 hold misses down to -0.538 ns. The
-hold misses are the crossings between the cclk and rxclk trees that a capture in every
+On the databases of runs cap-3 and cap-4 it failed the same way, with 353 and 375 hold misses down
+to -0.538 ns and -0.527 ns. The hold misses are the crossings between the cclk and rxclk trees that a capture in every
 domain at once would expose, which is the fault that the capture gates remove. The judge was also
 seen to fail a report with an unreadable line and a missing report.
 

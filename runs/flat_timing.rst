@@ -384,8 +384,8 @@ on the top's cclk tree (``scan_out[8]``, ``[9]``, ``[18]``, ``[19]``, ``[28]``, 
 carries these figures. The bad-input run failed rxclk2 insertion (3.545 ns) and skew (1.043 ns) and
 nothing else among the clock targets.
 
-Run flat-5
-----------
+Runs flat-5 and flat-6
+----------------------
 
 The shift-mode misses of run flat-4 come from the trees that sclk drives in shift mode, which land
 apart. The specification asks that the padded sclk legs bring every tree within 0.8 ns of the
@@ -395,36 +395,86 @@ Since run flat-5 the shift-mode run therefore also reports the late sclk latency
 on a port path (the start of each path to an output, the end of each path from an input) over both
 levels, and judges its spread against 0.8 ns at the slow corner.
 
-Run flat-5 is ``make flat-timing`` at commit de454e5 on the databases that the flow wrote at 02:23
-(channel) and 02:25 (top). Functional mode passes. In shift mode:
+Run flat-5, at commit de454e5 on the databases of runs ch-int-7 and top-int-5, started its
+functional sessions while the flow was still writing the top's files, so only its shift figures
+stand. Run flat-6 is ``make flat-timing`` at commit c782bcd on the same databases once they were
+complete, and its shift figures equal those of flat-5. It is the run of record for this layout. To
+show what the crossing exceptions change, the script of run flat-2 was run on the same databases and
+scaled parasitics once more. All figures are in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ns)
-     - Slow
-     - Fast
+   * - Check
+     - Without the crossings, slow
+     - Without, fast
+     - flat-6, slow
+     - flat-6, fast
+   * - cclk insertion (5.1) and skew (0.8)
+     -
+     -
+     - 3.860, 0.486
+     - 1.548, 0.170
+   * - rxclk insertion (2.7) and skew (0.5), worst channel
+     -
+     -
+     - 2.336, 0.183
+     - 0.953, 0.065
+   * - pclk insertion (2.7)
+     -
+     -
+     - 1.309
+     - 0.505
+   * - Functional setup, all paths
+     - +0.132
+     - +0.277
+     - +0.132
+     - +0.277
+   * - Functional hold, all paths
+     - -0.901 (50 endpoints)
+     - -0.424 (72 endpoints)
+     - +0.359
+     - +0.121
    * - sclk at the top's 241 port registers
+     - not run
+     - not run
      - 4.713 to 5.073
      - 1.813 to 1.937
    * - sclk at the channels' 612 port registers
+     - not run
+     - not run
      - 4.654 to 6.142
      - 1.804 to 2.347
-   * - Spread over both levels (limit 0.8 at slow)
+   * - Spread over both levels (0.8 at slow)
+     - not run
+     - not run
      - 1.488
      - 0.543
-   * - Setup, all paths
+   * - Shift setup, all paths
+     - not run
+     - not run
      - +0.612
      - +4.233
-   * - Hold, all paths
+   * - Shift hold, all paths
+     - not run
+     - not run
      - -0.647 (39 endpoints)
      - -0.312 (44 endpoints)
 
-The earliest port register is ``u_channel0/u_control.cb_ack`` on the cclk tree and the latest
-``u_channel0/u_counters.top[107]`` on the rxclk tree, so one channel alone spreads over 1.5 ns
-between its two trees. The spread stands in ``signoff/pending`` as ``flat_shift_ports``, and the
-hold misses as ``flat_shift_hold``, both with their figures. Both need the sclk legs padded across
-the levels, which is the layout's to do.
+Without the exceptions every functional hold miss is again a synchronizer first stage of a channel
+(``u_channel2/u_control.u_sync_levels.stage1[0]``, -0.901 ns). With them every functional figure
+passes at both corners.
+
+In shift mode the earliest port register is ``u_channel0/u_control.cb_ack`` on the cclk tree and the
+latest ``u_channel0/u_counters.top[107]`` on the rxclk tree, so one channel alone spreads over 1.5 ns
+between its two trees. Over all registers sclk arrives from 4.699 to 5.131 ns at the top and from
+4.645 to 6.167 ns in the channels. The hold misses are ``res_data``, ``res_valid``, ``prdata[0]``
+(fast corner) and ten chain ends: the top's at ``scan_out[41]``, ``[42]``, ``[45]``, ``[46]`` and
+``[48]``, and the channels' control-side ones at ``scan_out[8]``, ``[28]``, ``[29]``, ``[38]`` and
+``[39]``. The spread stands in ``signoff/pending`` as ``flat_shift_ports`` and the hold misses as
+``flat_shift_hold``, both with the figures of run flat-6. Both need the sclk legs padded across the
+levels, which is the layout's to do. The bad-input run of flat-6 failed rxclk2 insertion (3.543 ns)
+and skew (1.042 ns) and nothing else among the clock targets.
 
 Not checked here
 ----------------

@@ -169,14 +169,54 @@ The tightest scan enables are again the SRAM read data registers, now of ``u_cha
 The margin moved by 2.7 ns between two placements of the same RTL, because ``scan_en`` has no buffer
 tree of its own and its delay is whatever repair leaves on the net.
 
+Run se-5 is the same target at commit 0f12019 on the databases of runs ch-int-7 and top-int-5, the
+final layout. Every pin passes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - scan_enable_rise
+     - +2.443
+     - +25.975
+     - +7.102
+     - +28.405
+   * - scan_enable_fall
+     - +24.754
+     - +9.306
+     - +27.739
+     - +9.554
+   * - capture_gate
+     - +6.221
+     - +26.835
+     - +8.308
+     - +28.827
+   * - functional_gate
+     - +4.068
+     - +32.028
+     - +7.526
+     - +30.631
+   * - reset
+     - +4.403
+     - +28.010
+     - +7.620
+     - +29.200
+
+The tightest scan enable is ``u_channel1/u_emap_ram1.rdata[19]`` (+2.443 ns) and the tightest capture
+gate ``u_channel1/u_rxclk_scan_gate`` (+6.221 ns), both at the slow corner.
+
 Bad input
 ---------
 
 ``make scan-enable-timing-bad`` moves the change to 5 ns after the sclk rise (15 ns before the fall)
 at the fast corner. The falling-edge flops then lose ``scan_en`` before their last shift edge, which
 is the failure that the stated change point prevents, and the check must fail there with no problem
-reported. On the databases of runs se-3 and se-4 it failed hold at all 516 falling-edge flops (worst
--15.2 ns in se-4) and passed every other group. The judge was also seen to fail a report with an unreadable line, a
+reported. On the databases of runs se-3 to se-5 it failed hold at all 516 falling-edge flops (worst
+-15.4 ns in se-5) and passed every other group. The judge was also seen to fail a report with an unreadable line, a
 report cut short of its closing count, and a missing report.
 
 Not checked here
@@ -188,4 +228,5 @@ Not checked here
   pattern set uses one is not checked here.
 - The typical corner is not run.
 - ``scan_en`` reaches the flops through repair buffers rather than a tree of its own, so its margin
-  follows each placement (+0.091 ns in run se-3, +2.821 ns in run se-4) and is not held by design.
+  follows each placement (+0.091 ns in run se-3, +2.821 ns in se-4, +2.443 ns in se-5) and is not
+  held by design.
