@@ -6,6 +6,7 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from make_bench import read_chains  # noqa: E402
 from netlist import Design, NetlistError, is_constant  # noqa: E402
