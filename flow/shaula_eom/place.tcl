@@ -93,8 +93,9 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [$first getName]]} {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-    -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+  # Keep brackets of bus ports out of the names, since parasitics written with them do not read back
+  set name port_[string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $name -net_name $name
   incr buffered
 }
 log_step "place: $buffered clock and test inputs buffered besides buffer_ports"
