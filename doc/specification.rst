@@ -607,9 +607,12 @@ and ``scan_en`` on its test enable, so the gated sclk runs while
 The channel's control side runs on the top's cclk tree, so bit 0 covers it and
 the channel has a single ``scan_cap_en`` input, for its rxclk root, driven by
 the top's bit 2 + *i*. The enables are static test controls. ``func`` holds
-them at 0 and ``shift`` holds them at a constant, because ``scan_en`` opens
-every gate in shift. The top's crossing list carries them to the channels as
-static signals.
+them at 0 and ``shift`` holds them at 1, because ``scan_en`` opens every gate
+in shift anyway. Held at 0 in shift they would stop sclk at every gate in the
+sign-off timer, which reads the gate's enable alone. Since both modes hold the
+enables by case analysis, no path from them crosses a clock domain, and the
+top's crossing list has no entry for them (sign-off refuses an entry that
+matches no crossing).
 
 ``scan_en`` and ``scan_cap_en`` change at one point of the 40 ns test cycle,
 30 ns after the sclk rise at the pin and 10 ns after its fall. The last shift
