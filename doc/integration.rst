@@ -57,8 +57,7 @@ arrival that makes it harder, so they are never looser than the project's own co
 count from the register nearest the mean. On the final layouts the input paths agree with those
 within 0.04 ns, and the output paths read up to 0.20 ns tighter. The top's shift-mode output hold at
 the fast corner reads -0.016 ns under them against +0.065 ns under the project's own
-(``reports/standalone_sdc.txt``). This is the miss that flat timing finds at those outputs (see
-`Known limitations`_).
+(``reports/standalone_sdc.txt``).
 
 
 Outline and placement
@@ -584,17 +583,14 @@ Known limitations
 * The global routes leave tracks over the router's reserve before detailed routing, 25 in a
   channel (ch-int-5) and 7,000 at the top (top-int-5), in a band that follows the sequencer.
   Detailed routing of both ends with no violation.
-* In shift mode sclk reaches the registers on port paths of both levels over 1.488 ns at the slow
-  corner (4.654 to 6.142 ns), against the 0.8 ns within which the padded sclk legs should bring
-  every tree (run flat-5). Each level's own sign-off sees only its own trees and passes.
-* Timed flat in shift mode, hold at the outputs whose flops sit on the top's sclk trees misses the
-  mean sclk arrival over both levels' registers by up to 0.791 ns at the slow corner and 0.311 ns
-  at the fast one, on 44 and 47 endpoints (``res_data``, ``res_valid`` and the ``scan_out`` bits of
-  the cclk chains, run flat-4). The channels' rxclk trees, which run later, move that mean after
-  those flops.
+* Timed flat in shift mode, hold at the threshold outputs of two channels (``rx1_threshold`` and
+  ``rx2_threshold``) misses the mean sclk arrival over both levels' registers by up to 0.112 ns at
+  the slow corner and 0.028 ns at the fast one, on 15 and 11 endpoints (run flat-7). The top pads
+  each channel's sclk leg against the mean over its own registers, so its own sign-off passes them.
 * Sign-off's power and ir checks stop on the top's layout of run top-int-5, because the port
   buffers of ``scan_cap_en`` are named with the bus brackets (``port_scan_cap_en[0]5526``), which
   the checks cannot match between netlist and parasitics. The top's power and drop above are
-  therefore those of run top-eco-3.
+  therefore those of run top-eco-3. The flow names these buffers without brackets since commit
+  a0be213, so the next build of the top can be checked.
 * The IR drop was analysed with ideal supplies on every strap, and the top's power and drop rest
   on each channel's own run, as above.

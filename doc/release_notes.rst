@@ -107,11 +107,11 @@ Known limitations
   invalid.
 * The global routes of both levels leave tracks over the router's reserve (25 in a channel, 7,000
   at the top), while detailed routing ends with no violation.
-* In shift mode sclk reaches the port registers of both levels over 1.488 ns against 0.8 ns, and
-  hold at the top's outputs on its sclk trees misses the flat mean sclk arrival by up to 0.791 ns
-  (runs flat-5 and flat-4).
-* Sign-off's power and ir checks cannot read the top's final layout, whose ``scan_cap_en`` port
-  buffers carry the bus brackets in their names. Its power (225.7 mW, typical) and drop are those
+* Timed flat in shift mode, hold at the threshold outputs of two channels misses the mean sclk
+  arrival over both levels' registers by up to 0.112 ns (run flat-7).
+* Sign-off's power and ir checks cannot read the top's layout of run top-int-5, whose
+  ``scan_cap_en`` port buffers carry the bus brackets in their names (the flow no longer gives
+  them since commit a0be213). Its power (225.7 mW, typical) and drop are those
   of run top-eco-3, and are estimates, since each channel counts with the power of its own run.
   The IR drop was analysed with every supply strap held ideally.
 
