@@ -9,8 +9,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
 # Layout runs of the final databases, named in the standalone constraints and the scan descriptions
-LAYOUT_RUN_eom_channel ?= ch-eco-3
-LAYOUT_RUN_shaula_eom ?= top-eco-3
+LAYOUT_RUN_eom_channel ?= ch-rel-1
+LAYOUT_RUN_shaula_eom ?= top-rel-1
 
 # Sign-off runs whose power and ir checks judged the layouts handed off
 HANDOFF_SIGNOFF_eom_channel ?= build/signoff/eom_channel
