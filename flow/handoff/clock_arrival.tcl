@@ -33,8 +33,28 @@ foreach clock [all_clocks] {
     }
     set early [expr {$early / $count}]
     set late [expr {$late / $count}]
+
+    # Widen the means to the register nearest sign-off's mean, which the project's constraints count from
+    # Where registers spread widely, that register's late arrival can lie past the mean of the late arrivals.
+    set target [mean_clock_arrival $name]
+    set nearest ""
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {[string match *lgcp* [get_property $cell ref_name]]} continue
+        set pin_early [get_property $pin arrival_min_rise]
+        set pin_late [get_property $pin arrival_max_rise]
+        set distance [expr {abs(($pin_early + $pin_late) / 2.0 - $target)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set nearest_early $pin_early
+            set nearest_late $pin_late
+        }
+    }
+    set early [expr {min($early, $nearest_early)}]
+    set late [expr {max($late, $nearest_late)}]
     puts $out [format "arrival\t%s\t%.4f\t%.4f" $name $early $late]
-    log_step [format "%s at the %s corner: %d registers, mean arrival %.4f early, %.4f late, %.4f by sign-off's mean" \
+    log_step [format "%s at the %s corner: %d registers, arrival %.4f early and %.4f late after widening, %.4f by sign-off's mean" \
         $name $corner $count $early $late [mean_clock_arrival $name]]
 }
 

@@ -53,9 +53,9 @@ def arrival_block():
     lines = ["# Time the built clock trees",
              "set_propagated_clock [all_clocks]",
              "",
-             f"# Mean early and late clock arrival at the registers of each clock, in ns, measured on the",
-             f"# routed level of run {args.run}. Set corner to slow, typ or fast before reading this file. It is",
-             "# slow when unset.",
+             f"# Early and late clock arrival at the registers of each clock, in ns: the means, widened to the",
+             f"# register nearest the mean, measured on the routed level of run {args.run}. Set corner to",
+             "# slow, typ or fast before reading this file. It is slow when unset.",
              "if {![info exists corner]} { set corner slow }"]
     for index, kind in enumerate(("early", "late")):
         lines.append(f"array set {kind} [dict get {{")
