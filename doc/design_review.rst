@@ -245,7 +245,8 @@ Second reading
        under ``scan_cap_en``, so that every domain shifts and one captures.
      - Gate-level capture per enable (run capture-0, ``make
        scan-capture``), capture timing per enable (run cap-3) and scan
-       enable timing (run se-4) pass.
+       enable timing (run se-4) pass, and again on the release build
+       (runs capture-2, cap-5 and se-6).
 
 Changes since the plan
 ----------------------
@@ -445,8 +446,8 @@ break. The fourth column gives the case that was worked through.
        corners (run se-4). With the clock at one gate's output and no
        crossing exceptions, each domain meets hold and setup (run cap-3).
      - Gate-level capture per enable at both levels with a tied gate that
-       fails (run capture-0); bench run ``thresholds`` checks each
-       channel's enable in test mode.
+       fails (runs capture-0 and capture-2); bench run ``thresholds``
+       checks each channel's enable in test mode.
    * - CH-18
      - The channel latches the reference dwell's flags when that dwell
        ends and drives them on ``cb_ref_flags[1:0]``. DDJ word 0 carries

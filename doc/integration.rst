@@ -9,8 +9,9 @@ and power it. What the ports and registers do is specified in *Shaula-EOM interf
 in *Shaula-EOM specification*.
 
 The figures below come from the runs named beside them (records in ``runs/``). Layout figures are
-from the channel's run ch-int-7 and the top's run top-int-5, flat clock figures from run flat-5, and
-the port arrivals and scan chains from ``make handoff`` on the databases of ch-int-7 and top-int-5.
+from the release build, the channel's run ch-rel-1 and the top's run top-rel-1, flat clock figures
+from run flat-7, and the port arrivals and scan chains from ``make handoff`` on the databases of
+ch-rel-1 and top-rel-1.
 
 
 Views
@@ -52,12 +53,13 @@ sha256 of each file.
        of the standalone constraints with the project's own
 
 The standalone constraints read a Tcl variable ``corner`` (``slow``, ``typ`` or ``fast``, slow when
-unset) to pick the clock arrivals of that corner. Each port check takes the early or late mean
-arrival that makes it harder, so they are never looser than the project's own constraints, which
-count from the register nearest the mean. On the final layouts the input paths agree with those
-within 0.04 ns, and the output paths read up to 0.20 ns tighter. The top's shift-mode output hold at
-the fast corner reads -0.016 ns under them against +0.065 ns under the project's own
-(``reports/standalone_sdc.txt``).
+unset) to pick the clock arrivals of that corner. Each port check takes the early or late arrival
+that makes it harder, widened to the register nearest the mean, so they are never looser than the
+project's own constraints, which count from that register. On the release layouts the input paths
+agree with those within 0.03 ns, and the output paths read up to 0.17 ns tighter. The top's
+shift-mode output hold reads -0.096 ns (slow) and -0.066 ns (fast) under them against +0.070 ns and
++0.045 ns under the project's own (``reports/standalone_sdc.txt``), so budget the scan outputs from
+the project's figures or allow for that difference.
 
 
 Outline and placement
@@ -354,29 +356,31 @@ Clocks
      - front end, with each lane's samples
      - 6.4 ns
      - asynchronous to every other clock
-     - 2.336 ns at most, skew 0.183 ns in a channel (flat-5)
+     - 2.336 ns at most, skew 0.183 ns in a channel (flat-7)
    * - ``cclk``
      - channel controller side, south center
      - 6.4 ns
      - main clock of the top and of every channel's control side
-     - 3.325 ns at most, skew 0.277 ns over both levels (flat-5)
+     - 3.852 ns at most, skew 0.475 ns over both levels (flat-7)
    * - ``pclk``
      - APB, south
      - 20 ns
      - asynchronous to every other clock
-     - 1.019 ns at most (flat-5)
+     - 1.292 ns at most (flat-7)
    * - ``sclk``
      - tester, south
      - 40 ns
      - scan only, drives every root in test mode
-     - 4.580 ns mean at the top's registers, port registers of both levels within
-       4.654 to 6.142 ns (flat-5)
+     - port registers of both levels within 5.613 to 6.362 ns in shift mode, a spread of
+       0.749 ns (flat-7)
 
 Every crossing between these clocks is synchronized inside the block, so you need no timing
 relation between them. The south-edge budgets count from the mean clock arrival at the block's
-registers, which at the slow corner is 3.371 ns for cclk and 1.235 ns for pclk at the top's
-registers (``make handoff`` on top-int-5). At the fast corner they are 1.372 ns and 0.475 ns. The
-standalone constraints hold these numbers, early and late, for every corner.
+registers, which at the slow corner is 3.368 ns for cclk and 1.218 ns for pclk at the top's
+registers (``make handoff`` on top-rel-1). At the fast corner they are 1.370 ns and 0.470 ns. The
+standalone constraints hold the early and late arrivals around these means for every corner,
+widened to the register nearest each mean, so that no check in them is looser than in the
+project's own constraints.
 
 
 Resets
@@ -529,7 +533,7 @@ A capture with no enable changes nothing, and one with several enables gives und
      - ``scan_cap_en[0]``
      - 465 or 466
 
-The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (run top-int-5).
+The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (run top-rel-1).
 
 
 Power
@@ -552,20 +556,18 @@ below.
      - Channel
      - Top
    * - Power in the sustained workload
-     - 45.81 mW (ch-int-7)
-     - 225.7 mW with four channels, an estimate (top-eco-3)
+     - 45.81 mW (ch-rel-1)
+     - 222.6 mW with four channels (top-rel-1)
    * - Static IR drop, VDD
-     - 0.156% (ch-int-7)
-     - 0.049%, an estimate (top-eco-3)
+     - 0.156% (ch-rel-1)
+     - 0.042% (top-rel-1)
    * - Static IR drop, VSS
-     - 0.143% (ch-int-7)
-     - 0.275%, an estimate (top-eco-3)
+     - 0.143% (ch-rel-1)
+     - 0.284% (top-rel-1)
 
-The channel's figures come from sign-off's power and ir checks on its final layout (run
-handoff_eom_channel). The same checks could not run on the top's final layout of run top-int-5 (see
-`Known limitations`_), so the top's figures are those of run top-eco-3, whose channels drew 46.71 mW
-each. The top's power counts each channel at the power of its own run, and its drop counts the
-channels' currents from those runs, so both are estimates.
+The figures come from sign-off's power and ir checks of the release runs. The top's power counts
+each channel at the power of its own run, and the top's drop counts the channels' currents from
+that run, so the top's figures rest on the channel's abstract.
 The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
 channel.
 
@@ -581,16 +583,11 @@ Known limitations
   38 to 134 ps at zero DJ, and below 19 ps every fit is flagged invalid (*Shaula-EOM
   specification*, section "Resolvable RJ").
 * The global routes leave tracks over the router's reserve before detailed routing, 25 in a
-  channel (ch-int-5) and 7,000 at the top (top-int-5), in a band that follows the sequencer.
+  channel (ch-rel-1) and 7,015 at the top (top-rel-1), in a band that follows the sequencer.
   Detailed routing of both ends with no violation.
 * Timed flat in shift mode, hold at the threshold outputs of two channels (``rx1_threshold`` and
   ``rx2_threshold``) misses the mean sclk arrival over both levels' registers by up to 0.112 ns at
   the slow corner and 0.028 ns at the fast one, on 15 and 11 endpoints (run flat-7). The top pads
   each channel's sclk leg against the mean over its own registers, so its own sign-off passes them.
-* Sign-off's power and ir checks stop on the top's layout of run top-int-5, because the port
-  buffers of ``scan_cap_en`` are named with the bus brackets (``port_scan_cap_en[0]5526``), which
-  the checks cannot match between netlist and parasitics. The top's power and drop above are
-  therefore those of run top-eco-3. The flow names these buffers without brackets since commit
-  a0be213, so the next build of the top can be checked.
 * The IR drop was analysed with ideal supplies on every strap, and the top's power and drop rest
-  on each channel's own run, as above.
+  on the channel's own run, as above.

@@ -431,11 +431,32 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - 513,936
      - top_route.rst
+   * - ch-rel-1
+     - eom_channel
+     - GDS and views
+     - +0.132 (sign-off +0.260)
+     - 0.000
+     - +0.115 (fast; sign-off +0.109)
+     - 4 (25 after repair)
+     - 0
+     - 520,154
+     - release_1_0.rst
+   * - top-rel-1
+     - shaula_eom
+     - GDS
+     - +0.101 (sign-off +0.183)
+     - 0.000
+     - +0.125 (fast; sign-off +0.123)
+     - 6,546 (7,015 after repair)
+     - 0
+     - 514,221
+     - release_1_0.rst
 
 Runs ch-split-1 to top-pad-1 took the frozen netlist of runs ch-eco-3 and top-eco-3 through the
 flow with repair split by corner, in scratch build folders. Runs ch-int-2 to top-int-5 are the
 builds of the RTL with the scan capture gates and ``cb_ref_flags``, each channel run followed by a
-top run on its views.
+top run on its views. Runs ch-rel-1 and top-rel-1 are the release build, made in a clean checkout
+(``release_1_0.rst``).
 
 The flow's figures of the runs before ch-eco-3 and top-eco-3 were timed without the extracted
 wires, which the final stage wrote but never read back (``views_wires.rst``), and read up to 0.5 ns
@@ -446,9 +467,13 @@ The final netlists of both levels were proven equal to their RTL there (channel 
 
 The flat timing of both levels (runs flat-1 to flat-6) has none of them either and stands in
 ``flat_timing.rst``. So do the scan enable timing (runs se-1 to se-5, ``scan_enable_timing.rst``),
-the capture timing by enable (runs cap-1 to cap-4, ``capture_timing.rst``) and the sign-off
+the capture timing by enable (runs cap-1 to cap-4, ``capture_timing.rst``), the sign-off
 constraint checks of the capture enables (runs sdc-cap-1 to sdc-cap-5,
-``capture_enable_constraints.rst``).
+``capture_enable_constraints.rst``), the scan capture runs (capture-0 and capture-1,
+``scan_capture.rst``), the antenna runs on the channel's abstract (ant-lef-1 and ant-lef-2,
+``channel_antenna_lef.rst``) and the trials of the shift-mode balance (``shift_balance.rst``).
+The project's checks on the release build (flat-7, se-6, cap-5, capture-2, xing-2 and the rest)
+stand in ``release_1_0.rst``.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``, which
 ``make signoff`` passes), one row for each figure of each level's last full run. The runs and

@@ -2,32 +2,32 @@ name,figure,value
 eom_channel,bench_cycles,17561
 eom_channel,bench_fit_words_per_cycle,1
 eom_channel,bench_samples_per_cycle,128
-eom_channel,cell_area_um2,526916
+eom_channel,cell_area_um2,520154
 eom_channel,core_area_um2,1.46711e+06
 eom_channel,die_area_um2,1.48137e+06
-eom_channel,excepted_endpoints,638
-eom_channel,exceptions,28
-eom_channel,hold_slack_ns,0.110842
+eom_channel,excepted_endpoints,646
+eom_channel,exceptions,32
+eom_channel,hold_slack_ns,0.109381
 eom_channel,max_delays_ns,6.4
 eom_channel,period_ns,6.4
-eom_channel,power_mw,46.7089
-eom_channel,setup_slack_ns,0.162156
-eom_channel,synth_cells,26631
-eom_channel,timed_endpoints,17398
-eom_channel,wire_length_um,2.00319e+06
+eom_channel,power_mw,45.8063
+eom_channel,setup_slack_ns,0.260419
+eom_channel,synth_cells,26743
+eom_channel,timed_endpoints,17422
+eom_channel,wire_length_um,1.98532e+06
 shaula_eom,bench_cycles,17561
 shaula_eom,bench_fit_words_per_cycle,1
 shaula_eom,bench_samples_per_cycle,128
-shaula_eom,cell_area_um2,520747
+shaula_eom,cell_area_um2,514221
 shaula_eom,core_area_um2,7.31789e+06
 shaula_eom,die_area_um2,7.31789e+06
 shaula_eom,excepted_endpoints,1292
-shaula_eom,exceptions,46
-shaula_eom,hold_slack_ns,0.129817
+shaula_eom,exceptions,48
+shaula_eom,hold_slack_ns,0.122855
 shaula_eom,max_delays_ns,26.4
 shaula_eom,period_ns,6.4
-shaula_eom,power_mw,225.718
-shaula_eom,setup_slack_ns,0.051676
-shaula_eom,synth_cells,24231
-shaula_eom,timed_endpoints,20006
-shaula_eom,wire_length_um,2.42895e+06
+shaula_eom,power_mw,222.579
+shaula_eom,setup_slack_ns,0.182528
+shaula_eom,synth_cells,24167
+shaula_eom,timed_endpoints,20016
+shaula_eom,wire_length_um,2.52645e+06
