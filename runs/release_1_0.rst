@@ -53,7 +53,7 @@ Sign-off
      - SIGNOFF PASS, 29 passed, the record compared
    * - shaula_eom (top-rel-1)
      - SIGNOFF PASS, 29 passed
-     - TOP_RELEASE
+     - SIGNOFF PASS, 30 passed, the record compared (second run; see ``signoff_runs.rst``)
 
 The check lines and the main items stand in ``signoff_runs.rst``, and the figures in
 ``signoff.csv``. The clone has no lock folder beside it, so the lock check reads N/A there. The
