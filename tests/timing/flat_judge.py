@@ -14,6 +14,7 @@ NUMBERS = {
              "flat_mean", "flat_offset_min", "flat_offset_max"],
     "slack": ["paths"],
     "miss": ["slack"],
+    "reference": ["registers", "mean"],
 }
 NAMES = {
     "corner": ["name"],
@@ -24,12 +25,16 @@ NAMES = {
     "ports": ["clock", "group", "earliest", "latest"],
     "sram": ["clock", "group"],
     "slack": ["kind", "scope"],
+    "reference": ["clock", "register"],
 }
 OPTIONAL = {"input": ["instance"], "slack": ["worst", "failing", "start", "end"]}
 
 CHANNELS = [f"u_channel{index}" for index in range(4)]
 CLOCKS = ["cclk", "pclk"] + [f"rxclk{index}" for index in range(4)]
 MODE_CLOCKS = {"func": CLOCKS, "shift": ["sclk"]}
+
+# Clocks whose port budgets count from a register of the top
+REFERENCE_CLOCKS = {"func": ["cclk", "pclk"], "shift": ["sclk"]}
 LISTED_MISSES = 20
 
 # Spread of sclk at the registers on port paths in shift mode, 2% of the sclk period
@@ -103,6 +108,12 @@ def check_complete(corner, mode, records, problems):
     registers = find(records, "registers")
     if registers is None or registers["total"] <= 0 or registers["unclocked"] != 0:
         problems.append(f"{corner}: register clock pins without a clock: {registers and registers['unclocked']}")
+
+    # Each port budget must count from a register of the top
+    for clock in REFERENCE_CLOCKS[mode]:
+        reference = find(records, "reference", clock=clock)
+        if reference is None or reference["registers"] <= 0 or reference["register"].startswith("u_channel"):
+            problems.append(f"{corner}: port budgets of {clock} count from no register of the top")
 
     # Every figure of the report must be there
     for kind in ("setup", "hold"):
@@ -235,6 +246,14 @@ def main():
                      for corner, records in corners]
             out.append(f"  {group:10} " + "   ".join(cells))
         out.append("")
+
+    # Reference of the port budgets
+    out.append("Port budgets count from the register nearest the mean arrival of the top's registers (ns)")
+    for clock in REFERENCE_CLOCKS[args.mode]:
+        cells = [f"{corner} {text(figure(records, 'reference', 'mean', clock=clock))}" for corner, records in corners]
+        register = figure(judged, "reference", "register", clock=clock) or "missing"
+        out.append(f"  {clock:7} {register}   mean " + "   ".join(cells))
+    out.append("")
 
     # Setup and hold over all paths, judged at every corner
     out.append("Worst slack with the top's constraints and each channel's crossing exceptions (ns)")

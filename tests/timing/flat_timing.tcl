@@ -10,11 +10,61 @@ set mode $::env(FLAT_MODE)
 puts $report "mode name=$mode"
 source tests/timing/flat_load.tcl
 
+# Count the top's port budgets from the register nearest the mean arrival of the top's own registers
+# The constraints take their reference from the level's registers. The top's sign-off and its hand-off
+# constraints see each channel as an abstract, so their reference is a top register, while here the
+# channels' registers would join the mean and move the reference by their later trees. A copy of the
+# constraints calls this procedure in place of at_mean_arrival.
+proc top_mean_arrival {clock} {
+    set_propagated_clock [all_clocks]
+    set entries {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match u_channel* [get_full_name $pin]]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        set drives_clock 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set drives_clock 1 }
+        }
+        if {$drives_clock} continue
+        set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        lappend entries [list $pin $middle]
+    }
+    if {![llength $entries]} {
+        puts $::report "reference clock=$clock register=none registers=0 mean=0.000"
+        return [list -clock $clock]
+    }
+    set total 0.0
+    foreach entry $entries { set total [expr {$total + [lindex $entry 1]}] }
+    set mean [expr {$total / [llength $entries]}]
+    set ranked [lsort -real -index 0 [lmap entry $entries {
+        list [expr {abs([lindex $entry 1] - $mean)}] [get_full_name [lindex $entry 0]] [lindex $entry 0]
+    }]]
+    lassign [lindex $ranked 0] offset name pin
+    puts $::report [format "reference clock=%s register=%s registers=%d mean=%.3f" $clock $name [llength $entries] $mean]
+    log_step [format "%s port budgets count from %s, %.3f ns from the mean %.3f ns of %d top registers" \
+        $clock $name $offset $mean [llength $entries]]
+    return [list -clock $clock -reference_pin $pin]
+}
+
+# Write the copy of the top's constraints that counts from the top's own registers
+set top_sdc [file join [file dirname $report_path] [file rootname [file tail $::env(TOP_SDC)]]_$corner.sdc]
+set source_file [open $::env(TOP_SDC)]
+set constraints [read $source_file]
+close $source_file
+if {![regsub -all {\mat_mean_arrival\M} $constraints top_mean_arrival constraints]} {
+    error "$::env(TOP_SDC) takes no reference from at_mean_arrival"
+}
+set copy_file [open $top_sdc w]
+puts -nonewline $copy_file $constraints
+close $copy_file
+
 # Constrain the mode with the trees propagated, and each channel's crossings inside it
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $top_sdc
 read_sdc $::env(FLAT_SDC)
 puts $report "input kind=sdc path=$::env(TOP_SDC)"
+puts $report "input kind=sdc path=$top_sdc"
 puts $report "input kind=sdc path=$::env(FLAT_SDC)"
 if {$mode eq "func"} {
     apply_channel_crossings $::env(CHANNEL_CROSSINGS) cclk {rxclk0 rxclk1 rxclk2 rxclk3}
