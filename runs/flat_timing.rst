@@ -476,6 +476,103 @@ between its two trees. Over all registers sclk arrives from 4.699 to 5.131 ns at
 levels, which is the layout's to do. The bad-input run of flat-6 failed rxclk2 insertion (3.543 ns)
 and skew (1.042 ns) and nothing else among the clock targets.
 
+Run flat-8
+----------
+
+Run flat-7 timed the release build (runs ch-rel-1 and top-rel-1) and missed shift-mode hold at the
+threshold outputs of ``u_channel2`` and ``u_channel1`` only. The worst path, at the slow corner:
+
+.. code-block:: text
+
+   clock network delay (propagated)        5.333   u_channel2/u_dwell.threshold[5]/CLK
+   data arrival time                       5.891   rx2_threshold[5]
+   clock network delay (propagated)        6.006   u_fit.prod_np_qq[17]/CLK (reference)
+   clock reconvergence pessimism          -0.054
+   data required time                      6.002
+   slack (VIOLATED)                       -0.112
+
+The top's sign-off passes the same output with +0.603 ns. The data arrives within 0.07 ns in both
+(5.891 ns flat, 5.961 ns through the channel's view), so the difference lies on the reference side,
+and it has two parts.
+
+- The constraints count each port budget from the register nearest the mean arrival of the level's
+  registers (``at_mean_arrival``). In sign-off and in the hand-off constraints of the top, each
+  channel is an abstract, and the mean counts the top's 4,291 registers. In the flat session it also
+  counted the channels' 15,792 registers, whose later rxclk trees moved the reference from
+  ``u_apb.u_regs.alive_stretch[0]`` to ``u_fit.prod_np_qq[17]``, 0.165 ns later at the slow corner.
+- The two timers read a reference register differently. The flat session's timer counts a hold
+  check from the reference's late arrival and a setup check from its early arrival, as on-chip
+  variation asks. The timer that sign-off runs counts hold from the early arrival and setup from the
+  late one. A session of that timer on sign-off's own database, parasitics and constraints of run
+  top-rel-1 shows ``alive_stretch[0]`` at 5.308 ns early and 5.869 ns late, and a hold requirement
+  of 5.358 ns (5.308 + 0.050) at ``rx2_threshold[5]``. The mean of that register is 5.589 ns, so
+  sign-off counts output hold 0.28 ns before it and output setup 0.28 ns after it.
+
+The port budgets are the top's, and the reference that the top's sign-off and its hand-off
+constraints publish is the top register nearest the mean of the top's own registers. Since run
+flat-8 the flat session reads a copy of the top's constraints in which ``at_mean_arrival`` is
+replaced by ``top_mean_arrival`` (``tests/timing/flat_timing.tcl``). It takes the rising-edge
+registers of the clock outside the channels, leaves out macros and cells that drive a clock, and
+returns the register nearest the mean of their arrivals, each midway between early and late. A
+``reference`` line in each corner's report names the register and the mean, and the summary fails
+when a clock that counts from a register has none at the top. The flat timer's reading of the
+reference is kept, because it is the stricter one. Sign-off's reading stands in ``signoff/pending``
+under ``port_reference_arrival`` with a reason that starts with ``tool:``, and flat timing, which
+times every path across the channels' ports and the top's own ports together, stands in for it.
+
+Run flat-8 is ``make flat-timing``'s script at commit 3acf021 on the release build of run flat-7
+(same netlists and parasitics). All figures are in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - flat-7, slow
+     - flat-7, fast
+     - flat-8, slow
+     - flat-8, fast
+   * - sclk reference register
+     - ``u_fit.prod_np_qq[17]``
+     - ``u_fit.prod_np_qq[17]``
+     - ``u_apb.u_regs.alive_stretch[0]``
+     - ``u_apb.u_regs.alive_stretch[0]``
+   * - Shift hold, all paths
+     - -0.112 (15 endpoints)
+     - -0.028 (11 endpoints)
+     - +0.054
+     - +0.033
+   * - Shift setup, all paths
+     - +0.971
+     - +4.370
+     - +0.971
+     - +4.370
+   * - Functional setup, all paths
+     - +0.101
+     - +0.266
+     - +0.101
+     - +0.266
+   * - Functional hold, all paths
+     - +0.359
+     - +0.121
+     - +0.359
+     - +0.121
+   * - sclk spread at the port registers (0.8 at slow)
+     - 0.749
+     - 0.214
+     - 0.749
+     - 0.214
+
+The new line of the summary was seen to fail on copies of flat-8's shift reports, one without its
+``reference`` line and one whose reference named a channel register (both corners reported
+``port budgets of sclk count from no register of the top``, exit 1).
+
+The flat session picks the same sclk register as sign-off at both corners and the same cclk
+register at the slow corner (``u_seq.word_data[20]``). Its pclk register at the slow corner is
+``u_apb.u_port.state[0]``, where sign-off's is ``u_apb.u_port.prdata[17]``. The pclk tree is
+shallow and many of its registers lie within a few ps of the mean, so the two extractions pick
+different neighbours. The functional figures did not move. The row ``flat_shift_hold`` left
+``signoff/pending``, since no hold path misses.
+
 Not checked here
 ----------------
 
@@ -485,5 +582,9 @@ Not checked here
 - Skew is the spread of late latencies. The spread of early latencies is in the reports
   (0.578 ns for cclk at the slow corner in run flat-2), and skew with the late and early derates
   combined is not judged.
-- Port budgets count from the mean clock arrival of the flat design, which differs from each level's
-  own, as above.
+- Port budgets count from the top's own reference register, as at the top's sign-off. The flat
+  design's own mean, which also counts the channels' registers, is not judged (run flat-7 shows
+  what it gives).
+- The flat timer counts hold from the reference register's late arrival. Sign-off's timer counts it
+  from the early arrival, so the two differ by that register's early-to-late spread (0.56 ns for
+  sclk at the slow corner).
