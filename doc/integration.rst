@@ -585,9 +585,10 @@ Known limitations
 * The global routes leave tracks over the router's reserve before detailed routing, 25 in a
   channel (ch-rel-1) and 7,015 at the top (top-rel-1), in a band that follows the sequencer.
   Detailed routing of both ends with no violation.
-* Timed flat in shift mode, hold at the threshold outputs of two channels (``rx1_threshold`` and
-  ``rx2_threshold``) misses the mean sclk arrival over both levels' registers by up to 0.112 ns at
-  the slow corner and 0.028 ns at the fast one, on 15 and 11 endpoints (run flat-7). The top pads
-  each channel's sclk leg against the mean over its own registers, so its own sign-off passes them.
+* The sign-off command counts a port budget that has a reference register from that register's
+  early clock arrival at hold and its late arrival at setup (0.28 ns either side of the mean for
+  sclk at the top's slow corner). Flat timing across both levels, with the port budgets counted
+  from the top's own reference register, stands in and passes both modes at both corners: shift
+  hold at the threshold outputs +0.054 ns slow and +0.033 ns fast (runs flat-8 and flat-9).
 * The IR drop was analysed with ideal supplies on every strap, and the top's power and drop rest
   on the channel's own run, as above.

@@ -104,9 +104,10 @@ Known limitations
   invalid.
 * The global routes of both levels leave tracks over the router's reserve (25 in a channel, 7,015
   at the top), while detailed routing ends with no violation.
-* Timed flat in shift mode, hold at the threshold outputs of two channels misses the mean sclk
-  arrival over both levels' registers by up to 0.112 ns (run flat-7). Each level's own sign-off
-  passes them.
+* Release 1.0's flat timing counted the port budgets from the mean over both levels' registers and
+  missed shift hold at the threshold outputs of two channels by up to 0.112 ns (run flat-7).
+  Counted from the top's own reference register, as its constraints do, the same layout passes
+  (+0.054 ns slow, +0.033 ns fast, runs flat-8 and flat-9 after the release).
 * The top's power (222.6 mW, typical) and IR drop count each channel at the figures of its own
   run, and the IR drop was analysed with every supply strap held ideally.
 

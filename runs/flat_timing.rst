@@ -588,3 +588,10 @@ Not checked here
 - The flat timer counts hold from the reference register's late arrival. Sign-off's timer counts it
   from the early arrival, so the two differ by that register's early-to-late spread (0.56 ns for
   sclk at the slow corner).
+
+Run flat-9
+----------
+
+``make flat-timing`` in the clean-checkout build of commit f1e1239 (``clean_build_f1e1239.rst``):
+FLAT TIMING PASS in both modes, with the figures of flat-8 (shift hold +0.054 ns slow, +0.033 ns
+fast; func setup +0.101 ns slow, hold +0.121 ns fast).

@@ -5,6 +5,27 @@ Each level's last full sign-off runs, on the release build (``release_1_0.rst``)
 lines and main items as the command printed them. The run with ``--record`` wrote the figures in
 ``runs/signoff.csv``, and the release run (``--release``) compared its own figures with them.
 
+Clean-checkout build, runs ch-rel-2 and top-rel-2
+--------------------------------------------------
+
+``make signoff`` in a fresh clone of commit f1e1239 (``clean_build_f1e1239.rst``)::
+
+    SIGNOFF PASS eom_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS shaula_eom: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lock check passed at both levels (PASS  lock  2 of 2 items passed). Every selected item below
+came out the same as in ch-rel-1 and top-rel-1, for example::
+
+    slack output_setup/func/slow_1p08V_125C: pass, 0.26042 ns (at least 0), u_dwell.threshold[7]$_DFFE_PN1P_/Q to rx_threshold[7]
+    slack setup/func/slow_1p08V_125C: pass, 0.18253 ns (at least 0), u_seq.word_channel[0]$_DFF_P_/Q to u_fit.info_discard[1]$_DFFE_PP_/D
+    slack hold/func/fast_1p32V_m40C: pass, 0.12287 ns (at least 0), u_seq.tag_channel[1]$_DFFE_PN0P_/Q to u_seq.pipe_channel[0][1]$_DFF_P_/D
+    mutants all: pass, 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+
+The release runs on that build::
+
+    SIGNOFF PASS eom_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS shaula_eom: 31 passed; not applicable: frozen, rebuilt, faults
+
 eom_channel, run ch-rel-1
 -------------------------
 
