@@ -160,10 +160,17 @@ two pairs: the sample and control sides of each channel, and the APB and core
 sides of ``u_apb``.
 
 The end that is not itself in reset learns of its partner's reset through a
-synchronizer. The partner's reset level is stretched (to 8 cclk cycles on the
-core side, so that pclk always sees it), synchronized into the receiving
-domain, and used there as a synchronous clear of the ring and
-handshake state only. Configuration is kept. Incoming toggles pass one flop
+synchronizer. The partner's reset level is synchronized into the receiving
+domain and used there as a synchronous clear of the ring and handshake state
+only. The core side of ``u_apb`` makes sure that pclk sees every core reset,
+however short: after a reset its alive level stays low until the core has
+seen, through its link synchronizer refilled since the reset, that the APB
+side has dropped the link, and then for 5 cclk cycles more. The core takes no
+request while its alive level is low. (Release 1.0 stretched the alive level
+open-loop to 8 cclk cycles, which a ``rst_n`` pulse shorter than 3 pclk cycles
+could slip past.) The APB side's own reset needs no such loop, because its
+link stays low for at least two pclk cycles, which cover more than six cclk
+cycles. Configuration is kept. Incoming toggles pass one flop
 more than the reset level (three instead of two), so the clear always takes
 effect before a toggle that falls with the partner's reset can be taken as an
 event. No flop in a running domain is cleared asynchronously by another
@@ -187,7 +194,8 @@ What a reset of one domain alone does:
    All cclk logic is cleared, including every channel's configuration, and
    every sample side is held in reset with it. The APB side clears its
    handshake state and refuses every core access until the core is out of
-   reset. A running sweep ends without an end-of-sweep word, and the status
+   reset. No access that was passed to the core before the reset is executed
+   after it. A running sweep ends without an end-of-sweep word, and the status
    register reports it as aborted.
 
 ``presetn`` alone
