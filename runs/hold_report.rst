@@ -10,10 +10,8 @@ counted cell, ``build/verif/hold/hold_cells.csv``, and exits non-zero on a budge
 that no rule classifies, a missing database or a line that it cannot parse. ``make hold-report-bad``
 shows it failing.
 
-The figures below come from commit 90d3865 and the databases of run top-lead-2, which rebuilt the
-channel of run ch-rtl-final and then the top (``build/eom_channel/final.odb``,
-``build/shaula_eom/final.odb``). The buffers and delay cells of each stage database from ``taps`` to
-``final`` are listed too, so that the report can tell which stage made or resized each cell.
+The buffers and delay cells of each stage database from ``taps`` to ``final`` are read too, so that
+the report can tell which stage made or resized each cell.
 
 What counts
 -----------
@@ -84,6 +82,77 @@ no driver or no sink leaves the cell unclassified, and the report fails.
 
 Results
 -------
+
+Release 1.0 (run hold-rel-1, the release build of runs ch-rel-1 and top-rel-1; a rebuild of the
+same inputs from a clean checkout gave the same table to the last digit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Cause
+     - eom_channel cells
+     - eom_channel um2
+     - shaula_eom cells
+     - shaula_eom um2
+     - Total um2
+   * - port
+     - 18
+     - 130.6
+     - 24
+     - 293.9
+     - 816.5
+   * - crossing
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+     - 0.0
+   * - SRAM pin
+     - 246
+     - 3,131.7
+     - 67
+     - 929.0
+     - 13,455.6
+   * - scan
+     - 86
+     - 645.9
+     - 121
+     - 1,774.5
+     - 4,358.2
+   * - same domain
+     - 16
+     - 116.1
+     - 80
+     - 943.5
+     - 1,408.0
+   * - all
+     - 366
+     - 4,024.3
+     - 292
+     - 3,940.9
+     - 20,038.2
+   * - standard cells
+     -
+     - 520,154.0
+     -
+     - 514,220.9
+     - 2,594,836.9
+   * - share (budget 2%)
+     -
+     - 0.77%, pass
+     -
+     - 0.77%, pass
+     - 0.77%, pass
+
+The total counts 1,756 cells, the top's 292 and four times the channel's 366. Of the top's cells,
+58 pad ``scan_out`` ports and 39 are sclk legs, and 15 pad ``prdata``.
+
+Earlier run top-lead-2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rest of this section gives the figures of the first full report, from commit 90d3865 and the
+databases of run top-lead-2, which rebuilt the channel of run ch-rtl-final and then the top.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +233,8 @@ The channel's ``hold<N>`` cells are 381 with 4,944.9 um2, as in run ch-rtl-final
 delay cells add 127.0 um2. Of the top's 208 cells, 171 are ``hold<N>``, 28 are resized delay cells
 and 9 are sclk legs.
 
-Where the padding goes
-----------------------
+Where the padding went in run top-lead-2
+----------------------------------------
 
 In the channel 294 of the 389 cells (0.81% of 0.97%) pad SRAM inputs, 240 of them on ``A_DIN`` and
 47 on ``A_ADDR``. The early SRAM taps were meant to keep SRAM pins out of hold fixing, and they lead
