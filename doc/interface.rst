@@ -739,14 +739,34 @@ APB transfers
 -------------
 
 The APB slave starts an access when ``psel`` is high and completes it with
-``pready``. It takes ``penable`` as already high if it is, and leaves a
-completed access only when ``penable`` is high. An access that is answered on
-the APB side (the ID register and every access refused there) completes with
-no wait state. An access to the core is passed to cclk by a toggle handshake
-and completes after a round trip of about 3 pclk and 5 cclk cycles plus the
-work: 1 cclk cycle for a top register, 3 for the Q table, and the channel's
-answer for a channel register. A refused access completes with ``pslverr``
-high, changes nothing, and reads 0.
+``pready``. It takes ``penable`` as already high if it is. An access that is
+answered on the APB side (the ID register and every access refused there)
+completes with no wait state. An access to the core is passed to cclk by a
+toggle handshake and completes after a round trip of about 3 pclk and 5 cclk
+cycles plus the work: 1 cclk cycle for a top register, 3 for the Q table, and
+the channel's answer for a channel register. A refused access completes with
+``pslverr`` high, changes nothing, and reads 0. At most one access is passed
+to the core at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Completes within, from its setup phase
+   * - ID register, or refused on the APB side
+     - 2 pclk cycles (no wait state)
+   * - Top register
+     - 7 pclk cycles
+   * - Q table
+     - 8 pclk cycles
+   * - Channel register
+     - 8 pclk cycles, and 28 for a user pattern word
+   * - Any access that starts while an abandoned one is drained
+     - its own time plus the rest of the abandoned one's
+
+These bounds hold when each synchronizer takes the first clock edge after its
+input changes, as in simulation. Allow 2 pclk cycles more in silicon.
 
 While ``presetn`` is low no access completes (``pready`` is low), and for 3
 pclk cycles after its release none is taken. An access that started in that
@@ -755,10 +775,14 @@ time completes afterwards as usual.
 Protocol errors and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rules above assume that you keep to the APB protocol and that you hold
-``rst_n`` low for at least 3 pclk cycles (60 ns), so that both ends of the APB
-bridge see every core reset. The table gives the outcome when you do not, and
-when you stop a channel's sclk in test mode.
+The table gives the outcome of each protocol error and reset in release 1.1.
+No minimum width of ``rst_n`` applies. After any reset of the core its alive
+level stays low until the core has seen, through a synchronizer refilled since
+the reset, that the APB side has dropped its link, and the core takes no
+request while that level is low. Both ends of the APB bridge therefore see
+every core reset, however short. An access counts as abandoned when
+``penable`` is low in any cycle after its setup phase before it completes,
+whether ``psel`` falls or a new setup phase follows at once.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +792,53 @@ when you stop a channel's sclk in test mode.
      - Outcome
    * - ``penable`` high while ``psel`` is low
      - Ignored. No access starts, and ``pready`` stays low.
+   * - An access abandoned by the master
+     - The access gets no ``pready``. If it was passed to the core, it is
+       executed once and its answer is discarded when it arrives. No other
+       access is passed to the core until then, so a transfer that starts
+       meanwhile waits with ``pready`` low, is then executed, and completes
+       with its own answer. A drained write that starts a sweep clears the
+       aborted bit of ``STATUS`` as a completed one does.
+   * - ``psel`` high with ``penable`` low for more than one cycle (a setup
+       phase that is too long)
+     - The access is taken in the first cycle and counts as abandoned in the
+       second. The same transfer is then taken again, so it is executed twice.
+       A write to a register with a side effect, such as a user pattern word,
+       takes effect twice.
+   * - ``presetn`` low during an access
+     - The access never completes. An access that the core had already
+       executed stays done and is not executed again.
+   * - ``rst_n`` low during an access, for any time
+     - Every core register returns to its reset value, and no access that
+       was passed to the core before the reset is executed after it. An
+       access that waits for the core, or that starts before the APB side
+       has seen the reset, ends with ``pslverr`` high and reads 0. Core
+       accesses are then refused with ``pslverr`` until the core is back,
+       within 10 pclk cycles after ``rst_n`` is released.
+   * - ``rst_n`` falling while the APB side takes an answer
+     - The access completes with the answer that the core gave before the
+       reset, or with ``pslverr``. A core reset never changes an answer in
+       flight, because the answer registers have no reset and change only
+       with the acknowledge toggle.
+   * - ``rst_n`` and ``presetn`` low together during an access
+     - The access never completes, and no access is executed twice.
+   * - In test mode with ``scan_en`` low, the ``scan_cap_en`` bit of a
+       channel whose sample side runs on sclk falls
+     - The channel's ready level falls and stays low until ``rst_n``, also
+       when the bit rises again. The control side resets a stopped sample
+       side only in functional mode, because in test mode every domain takes
+       its reset from ``rst_n``.
+
+Release 1.0 differs in two outcomes, and assumes that ``rst_n`` is held low
+for at least 3 pclk cycles (60 ns), because its core alive level is an
+open-loop stretch of 8 cclk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event, release 1.0
+     - Outcome, release 1.0
    * - ``psel`` and ``penable`` fall before ``pready`` (an access cut by the
        master)
      - The access is still executed, once. Its ``pready`` rises when the
@@ -775,21 +846,12 @@ when you stop a channel's sclk in test mode.
        access therefore completes in its first access cycle with the
        ``prdata`` and ``pslverr`` of the cut access, and it is not executed.
        Accesses after that one are served as usual.
-   * - ``presetn`` low during an access
-     - The access never completes. An access that the core had already
-       executed stays done and is not executed again.
    * - ``rst_n`` pulse shorter than 3 pclk cycles
      - The core can leave reset before the APB side has seen the reset. It
        then executes the last access that the APB side passed to it before
        the pulse a second time, with the same direction, address and data.
        A repeated read changes nothing. A repeated write takes effect again,
        so its register holds the written value instead of its reset value.
-   * - In test mode with ``scan_en`` low, the ``scan_cap_en`` bit of a
-       channel whose sample side runs on sclk falls
-     - The channel's ready level falls and stays low until ``rst_n``, also
-       when the bit rises again. The control side resets a stopped sample
-       side only in functional mode, because in test mode every domain takes
-       its reset from ``rst_n``.
 
 
 Top registers
