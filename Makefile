@@ -171,4 +171,10 @@ include tests/tests.mk
 
 # Continuous integration and sign-off
 include ci.mk
+include eco/handoff.mk
 include handoff.mk
+
+# Release 1.1: the ECO of the top, its bench and its checks
+include eco/eco.mk
+include $(wildcard eco/bench.mk)
+include eco/checks.mk

@@ -1,6 +1,7 @@
 # Continuous integration and sign-off targets
 
 SIGNOFF_LEVELS := eom_channel shaula_eom
+ECO_LEVELS := shaula_eom_eco1
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Flags of the full sign-off runs
@@ -17,8 +18,8 @@ bench:
 	bash tb/run.sh
 
 # Sign-off's function checks at both levels, each into a folder of its own
-ci-function:
-	for level in $(SIGNOFF_LEVELS); do \
+ci-function: eco-rtl eco-bench-src
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
 	  echo "sign-off checks $(CI_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
@@ -27,11 +28,12 @@ ci-function:
 ci-flow:
 	$(MAKE) LEVEL=channel gds views
 	$(MAKE) LEVEL=top gds
+	$(MAKE) eco1
 
 # Routed levels: legal placement and macros, supplies, router violations, unrouted nets and slack
-LAYOUT_CHECKS ?= placement,grid,routing,slack,constrained,sdc
+LAYOUT_CHECKS ?= placement,grid,routing,slack,constrained,sdc,frozen
 ci-layout:
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
 	  echo "sign-off checks $(LAYOUT_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout_$$level || exit 1; \
 	done
@@ -49,6 +51,7 @@ ci-floorplan:
 ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
+	$(MAKE) eco1-equiv
 
 # Flat timing across the levels, the hold report by cause, the crossing bounds, scan enable timing and
 # capture timing by enable, each with its run that must fail
@@ -63,12 +66,14 @@ ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-tim
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
 	@echo "8 passed, 0 failed"
 
-# Every level from a clean build to GDS, then the sign-off command and the project's own checks
+# Every level from a clean build to GDS, the ECO included, then the sign-off command and the project's
+# own checks, on release 1.0's top and on the ECO's
 signoff:
 	$(MAKE) LEVEL=channel gds views
 	$(MAKE) LEVEL=top gds
+	$(MAKE) eco1 eco-bench-src
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) LEVEL=channel scan-sim || status=1; \
@@ -82,12 +87,13 @@ signoff:
 	$(MAKE) crossing-report || status=1; \
 	$(MAKE) scan-enable-timing || status=1; \
 	$(MAKE) capture-timing || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # Release bars at both levels, on the build and the figures that make signoff left
 release:
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 --release --out build/signoff/release_$$level || status=1; \
 	done; \
 	exit $$status

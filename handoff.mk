@@ -2,8 +2,8 @@
 
 .PHONY: handoff handoff-unlist handoff-bad handoff-antennas integration-pins
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_LEVELS := eom_channel shaula_eom
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -17,8 +17,9 @@ HANDOFF_SIGNOFF_eom_channel ?= build/signoff/eom_channel
 HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom
 
 # Name each final database by its full path, so that this file never asks make to rebuild a layout.
-# A missing database then stops the hand-off.
-final = $(CURDIR)/build/$(1)/final
+# A missing database then stops the hand-off. HANDOFF_LAYOUT_LEVEL takes a level from another folder.
+layout_dir = $(or $(HANDOFF_LAYOUT_$(1)),build/$(1))
+final = $(CURDIR)/$(call layout_dir,$(1))/final
 
 # $(call run_label,LEVEL): the layout run with the start of its final DEF's sha256, for the shell
 run_label = "$(LAYOUT_RUN_$(1)) (final.def $$$$(sha256sum $(call final,$(1)).def | cut -c1-12))"
@@ -92,14 +93,14 @@ $(HANDOFF)/reports/$(1)_power_ir.txt: $(call final,$(1)).def flow/handoff/signof
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	python3 flow/handoff/signoff_summary.py --level $(1) --report $(HANDOFF_SIGNOFF_$(1))/report.json \
-	  --def build/$(1)/final.def --out $$@
+	  --def $(call layout_dir,$(1))/final.def --out $$@
 endef
 
 # Views of one level at one corner: parasitics and timing view
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(2).spef: $(call final,$(1)).odb $(call final,$(1)).spef flow/handoff/scale_spef.py flow/common/setup.tcl
 	@mkdir -p $$(@D)
-	@test $(call final,$(1)).spef -nt $(call final,$(1)).def || { echo "handoff: build/$(1)/final.spef is older than the final layout"; exit 1; }
+	@test $(call final,$(1)).spef -nt $(call final,$(1)).def || { echo "handoff: $(call layout_dir,$(1))/final.spef is older than the final layout"; exit 1; }
 	python3 flow/handoff/scale_spef.py --setup flow/common/setup.tcl --corner $(2) --spef $(call final,$(1)).spef --out $$@
 
 # Write each corner in a session of its own, because with several corners loaded the fast view takes
@@ -115,6 +116,7 @@ endef
 define handoff_mode_corner
 $(HANDOFF_WORK)/$(1)/arrival_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(1)_$(3).spef $(wildcard constraints/$(1)_*.sdc) flow/handoff/clock_arrival.tcl $(HANDOFF_SCRIPTS) $(call BELOW_$(1),$(3))
 	@echo "clock arrivals of $(1) in $(2) mode at the $(3) corner"
+	@mkdir -p $$(@D)
 	$(call handoff_env,$(1)) CORNER=$(3) MODE_SDC=constraints/$(1)_$(2).sdc MODE_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef ARRIVAL_OUT=$$@ \
 	  $(call pnr_run,flow/handoff/clock_arrival.tcl,$(HANDOFF_WORK)/$(1)/arrival_$(2)_$(3).log)
 
@@ -159,20 +161,22 @@ $(HANDOFF)/reports/standalone_sdc.txt: $(foreach pair,$(SLACK_PAIRS),$(call slac
 	    $(subst slack_,arrival_,$(subst _project.txt,.tsv,$(call slack_file,$(pair),project))))
 
 # Hold and crossing reports of these databases, run again when older than either of them
-HOLD_REPORT := build/verif/hold/hold_report.txt
-CROSSING_SUMMARY := build/verif/crossings/summary.txt
+HOLD_REPORT ?= build/verif/hold/hold_report.txt
+HOLD_REPORT_TARGET ?= hold-report
+CROSSING_SUMMARY ?= build/verif/crossings/summary.txt
+CROSSING_REPORT_TARGET ?= crossing-report
 newer_than_layouts = test -f $(1) $(foreach level,$(HANDOFF_LEVELS),&& test $(1) -nt $(call final,$(level)).odb)
 
 $(HANDOFF)/reports/hold_report.txt: $(foreach level,$(HANDOFF_LEVELS),$(call final,$(level)).odb) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(call newer_than_layouts,$(HOLD_REPORT)) || $(MAKE) hold-report
+	@$(call newer_than_layouts,$(HOLD_REPORT)) || $(MAKE) $(HOLD_REPORT_TARGET)
 	cp $(HOLD_REPORT) $@
 
 $(HANDOFF)/reports/crossings.txt: $(foreach level,$(HANDOFF_LEVELS),$(call final,$(level)).odb) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(call newer_than_layouts,$(CROSSING_SUMMARY)) || $(MAKE) crossing-report
+	@$(call newer_than_layouts,$(CROSSING_SUMMARY)) || $(MAKE) $(CROSSING_REPORT_TARGET)
 	cp $(CROSSING_SUMMARY) $@
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\

@@ -102,7 +102,7 @@ def standard_area(masters, path):
     return area
 
 
-def origin_of(cell, stages):
+def origin_of(cell, stages, hold_names=r"hold\d+"):
     """Tell why a cell counts and the stage that made it, or None for a delay cell of the clock scripts"""
     name = cell["name"]
     if re.fullmatch(r"sclk_leg_delay\d+", name):
@@ -111,7 +111,7 @@ def origin_of(cell, stages):
     for stage, found in stages:
         master = found.get(name)
         label = "after route" if stage == "final" else stage
-        if re.fullmatch(r"hold\d+", name):
+        if re.fullmatch(hold_names, name):
             if master is not None:
                 return "hold repair", label
             continue
@@ -122,7 +122,7 @@ def origin_of(cell, stages):
                 return "made as delay cell", label
             return f"resized to a delay cell from {previous}", label
         previous = master
-    if re.fullmatch(r"hold\d+", name):
+    if re.fullmatch(hold_names, name):
         return "hold repair", "after final"
     raise CheckError(f"delay cell {name} appears in no stage database")
 
@@ -151,6 +151,16 @@ def sink_kind(sink, block):
     if capture & sink["launch"]:
         return "same domain"
     return "crossing"
+
+
+def at_output(cell, cause, kinds, witness):
+    """Count a hold cell that an ECO placed at an output under 'port', whatever the port carries"""
+    if cause is None:
+        return cause, kinds, witness
+    outputs = sorted(family(sink["target"]) for sink in cell["sinks"] if sink["kind"] == "port")
+    if not outputs:
+        return None, kinds + ["not at an output"], "-"
+    return "port", sorted(set(kinds) | {"port"}, key=PRIORITY.index), f"output {outputs[0]}"
 
 
 def family(name):
@@ -213,6 +223,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--walk", nargs=2, action="append", metavar=("LEVEL", "FILE"), required=True)
     parser.add_argument("--stage", nargs=3, action="append", metavar=("LEVEL", "STAGE", "FILE"), default=[])
+    parser.add_argument("--eco-stage", nargs=3, action="append", metavar=("LEVEL", "STAGE", "FILE"), default=[],
+                        help="stage of an ECO on the level's final database, after the level's own stages")
+    parser.add_argument("--hold-names", default=r"hold\d+", help="names of the cells that hold repair adds")
+    parser.add_argument("--port-cells", help="names of the hold cells that an ECO placed at the outputs")
     parser.add_argument("--top", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--placements", type=int, default=4)
@@ -231,6 +245,7 @@ def main():
             stages = [(stage, read_stage(file)) for name, stage, file in args.stage if name == level]
             if [stage for stage, _ in stages] != STAGES:
                 raise CheckError(f"{level} needs the stage lists {', '.join(STAGES)} in that order")
+            stages += [(stage, read_stage(file)) for name, stage, file in args.eco_stage if name == level]
             levels[level] = {"database": database, "masters": masters, "cells": cells, "stages": stages,
                              "area": standard_area(masters, path)}
         for level in (args.top, args.block):
@@ -252,7 +267,7 @@ def main():
         mixed = 0
         for cell in sorted(data["cells"].values(), key=lambda item: item["name"]):
             try:
-                origin, stage = origin_of(cell, data["stages"])
+                origin, stage = origin_of(cell, data["stages"], args.hold_names)
             except CheckError as error:
                 failures.append(f"{level}: {error}")
                 continue
@@ -264,6 +279,8 @@ def main():
                 cause, kinds, witness = "scan", ["scan"], "sclk leg"
             else:
                 cause, kinds, witness = classify(cell, args.block)
+                if args.port_cells and re.fullmatch(args.port_cells, cell["name"]):
+                    cause, kinds, witness = at_output(cell, cause, kinds, witness)
             if cause is None:
                 failures.append(f"{level}: unclassified cell {cell['name']} ({', '.join(kinds)})")
                 cause = "unclassified"

@@ -18,12 +18,18 @@ proc is_delay {master} {
     return [string match sg13g2_dlygate* [$master getName]]
 }
 
+# Take the hold cells that an ECO names its own way, whatever their masters
+set extra_names [expr {[info exists ::env(HOLD_EXTRA_NAMES)] ? $::env(HOLD_EXTRA_NAMES) : ""}]
+proc is_extra {name} {
+    return [expr {$::extra_names ne "" && [regexp $::extra_names $name]}]
+}
+
 # List the buffers and delay cells of a stage, for the provenance of each cell
 if {$mode eq "list"} {
     set count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![is_buffer $master] && ![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        if {![is_buffer $master] && ![regexp {^hold[0-9]+$} [$inst getName]] && ![is_extra [$inst getName]]} continue
         puts $output "inst\t[$inst getName]\t[$master getName]"
         incr count
     }
@@ -130,7 +136,7 @@ set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {![regexp {^(hold|sclk_leg_delay)[0-9]+$} $name] && ![is_delay $master]} continue
+    if {![regexp {^(hold|sclk_leg_delay)[0-9]+$} $name] && ![is_delay $master] && ![is_extra $name]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     puts $output [format "cell\t%s\t%s\t%.4f" $name [$master getName] $area]
     incr count

@@ -1,0 +1,26 @@
+# Hand-off release
+
+# Choose the release whose views make handoff builds: 1.1 by default, 1.0 to rebuild the frozen one
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.1)
+
+# Take the top from the ECO's layout, its sign-off run and the ECO's own hold and crossing reports
+# The report folders are those of eco/checks.mk, which is read later, so these stay recursive.
+HANDOFF_LAYOUT_shaula_eom := build/shaula_eom_eco1
+LAYOUT_RUN_shaula_eom ?= top-eco1-1
+HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom_eco1
+HOLD_REPORT ?= $(ECO1_HOLD)/hold_report.txt
+HOLD_REPORT_TARGET ?= eco1-hold-report
+CROSSING_SUMMARY ?= $(ECO1_CROSSING)/summary.txt
+CROSSING_REPORT_TARGET ?= eco1-crossing-report
+
+else ifeq ($(HANDOFF_RELEASE),1.0)
+
+# Keep release 1.0's views apart from the current release's
+HANDOFF ?= build/handoff_1.0
+HANDOFF_WORK ?= build/handoff_1.0_work
+
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, not '$(HANDOFF_RELEASE)')
+endif
