@@ -460,3 +460,83 @@ break. The fourth column gives the case that was worked through.
        DDJ word 0 is 0x2e7c2016.
      - Bench run ``timeout`` compares word 0 with the model and checks the
        two bits against its own stimulus; a wrong expected word fails it.
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes the APB bridge of the top as an ECO on release 1.0's routed top. The change was
+reviewed as the plan was, by working failing cases through it. Each finding below shaped the
+change, and its test was seen failing on release 1.0 first where it is a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - ECO-1
+     - A closed loop on the core's alive level alone does not stop a replay.
+       After a 3 ns ``rst_n`` the core's link synchronizer refills with the
+       APB side's stale link of 1 and its request synchronizer with a request
+       toggle of 1, so the cleared core sees a new request before the APB
+       side drops the link, and a write of 0x55 to ``CODE_REF`` (reset value
+       0x80) is executed again.
+     - serious
+     - The core's alive level stays low after a reset until the core has
+       seen the link low through its refilled synchronizer, and the delayed
+       request is held at 0 while the alive level is low, so the core takes
+       no request then.
+     - Bench run ``corepulse`` fails on release 1.0 and passes on release
+       1.1 and on the ECO netlist (``runs/eco1_bench.rst``).
+   * - ECO-2
+     - A core reset clears the answer registers while the APB side takes
+       them. With ``rst_n`` 2 ns after the pclk edge at which the
+       acknowledge is taken, the link is still up at the next edge, so a
+       read completes with ``pslverr`` low and data 0, a value the register
+       never held, and a refused write reads as accepted.
+     - serious
+     - ``ack_rdata`` and ``ack_err`` have no reset and are loaded only when
+       the acknowledge toggles.
+     - Bench runs ``answerreset`` and ``resetedge`` fail on release 1.0 and
+       pass on release 1.1 and on the ECO netlist.
+   * - ECO-3
+     - A drain armed only when ``psel`` falls misses an abandoned read that
+       is followed at once by a write's setup phase (``psel`` stays high,
+       ``penable`` low). The read's answer then completes the write, which
+       is never executed.
+     - serious
+     - An access is abandoned whenever ``penable`` is low while it waits for
+       the core or while its answer is held. Its answer is drained, and no
+       other access is passed to the core until then.
+     - Bench run ``abandon`` fails on release 1.0 and passes on release 1.1
+       and on the ECO netlist.
+   * - ECO-4
+     - The ECO as first planned could not pass the frozen and scan checks
+       once registers change: removed flops break the placement and clock
+       tree items and leave a chain's next scan input undriven, new flops
+       are plain flops in no chain, and hold cells for outputs under the
+       channels and between the SRAMs cannot sit near ``u_apb``.
+     - serious
+     - The change needs no new or removed register (the answer registers
+       keep their cells and lose only their reset). The frozen table keeps
+       placement, clock tree, ports, pins and outline, and names each
+       removed and added cell. Hold cells are sized on the patched database
+       and placed at their outputs.
+     - Sign-off of ``shaula_eom_eco1`` (items ``frozen`` and ``structure``),
+       scan shift and capture on the ECO database (``runs/eco1.rst``).
+   * - ECO-5
+     - The constraints and the reset crossing entry name
+       ``u_apb.u_regs.alive_stretch[7]``, and sign-off takes
+       ``alive_stretch[0]`` as the shift-mode port reference. A renamed or
+       removed register would leave exceptions matching nothing, an
+       unlisted crossing, and a moved port reference.
+     - serious
+     - Every register keeps its name, so the constraints and crossing
+       entries of release 1.0 serve unchanged.
+     - Sign-off of ``shaula_eom_eco1`` (items ``sdc``, ``exceptions`` and
+       ``crossings``) (``runs/eco1.rst``).
+
