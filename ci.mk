@@ -18,10 +18,17 @@ bench:
 	bash tb/run.sh
 
 # Sign-off's function checks at both levels, each into a folder of its own
+# The ECO's bench runs in CI too; its coverage and mutants, which take a quarter of an hour, run in
+# make signoff
+CI_ECO_CHECKS ?= lock,design,bench
 ci-function: eco-rtl eco-bench-src
-	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off checks $(CI_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci_$$level || exit 1; \
+	done
+	for level in $(ECO_LEVELS); do \
+	  echo "sign-off checks $(CI_ECO_CHECKS) of $$level"; \
+	  signoff run signoff/$$level.toml -j 4 --only $(CI_ECO_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
 
 # Both levels at full size to GDS, the channel first since the top is built on its views
@@ -61,6 +68,7 @@ ci-timing:
 	$(MAKE) crossing-report crossing-report-bad
 	$(MAKE) scan-enable-timing scan-enable-timing-bad
 	$(MAKE) capture-timing capture-timing-bad
+	$(MAKE) eco1-checks eco1-checks-bad
 
 ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
