@@ -8,18 +8,43 @@ results over APB and a 32-bit result stream. This note tells you how to place, c
 and power it. What the ports and registers do is specified in *Shaula-EOM interface*, and the design
 in *Shaula-EOM specification*.
 
-The figures below come from the runs named beside them (records in ``runs/``). Layout figures are
-from the release build, the channel's run ch-rel-1 and the top's run top-rel-1, flat clock figures
-from run flat-7, and the port arrivals and scan chains from ``make handoff`` on the databases of
-ch-rel-1 and top-rel-1.
+The figures below come from the runs named beside them (records in ``runs/``). Release 1.1 changes
+the top alone. Its layout, run top-eco1-1, is a functional ECO of the APB bridge on the top's
+release 1.0 database, with hold cells at the result and threshold outputs. It moves no cell of that
+database and keeps its clock trees, pins and outline, and the channel is that of release 1.0.
+Layout, power and IR figures are therefore those of the release 1.0 build (the channel's run
+ch-rel-1 and the top's run top-rel-1), and flat clock figures are from run flat-7. The port
+arrivals, the standalone slack and the scan chains come from ``make handoff`` on the databases of
+ch-rel-1 and top-eco1-1.
 
 
 Views
 -----
 
-``make handoff`` builds every view from the final databases of both levels into
+``make handoff`` builds every view of release 1.1 from the final databases of both levels into
 ``build/handoff/LEVEL`` and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt`` gives the size and
-sha256 of each file.
+sha256 of each file. ``make handoff HANDOFF_RELEASE=1.0`` builds the views of release 1.0 into
+``build/handoff_1.0`` instead. Each view comes from the sources below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Views
+     - Release 1.1 (``make handoff``)
+     - Release 1.0 (``HANDOFF_RELEASE=1.0``)
+   * - ``eom_channel``
+     - run ch-rel-1 (``build/eom_channel``)
+     - run ch-rel-1 (``build/eom_channel``)
+   * - ``shaula_eom``
+     - run top-eco1-1, the ECO on run top-rel-1 (``build/shaula_eom_eco1``)
+     - run top-rel-1 (``build/shaula_eom``)
+   * - power and IR drop of the top
+     - sign-off run in ``build/signoff/shaula_eom_eco1``
+     - sign-off run in ``build/signoff/shaula_eom``
+   * - hold report and crossing bounds
+     - the ECO's own checks, in ``build/verif_eco1``
+     - the project's checks, in ``build/verif``
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +80,17 @@ sha256 of each file.
 The standalone constraints read a Tcl variable ``corner`` (``slow``, ``typ`` or ``fast``, slow when
 unset) to pick the clock arrivals of that corner. Each port check takes the early or late arrival
 that makes it harder, widened to the register nearest the mean, so they are never looser than the
-project's own constraints, which count from that register. On the release layouts the input paths
-agree with those within 0.03 ns, and the output paths read up to 0.17 ns tighter. The top's
-shift-mode output hold reads -0.096 ns (slow) and -0.066 ns (fast) under them against +0.070 ns and
-+0.045 ns under the project's own (``reports/standalone_sdc.txt``), so budget the scan outputs from
-the project's figures or allow for that difference.
+project's own constraints, which count from that register. On the layouts of release 1.1 the input
+paths agree with those within 0.04 ns, and the output paths read up to 0.21 ns tighter.
+
+Release 1.1 meets the top's shift-mode output hold under the standalone constraints at both
+corners. Its ECO puts 40 delay cells (``eco1_hold_*``) at the result outputs and at the threshold
+outputs of channel 2, and the worst output then holds +0.045 ns (slow) and +0.040 ns (fast) under
+the standalone constraints, against +0.099 ns and +0.059 ns under the project's own
+(``reports/standalone_sdc.txt`` of ``make handoff`` on runs ch-rel-1 and top-eco1-1, release 1.1).
+Release 1.0 (run top-rel-1) reads -0.096 ns (slow) and -0.066 ns (fast) there, against +0.070 ns
+and +0.045 ns under the project's own, so if you integrate release 1.0, budget its scan outputs
+from the project's figures or allow for that difference.
 
 
 Outline and placement
@@ -376,8 +407,9 @@ Clocks
 
 Every crossing between these clocks is synchronized inside the block, so you need no timing
 relation between them. The south-edge budgets count from the mean clock arrival at the block's
-registers, which at the slow corner is 3.368 ns for cclk and 1.218 ns for pclk at the top's
-registers (``make handoff`` on top-rel-1). At the fast corner they are 1.370 ns and 0.470 ns. The
+registers, which at the slow corner is 3.368 ns for cclk and 1.219 ns for pclk at the top's
+registers (``make handoff`` on top-eco1-1). At the fast corner they are 1.371 ns and 0.470 ns.
+Release 1.0 (top-rel-1) gives the same means within 0.001 ns. The
 standalone constraints hold the early and late arrivals around these means for every corner,
 widened to the register nearest each mean, so that no check in them is looser than in the
 project's own constraints.
@@ -533,7 +565,8 @@ A capture with no enable changes nothing, and one with several enables gives und
      - ``scan_cap_en[0]``
      - 465 or 466
 
-The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (run top-rel-1).
+The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (runs top-rel-1 and
+top-eco1-1).
 
 
 Power
@@ -565,7 +598,7 @@ below.
      - 0.143% (ch-rel-1)
      - 0.284% (top-rel-1)
 
-The figures come from sign-off's power and ir checks of the release runs. The top's power counts
+The figures come from sign-off's power and ir checks of the release 1.0 runs. The top's power counts
 each channel at the power of its own run, and the top's drop counts the channels' currents from
 that run, so the top's figures rest on the channel's abstract.
 The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
