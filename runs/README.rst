@@ -451,12 +451,23 @@ channel's views built from commit af0d911. It made ``doc/images/shaula_eom_place
      - 0
      - 514,221
      - release_1_0.rst
+   * - top-eco1-1
+     - shaula_eom_eco1
+     - GDS
+     - +0.101 (sign-off +0.171)
+     - 0.000
+     - +0.124 (fast; sign-off +0.122)
+     - not run (incremental route of 356 nets)
+     - 0
+     - 515,654
+     - eco1.rst
 
 Runs ch-split-1 to top-pad-1 took the frozen netlist of runs ch-eco-3 and top-eco-3 through the
 flow with repair split by corner, in scratch build folders. Runs ch-int-2 to top-int-5 are the
 builds of the RTL with the scan capture gates and ``cb_ref_flags``, each channel run followed by a
 top run on its views. Runs ch-rel-1 and top-rel-1 are the release build, made in a clean checkout
-(``release_1_0.rst``).
+(``release_1_0.rst``). Run top-eco1-1 is release 1.1's ECO on the database of top-rel-1, which every
+build since has repeated to the same final DEF.
 
 The flow's figures of the runs before ch-eco-3 and top-eco-3 were timed without the extracted
 wires, which the final stage wrote but never read back (``views_wires.rst``), and read up to 0.5 ns

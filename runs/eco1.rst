@@ -77,8 +77,9 @@ Results
      - 0, 0
      - checked by the logic, setup, outputs and route stages and by sign-off's ``frozen``
    * - Nets rerouted
-     - 328
-     - sign-off's count, which includes untouched neighbours that the router moved
+     - 356
+     - sign-off's count, which includes untouched neighbours that the router moved (the route
+       stage's own count, from wire summaries, is 328)
    * - Router violations, unrouted nets
      - 0, 0
      -
@@ -182,6 +183,42 @@ The release 1.1 sign-off runs them in the entry ``+test=apbreset +bridge``, beca
 have twelve entries and has twelve. The run ``apbreset`` itself changed: its cut-read check
 expected release 1.0's outcome, and now expects the next access to be executed with its own
 answer. The other eleven runs are unchanged and pass.
+
+Project checks
+--------------
+
+``make eco1-checks`` runs the project's own checks on the ECO's top, with release 1.0's channel,
+and each passed on the build of commit 328d1e3 (run eco1-checks-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Scan shift, scan capture
+     - all 50 chains shift; capture by enable, 7 patterns, every chain as loaded
+   * - Four-state reset check
+     - 25 control outputs known after reset in both reset orders, on the patched RTL
+   * - Equivalence
+     - the ECO's final netlist proven equal to the patched RTL
+   * - Flat timing, func
+     - setup +0.101 ns slow, hold +0.121 ns fast; cclk insertion 3.854 ns and skew 0.477 ns,
+       rxclk insertion 2.336 ns and skew 0.183 ns, pclk insertion 1.293 ns
+   * - Flat timing, shift
+     - hold +0.084 ns slow and +0.048 ns fast (release 1.0, run flat-9: +0.054 and +0.033), sclk
+       spread 0.749 ns
+   * - Hold report
+     - top 0.88%, total 0.79% (``hold_report.rst``, run hold-eco1-1)
+   * - Crossing report
+     - 82 bounds applied and met
+   * - Scan enable timing, capture timing
+     - pass
+
+``make eco1-checks-bad`` shows each of them failing on a bad input: a cut chain and a report one
+flop short, a capture gate tied open, the RTL without the ``pready`` and ``pslverr`` reset, release
+1.0's netlist against the patched RTL, and an ECO hold cell that drives nothing or pads a register's
+data pin.
 
 Sign-off
 --------

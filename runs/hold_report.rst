@@ -148,6 +148,73 @@ same inputs from a clean checkout gave the same table to the last digit):
 The total counts 1,756 cells, the top's 292 and four times the channel's 366. Of the top's cells,
 58 pad ``scan_out`` ports and 39 are sclk legs, and 15 pad ``prdata``.
 
+Release 1.1 (run hold-eco1-1, ``make eco1-hold-report`` on the ECO's top, run top-eco1-1, with
+release 1.0's channel). The ECO's 40 hold cells (``eco1_hold_*``) pad the outputs for the hand-off's
+standalone shift constraints and count under port; the report reads them from the ECO's stage
+databases after the top's own stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Cause
+     - eom_channel cells
+     - eom_channel um2
+     - shaula_eom cells
+     - shaula_eom um2
+     - Total um2
+   * - port
+     - 18
+     - 130.6
+     - 64
+     - 874.5
+     - 1,397.1
+   * - crossing
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+     - 0.0
+   * - SRAM pin
+     - 246
+     - 3,131.7
+     - 67
+     - 929.0
+     - 13,455.6
+   * - scan
+     - 86
+     - 645.9
+     - 121
+     - 1,774.5
+     - 4,358.2
+   * - same domain
+     - 16
+     - 116.1
+     - 80
+     - 943.5
+     - 1,408.0
+   * - all
+     - 366
+     - 4,024.3
+     - 332
+     - 4,521.5
+     - 20,618.8
+   * - standard cells
+     -
+     - 520,154.0
+     -
+     - 515,654.3
+     - 2,596,270.3
+   * - share (budget 2%)
+     -
+     - 0.77%, pass
+     -
+     - 0.88%, pass
+     - 0.79%, pass
+
+Of the top's 64 port cells, 39 pad ``res_data``, 7 ``rx2_threshold`` and 1 ``res_valid``; 40 of
+them are the ECO's.
+
 Earlier run top-lead-2
 ~~~~~~~~~~~~~~~~~~~~~~
 
