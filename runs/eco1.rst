@@ -188,7 +188,8 @@ Project checks
 --------------
 
 ``make eco1-checks`` runs the project's own checks on the ECO's top, with release 1.0's channel,
-and each passed on the build of commit 328d1e3 (run eco1-checks-1):
+and each passed on the build of commit 328d1e3 (run eco1-checks-1) and again, with the same figures,
+in the clean build of commit 6a80868 (run eco1-checks-2, ``clean_build_6a80868.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,23 @@ Sign-off
 
 The ECO's own configuration (``signoff/shaula_eom_eco1.toml``) includes the top's locked limits,
 names the patched RTL and bench, and keeps release 1.0's ports, placement, clock tree, pins, pin
-order and outline with the 19 removed cells as exceptions. Its mutant draw over all modules catches
-25 of 30 against a bar of 26 on the patched RTL; the five survivors are listed in
-``signoff/pending`` with the reason that no run reaches them, and the control draw passes.
+order and outline with the 19 removed cells as exceptions. Run eco1-rel-1, in the clean build of
+commit 6a80868, with ``--record``::
+
+    PASS  frozen       7 of 7 items passed, 163 s
+    PASS  slack        45 of 45 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  rtl          7 of 7 items passed, 515 s
+    PASS  drc          3 of 3 items passed, 2445 s
+    OPEN  mutants      1 of 2 items passed, 2504 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN shaula_eom_eco1 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+The mutant draw over all modules catches 25 of 30 against a bar of 26 on the patched RTL. The five
+survivors change no output for any input sequence (``eco1_mutants.rst``) and stand in
+``signoff/pending``; the control draw passes with 15 of 20. Release 1.1 is therefore not signed
+off. The check lines of all three levels are in ``signoff_runs.rst``.
 
 Not checked
 -----------

@@ -15,17 +15,17 @@ Running it
 The rules are in ``eco/eco.mk``. Every file goes to ``build/shaula_eom_eco1``, and a stage reruns
 only when the hash of its inputs changes.
 
-=======================  ====================================================================
-Target                   What it does
-=======================  ====================================================================
-``make eco-rtl``         copies ``rtl/`` and applies ``eco/rtl.patch`` (``src/rtl``, ``rtl.f``)
-``make eco-synth``       synthesizes the patched top with release 1.0's script, constraints
-                         and channel views (``synth.v``, ``synth_stages``), in seconds
-``make eco-patch``       writes ``edits.json``, ``edits.txt`` and ``patched.v`` (100 s)
-``make eco-patch-bad``   shows the patch's own check failing when ``core_lost`` is left unpatched
-``make eco-equiv-patch`` proves ``patched.v`` equal to the patched RTL, as ``make equiv`` does
-                         for release 1.0, in ``build/shaula_eom_eco1/equiv``
-=======================  ====================================================================
+==========================  ====================================================================
+Target                      What it does
+==========================  ====================================================================
+``make eco-rtl``            copies ``rtl/`` and applies ``eco/rtl.patch`` (``src/rtl``, ``rtl.f``)
+``make eco-synth``          synthesizes the patched top with release 1.0's script, constraints
+                            and channel views (``synth.v``, ``synth_stages``), in seconds
+``make eco-patch``          writes ``edits.json``, ``edits.txt`` and ``patched.v`` (100 s)
+``make eco-patch-bad``      shows the patch's own check failing when ``core_lost`` is left unpatched
+``make eco-equiv-patch``    proves ``patched.v`` equal to the patched RTL, as ``make equiv`` does
+                            for release 1.0, in ``build/shaula_eom_eco1/equiv``
+==========================  ====================================================================
 
 How the patch is found
 ----------------------

@@ -31,3 +31,20 @@ shaula_eom,setup_slack_ns,0.182528
 shaula_eom,synth_cells,24167
 shaula_eom,timed_endpoints,20016
 shaula_eom,wire_length_um,2.52645e+06
+shaula_eom_eco1,bench_core_back_cycles,7
+shaula_eom_eco1,bench_cycles,17561
+shaula_eom_eco1,bench_fit_words_per_cycle,1
+shaula_eom_eco1,bench_samples_per_cycle,128
+shaula_eom_eco1,cell_area_um2,515654
+shaula_eom_eco1,core_area_um2,7.31789e+06
+shaula_eom_eco1,die_area_um2,7.31789e+06
+shaula_eom_eco1,excepted_endpoints,1292
+shaula_eom_eco1,exceptions,48
+shaula_eom_eco1,hold_slack_ns,0.121867
+shaula_eom_eco1,max_delays_ns,26.4
+shaula_eom_eco1,period_ns,6.4
+shaula_eom_eco1,power_mw,222.587
+shaula_eom_eco1,setup_slack_ns,0.171331
+shaula_eom_eco1,synth_cells,24087
+shaula_eom_eco1,timed_endpoints,19983
+shaula_eom_eco1,wire_length_um,2.53274e+06
