@@ -1,19 +1,61 @@
-Shaula-EOM 1.0 release notes
-============================
+Shaula-EOM release notes
+========================
 
-Shaula-EOM 1.0 is the four-channel eye capture and jitter decomposition block of a serial tester's
+Shaula-EOM is the four-channel eye capture and jitter decomposition block of a serial tester's
 timing ASIC, in IHP SG13G2. It takes one 128-bit oversampled word per rxclk cycle from each of four
 lanes, fits a dual-Dirac model to every bathtub tail for RJ and DJ, reduces the data-dependent
 jitter, and streams the results out over a 32-bit valid/ready interface, with APB for control.
 The core clock is 156.25 MHz.
 
 
-Contents
---------
+Release 1.1
+-----------
 
-``make handoff`` builds the views below into ``build/handoff`` from the final databases of the
-channel (``eom_channel``, placed four times) and the top (``shaula_eom``), checks that each is there
-and sound, and lists every file with its size and sha256 in ``build/handoff/MANIFEST.txt``. Sizes
+Release 1.1 changes the top's APB bridge by a functional ECO on release 1.0's routed top. The
+channel, its views and every register name are those of release 1.0.
+
+* After any core reset, however short, the core's alive level stays low until the core has seen the
+  APB side drop its link, and the core takes no request meanwhile. No access is executed twice, and
+  ``rst_n`` needs no minimum width.
+* The answer registers have no reset and change only with the acknowledge toggle, so a core reset
+  never changes an answer that the APB side is taking.
+* An access that the master abandons (``penable`` low after its setup phase) gets no ``pready``. Its
+  answer is drained, and the next access waits for it and then completes with its own answer.
+* 40 hold cells at the result outputs and at channel 2's threshold outputs make the top meet the
+  shift-mode output hold of its standalone constraints at both corners.
+
+*Shaula-EOM interface* (section "Protocol errors and resets") gives release 1.1's outcomes beside
+release 1.0's. ``make handoff`` builds release 1.1's views, with the same files as release 1.0 and
+the top's from the ECO database (run top-eco1-1); ``make handoff HANDOFF_RELEASE=1.0`` builds
+release 1.0's.
+
+Release 1.1 is not signed off. One ``make signoff`` from a clean checkout of commit 6a80868 gave
+SIGNOFF OPEN for its level ``shaula_eom_eco1`` (run eco1-rel-1, 30 checks passed), with the mutant
+draw over all modules open at 25 of 30 against a bar of 26, and SIGNOFF PASS again for release 1.0's
+two levels (runs ch-rel-3 and top-rel-3). Every project check passed on release 1.1's top
+(``runs/eco1.rst``).
+
+Known limitations of release 1.1, beside those of release 1.0 below:
+
+* A setup phase longer than one cycle (``psel`` high with ``penable`` low for two cycles) makes
+  the slave take the access twice, so a write with a side effect, such as a user pattern word,
+  takes effect twice.
+* The ECO's mutant draw over all modules catches 25 of 30 against a bar of 26, because release
+  1.1 removes the replay through which release 1.0 caught the 26th. No run reaches the five
+  survivors (``runs/eco1_mutants.rst``).
+
+
+Release 1.0
+-----------
+
+Contents
+~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views below into ``build/handoff_1.0``
+from the final databases of the channel (``eom_channel``, placed four times) and the top
+(``shaula_eom``), checks that each is there and sound, and lists every file with its size and
+sha256 in ``MANIFEST.txt`` beside them. Release 1.0 itself built them with ``make handoff`` into
+``build/handoff``. Sizes
 are those of the release build, runs ch-rel-1 and top-rel-1.
 
 .. list-table::
@@ -69,7 +111,7 @@ budgets, test and power), the design review, and the records of the runs in ``ru
 
 
 Status
-------
+~~~~~~
 
 Release 1.0 was built from commit a0be213 in a clean checkout (``runs/release_1_0.rst``). Both
 levels are signed off.
@@ -95,7 +137,7 @@ The runs and their check lines are in ``runs/signoff_runs.rst``, and the open it
 
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The channels are built with K = 1, so the eye map is not split by the preceding bits and DDJ
   comes from the correlator alone.
