@@ -1,9 +1,48 @@
 Sign-off runs
 =============
 
-Each level's last full sign-off runs, on the release build (``release_1_0.rst``), with their check
-lines and main items as the command printed them. The run with ``--record`` wrote the figures in
+Each level's last full sign-off runs, with their check lines and main items as the command printed
+them. The run with ``--record`` wrote the figures in
 ``runs/signoff.csv``, and the release run (``--release``) compared its own figures with them.
+
+Clean-checkout build with release 1.1, runs ch-rel-3, top-rel-3 and eco1-rel-1
+------------------------------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 6a80868 with an empty ``build/``
+(``clean_build_6a80868.rst``). Release 1.0's two levels gave their release figures again, and the
+ECO level of release 1.1 left one item open::
+
+    SIGNOFF PASS eom_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS shaula_eom: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF OPEN shaula_eom_eco1 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+Main items of eco1-rel-1::
+
+    frozen placement: pass 0 changes
+    frozen clock_tree: pass 0 changes
+    frozen listed: pass 0 frozen.except names that match no change
+    goals cells_added: pass 116 (at most 130)
+    goals cells_removed: pass 19 (at most 30)
+    goals cells_moved: pass 0 (at most 0)
+    goals nets_rerouted: pass 356 (at most 400)
+    equiv registers: pass 4293 of 4293 registers' next states proved equal to the synthesised netlist
+    rtl registers: pass 4161 of 4287 registers' next states proved equal to the RTL
+    rtl random: pass 0 differences from the RTL in 64 random runs of 20000 cycles
+    slack setup/func/slow_1p08V_125C: pass 0.17522 ns (at least 0), u_seq.word_channel[0]$_DFF_P_/Q to u_fit.info_discard[1]$_DFFE_PP_/D
+    slack hold/func/fast_1p32V_m40C: pass 0.12188 ns (at least 0), u_seq.tag_channel[1]$_DFFE_PN0P_/Q to u_seq.pipe_channel[0][1]$_DFF_P_/D
+    slack output_hold/shift/fast_1p32V_m40C: pass 0.22461 ns (at least 0), u_channel1/rx_threshold[5] to rx1_threshold[5]
+    mutants all: fail 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open]
+    mutants control: pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The release runs of release 1.0's levels on that build::
+
+    SIGNOFF PASS eom_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS shaula_eom: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release run of the ECO level fails on its one open item, since the release bars allow none::
+
+    FAIL  mutants      1 of 2 items passed, 1423 s
+    SIGNOFF FAIL shaula_eom_eco1 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
 
 Clean-checkout build, runs ch-rel-2 and top-rel-2
 --------------------------------------------------
