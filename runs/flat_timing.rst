@@ -506,7 +506,11 @@ and it has two parts.
   late one. A session of that timer on sign-off's own database, parasitics and constraints of run
   top-rel-1 shows ``alive_stretch[0]`` at 5.308 ns early and 5.869 ns late, and a hold requirement
   of 5.358 ns (5.308 + 0.050) at ``rx2_threshold[5]``. The mean of that register is 5.589 ns, so
-  sign-off counts output hold 0.28 ns before it and output setup 0.28 ns after it.
+  sign-off counts output hold 0.28 ns before it and output setup 0.28 ns after it. The same session
+  was repeated with sign-off command 1.6d on its own database, parasitics and constraints of run
+  top-rel-3 (the clean build of commit 6a80868, identical layout): ``report_arrival`` gives 5.31 ns
+  early and 5.87 ns late again, and ``report_checks -path_delay min`` to ``rx2_threshold[5]`` still
+  takes the early arrival (required 5.358 ns, slack +0.603 ns), so the item stays open.
 
 The port budgets are the top's, and the reference that the top's sign-off and its hand-off
 constraints publish is the top register nearest the mean of the top's own registers. Since run
