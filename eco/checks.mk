@@ -2,7 +2,7 @@
 
 .PHONY: eco1-checks eco1-checks-bad eco1-scan-sim eco1-scan-sim-bad eco1-scan-capture eco1-scan-capture-bad \
 	eco1-xcheck eco1-xcheck-bad eco1-equiv eco1-equiv-bad eco1-flat-timing eco1-hold-report eco1-hold-report-bad \
-	eco1-crossing-report eco1-scan-enable-timing eco1-capture-timing
+	eco1-crossing-report eco1-scan-enable-timing eco1-capture-timing eco1-survivor-proofs eco1-survivor-proofs-bad
 
 # No target here has a prerequisite, because the ECO's layout and patched RTL are only read.
 # The ECO adds and removes no flop and keeps the chains, and the top's chain report of release 1.0 stays valid.
@@ -230,3 +230,13 @@ eco1-hold-report-bad:
 	  && grep -q '^FAIL $(HOLD_TOP): unclassified cell eco1_hold_inner (.*not at an output)$$' $$report \
 	  && echo "eco1-hold-report failed the ECO hold cell at a register's data pin, as it must" \
 	  || { echo "eco1-hold-report did not fail the inner ECO hold cell alone"; exit 1; }
+
+# Proofs that the mutants which the bench leaves change no output (runs/eco1_mutants.rst)
+# They take about an hour, so neither the checks above nor CI run them.
+eco1-survivor-proofs:
+	$(call eco1_inputs,$@,$(ECO1_RTL_DIR)/eom_top_port.v)
+	python3 tests/mutants/survivors.py --src $(ECO1_RTL_DIR) --work $(ECO1_VERIF)/survivors
+
+eco1-survivor-proofs-bad:
+	$(call eco1_inputs,$@,$(ECO1_RTL_DIR)/eom_top_port.v)
+	python3 tests/mutants/survivors.py --src $(ECO1_RTL_DIR) --work $(ECO1_VERIF)/survivors_bad --bad
