@@ -235,3 +235,33 @@ equiv-bad: $(EQUIV_NETLIST)
 
 # Flat timing across the levels and the hold report by cause
 include $(wildcard tests/timing/*.mk)
+
+# Stricter antenna deck on a merged GDS, and on a copy without diodes, which must show markers
+ANTENNA_GDS ?= build/shaula_eom/final.gds
+ANTENNA_TOP ?= shaula_eom
+ANTENNA_BUILD ?= build/verif/antenna/$(notdir $(patsubst %/,%,$(dir $(ANTENNA_GDS))))
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: antenna-strict antenna-strict-bad
+
+# $(call antenna_run,GDS,REPORT)
+define antenna_run
+	@mkdir -p $(ANTENNA_BUILD)
+	python3 tests/antenna/strict_deck.py --kit-deck $(ANTENNA_KIT_DECK) --out $(ANTENNA_BUILD)/strict.drc
+	@echo "stricter antenna deck on $(1), log in $(2:.lyrdb=.log)"
+	@rm -f $(2)
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(2)) > $(2:.lyrdb=.log) 2>&1
+endef
+
+antenna-strict:
+	@test -e $(ANTENNA_GDS) || { echo "antenna-strict: missing $(ANTENNA_GDS)"; exit 1; }
+	$(call antenna_run,$(ANTENNA_GDS),$(ANTENNA_BUILD)/strict.lyrdb)
+	python3 tests/antenna/report.py $(ANTENNA_BUILD)/strict.lyrdb
+
+antenna-strict-bad:
+	@test -e $(ANTENNA_GDS) || { echo "antenna-strict-bad: missing $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(ANTENNA_BUILD)
+	klayout -b -r tests/antenna/no_diodes.py -rd src=$(ANTENNA_GDS) -rd dst=$(ANTENNA_BUILD)/no_diodes.gds
+	$(call antenna_run,$(ANTENNA_BUILD)/no_diodes.gds,$(ANTENNA_BUILD)/no_diodes.lyrdb)
+	python3 tests/antenna/report.py $(ANTENNA_BUILD)/no_diodes.lyrdb --expect markers

@@ -1,0 +1,12 @@
+# Antenna check's bad input: a copy of the GDS whose diode cells are emptied
+# Run with klayout -b -r tests/antenna/no_diodes.py -rd src=GDS -rd dst=GDS
+
+layout = pya.Layout()
+layout.read(src)
+cleared = [cell.name for cell in layout.each_cell() if cell.name.startswith("sg13g2_antennanp")]
+if not cleared:
+    raise RuntimeError(f"no diode cell in {src}")
+for name in cleared:
+    layout.cell(name).clear_shapes()
+layout.write(dst)
+print(f"no_diodes: emptied {', '.join(cleared)} in {dst}")
