@@ -88,6 +88,14 @@ def miter(top, ports, extra=""):
 
 # ---- The proofs ----
 
+class Part:
+    """One run of the model checker: its files (the top's file last), top module and engine."""
+
+    def __init__(self, name, files, top, clocks=False, induction=0, parameters=""):
+        self.name, self.files, self.top = name, files, top
+        self.clocks, self.induction, self.parameters = clocks, induction, parameters
+
+
 def proof_port_hold(src, work, bad):
     """Mutant 4: u_apb.u_port.req_write toggles in IDLE while no transfer is taken."""
     files = {name: (src / name).read_text() for name in ("eom_sync.v", "eom_top_port.v", "eom_top_regs.v", "eom_top_apb.v")}
@@ -111,7 +119,7 @@ def proof_port_hold(src, work, bad):
         files["eom_top_apb_m.v"] = edit(files["eom_top_apb.v"], "eom_top_port u_port", "eom_top_port_m u_port", "eom_top_apb.v") \
             .replace("module eom_top_apb", "module eom_top_apb_m")
     files["harness.sv"] = miter("eom_top_apb", ports_of(files["eom_top_apb.v"], "eom_top_apb"), APB_CLOCKS)
-    return files, "harness.sv", "miter", True
+    return [Part("miter", files, "miter", clocks=True)]
 
 
 def proof_pattern_history(src, work, bad):
@@ -170,31 +178,105 @@ def proof_pattern_history(src, work, bad):
 
 """
     at = text.rindex("endmodule")
-    return {"eom_ch_pattern.v": text[:at] + checks + text[at:]}, "eom_ch_pattern.v", "eom_ch_pattern", False
+    return [Part("history", {"eom_ch_pattern.v": text[:at] + checks + text[at:]}, "eom_ch_pattern")]
 
 
-SEQ_DDJ = """module seq_ddj (
-{ports}
-);
-    wire [7:0] word_code;
+def count_words(prefix, valid, kind, index, name):
+    """A counter of the sum words since the copy's first word, as the DDJ reduction decodes them."""
+    return f"""
+    // Sum {name} of the correlator copy since its first one
+    wire {prefix}_corr  = {valid} && (({kind} == 2'd1) || ({kind} == 2'd2));
+    wire {prefix}_first = {prefix}_corr && ({kind} == 2'd1) && ({index} == 8'd0);
+    wire {prefix}_sum   = {prefix}_corr && {index}[0];
+    reg  [9:0] {prefix}_sums;
 
-    eom_top_seq #(.RECORD_WORDS(18)) u_seq (
-{seq}
-    );
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {prefix}_sums <= 10'd0;
+        end else if ({prefix}_first) begin
+            {prefix}_sums <= 10'd0;
+        end else if ({prefix}_sum && {prefix}_sums != 10'd1023) begin
+            {prefix}_sums <= {prefix}_sums + 10'd1;
+        end
+    end
+"""
 
-    eom_top_ddj u_ddj (
-{ddj}
-    );
-endmodule
+
+def harness(name, module, ports, body, parameters=""):
+    declare = ",\n".join(f"    {d} wire {w} {n}" for d, w, n in ports)
+    connect = ",\n".join(f"        .{n}({n})" for d, w, n in ports)
+    return f"module {name} (\n{declare}\n);\n    {module} {parameters}u_unit (\n{connect}\n    );\n{body}endmodule\n"
+
+
+# Where the sequencer reads a correlator copy, the read tags and the count of sum reads must stand
+# as these lines say, so that the count can never reach 256 before a sum read
+READ_INVARIANTS = """
+    localparam [2:0] R_WAIT = 3'd2, R_READ = 3'd3;
+    wire [7:0] last = probe_addr - 8'd1;
+    wire [9:0] half = {3'd0, last[7:1]};
+    wire in_low  = (probe_state == R_READ) && probe_ref && !probe_high;
+    wire in_high = (probe_state == R_READ) && probe_ref && probe_high;
+    reg  [9:0] behind [0:4];
+    integer k;
+
+    // The word count runs five cycles behind the read count
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 5; k = k + 1) behind[k] <= 10'd0;
+        end else begin
+            behind[0] <= tag_sums;
+            for (k = 1; k < 5; k = k + 1) behind[k] <= behind[k - 1];
+        end
+    end
+
+    always @(*) begin
+        if (rst_n) begin
+            if (word_sum) assert (word_sums < 10'd256);
+            assert (word_sums == behind[4]);
+            assert (tag_sums <= 10'd256);
+            assert ($onehot0(cb_rd));
+            if (in_low && probe_addr == 8'd0) assert (!tag_corr);
+            if (in_low && probe_addr >= 8'd1) assert (tag_corr && probe_kind == 2'd1 && cb_rd_addr == last);
+            if (in_low && probe_addr >= 8'd2) assert (tag_sums == half);
+            if (in_high && probe_addr == 8'd0) assert (!tag_corr && tag_sums == 10'd128);
+            if (in_high && probe_addr >= 8'd1) assert (tag_corr && probe_kind == 2'd2 && cb_rd_addr == last && tag_sums == 10'd128 + half);
+            if (probe_state != R_READ && probe_high) assert ((tag_corr && probe_kind == 2'd1 && cb_rd_addr == 8'd255 && tag_sums == 10'd127 && probe_addr == 8'd0 && probe_ref) || (!tag_corr && tag_sums == 10'd128 && probe_ref));
+            if (probe_state != R_READ && !probe_high && tag_corr) assert (probe_kind == 2'd2 && cb_rd_addr == 8'd255 && tag_sums == 10'd255 && probe_addr == 8'd0);
+            if (probe_state == R_READ && !probe_ref) assert (!tag_corr);
+        end
+    end
 """
 
 
 def proof_ddj_count(src, work, bad):
-    """Mutant 13: bit 8 of u_ddj.used held at 0 at the adder's input, beside the original count."""
+    """Mutant 13: bit 8 of u_ddj.used held at 0 at the adder's input.
+
+    Two parts: the sequencer never sends a sum word when 256 have passed since the copy's first
+    word, by induction over invariants of its reader, and under that rule the mutant count in the
+    DDJ reduction always equals the count."""
     seq = (src / "eom_top_seq.v").read_text()
     ddj = (src / "eom_top_ddj.v").read_text()
     if ddj.count("used <= used + {8'd0, used_now};") != 1:
         fail("eom_top_ddj.v: the count the proof copies has changed")
+    for line in ("localparam [2:0] R_WAIT       = 3'd2;", "localparam [2:0] R_READ       = 3'd3;",
+                 "localparam [1:0] KIND_LOW   = 2'd1;", "localparam [1:0] KIND_HIGH  = 2'd2;"):
+        if seq.count(line) != 1:
+            fail(f"eom_top_seq.v: the proof's state codes have changed: {line}")
+
+    # Reads: the sequencer with its reader's state on probe ports
+    probed = edit(seq, "    output reg  [31:0]  end_data\n);",
+                  "    output reg  [31:0]  end_data,\n    output wire [1:0]   probe_kind,\n"
+                  "    output wire [2:0]   probe_state,\n    output wire         probe_ref,\n"
+                  "    output wire         probe_high,\n    output wire [7:0]   probe_addr\n);\n"
+                  "    assign probe_kind = tag_kind;\n    assign probe_state = reader_state;\n"
+                  "    assign probe_ref = reader_ref;\n    assign probe_high = reader_high;\n"
+                  "    assign probe_addr = reader_addr;", "eom_top_seq.v")
+    body = (count_words("tag", "(|cb_rd)", "probe_kind", "cb_rd_addr", "reads") +
+            count_words("word", "word_valid", "word_kind", "word_index", "words") + READ_INVARIANTS)
+    reads = {"eom_top_seq.v": probed,
+             "harness.sv": harness("harness", "eom_top_seq", ports_of(probed, "eom_top_seq"), body, "#(.RECORD_WORDS(18)) ")}
+
+    # Count: the mutant count beside the count, for any word stream that keeps that rule
     step = "{8'd0, seen_now}" if bad else "{8'd0, used_now}"
     twin = f"""    // Mutant count: bit 8 held at 0 at the adder's input
     reg  [8:0]  used_m;
@@ -219,17 +301,13 @@ def proof_ddj_count(src, work, bad):
 """
     anchor = "    // Send the two packet words, or drop the packet of a lost channel"
     ddj = edit(ddj, anchor, twin + anchor, "eom_top_ddj.v")
-    # Connect the two units as the top does, every other port left free
-    seq_ports = ports_of(seq, "eom_top_seq")
-    ddj_ports = ports_of(ddj, "eom_top_ddj")
-    driven = {"clk", "rst_n", "dropped"} | {n for d, w, n in ddj_ports if n.startswith("word_")}
-    top = [(d, w, n) for d, w, n in seq_ports if n not in ("word_code", "ddj_done")]
-    top += [(d, w, n) for d, w, n in ddj_ports if n not in driven]
-    wrapper = SEQ_DDJ.format(
-        ports=",\n".join(f"    {d} wire {w} {n}" for d, w, n in top),
-        seq=",\n".join(f"        .{n}({n})" for d, w, n in seq_ports),
-        ddj=",\n".join(f"        .{n}({n})" for d, w, n in ddj_ports))
-    return {"eom_top_seq.v": seq, "eom_top_ddj.v": ddj, "seq_ddj.v": wrapper}, "seq_ddj.v", "seq_ddj", False
+    rule = count_words("word", "word_valid", "word_kind", "word_index", "words") + """
+    always @(*) begin
+        if (rst_n && word_sum) assume (word_sums < 10'd256);
+    end
+"""
+    count = {"eom_top_ddj.v": ddj, "harness.sv": harness("harness", "eom_top_ddj", ports_of(ddj, "eom_top_ddj"), rule)}
+    return [Part("reads", reads, "harness", induction=8), Part("count", count, "harness")]
 
 
 def proof_code_pipe(src, work, bad):
@@ -260,7 +338,7 @@ def proof_code_pipe(src, work, bad):
 """
     anchor = "    always @(posedge clk) begin\n        pipe_kind[0]    <= tag_kind;"
     text = edit(text, anchor, twin + anchor, "eom_top_seq.v")
-    return {"eom_top_seq.v": text}, "eom_top_seq.v", "eom_top_seq", False
+    return [Part("code", {"eom_top_seq.v": text}, "eom_top_seq", parameters="chparam -set RECORD_WORDS 18 eom_top_seq")]
 
 
 PROOFS = {
@@ -271,23 +349,19 @@ PROOFS = {
 }
 
 
-def run(name, src, work, bad, timeout):
-    number, build = PROOFS[name]
-    folder = work / (name + ("_bad" if bad else ""))
-    shutil.rmtree(folder, ignore_errors=True)
+def run_part(part, folder, timeout):
+    """Run one part in its own folder: proved, differs or undecided, and a detail."""
     folder.mkdir(parents=True)
-    files, last, top, clocks = build(src, folder, bad)
-    order = [f for f in files if f != last] + [last]
-    for file, text in files.items():
+    for file, text in part.files.items():
         (folder / file).write_text(text)
-    params = "chparam -set RECORD_WORDS 18 eom_top_seq\n" if top == "eom_top_seq" else ""
-    sby = ("[options]\nmode prove\n" + ("multiclock on\n" if clocks else "") +
-           "\n[engines]\nabc pdr\n\n[script]\n" +
-           "".join(f"read_verilog -formal {'-sv ' if f.endswith('.sv') else ''}{f}\n" for f in order) +
-           params + f"prep -top {top}\nmemory_map\nopt_clean\nsetundef -zero -init\n\n[files]\n" +
-           "".join(f"{f}\n" for f in order))
+    reads = "".join(f"read_verilog -formal {'-sv ' if f.endswith('.sv') else ''}{f}\n" for f in part.files)
+    mode = f"mode prove\ndepth {part.induction}\n" if part.induction else "mode prove\n"
+    engine = "smtbmc yices" if part.induction else "abc pdr"
+    sby = (f"[options]\n{mode}" + ("multiclock on\n" if part.clocks else "") + f"\n[engines]\n{engine}\n\n[script]\n" +
+           reads + (part.parameters + "\n" if part.parameters else "") +
+           f"prep -top {part.top}\nmemory_map\nopt_clean\nsetundef -zero -init\n\n[files]\n" +
+           "".join(f"{f}\n" for f in part.files))
     (folder / "proof.sby").write_text(sby)
-    print(f"survivors: mutant {number} ({name}{', bad input' if bad else ''}) started, folder {folder}", flush=True)
     began = time.time()
     with open(folder / "run.log", "w") as log:
         job = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=folder, stdout=log, stderr=subprocess.STDOUT,
@@ -297,15 +371,31 @@ def run(name, src, work, bad, timeout):
         except subprocess.TimeoutExpired:
             os.killpg(job.pid, signal.SIGKILL)
             job.wait()
-            return number, "undecided", f"no verdict after {timeout} s"
+            return "undecided", f"{part.name}: no verdict after {timeout} s"
     seconds = time.time() - began
     text = (folder / "run.log").read_text()
     if "DONE (PASS" in text:
-        return number, "proved", f"{seconds:.0f} s"
+        return "proved", f"{part.name}: {seconds:.0f} s"
     if "DONE (FAIL" in text:
         step = re.findall(r"failed assertion .* step (\d+)", text)
-        return number, "differs", f"at step {step[-1] if step else '?'}, trace in {folder}/proof/engine_0"
-    return number, "undecided", f"no verdict, see {folder}/run.log"
+        return "differs", f"{part.name}: at step {step[-1] if step else '?'}, trace in {folder}/proof/engine_0"
+    return "undecided", f"{part.name}: no verdict, see {folder}/run.log"
+
+
+def run(name, src, work, bad, timeout):
+    number, build = PROOFS[name]
+    folder = work / (name + ("_bad" if bad else ""))
+    shutil.rmtree(folder, ignore_errors=True)
+    parts = build(src, folder, bad)
+    print(f"survivors: mutant {number} ({name}{', bad input' if bad else ''}) started, folder {folder}", flush=True)
+    results = [run_part(part, folder / part.name, timeout) for part in parts]
+    verdicts = [verdict for verdict, detail in results]
+    details = "; ".join(detail for verdict, detail in results)
+    if "differs" in verdicts:
+        return number, "differs", details
+    if all(verdict == "proved" for verdict in verdicts):
+        return number, "proved", details
+    return number, "undecided", details
 
 
 def main():
