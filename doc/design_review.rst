@@ -539,4 +539,19 @@ change, and its test was seen failing on release 1.0 first where it is a bench r
        entries of release 1.0 serve unchanged.
      - Sign-off of ``shaula_eom_eco1`` (items ``sdc``, ``exceptions`` and
        ``crossings``) (``runs/eco1.rst``).
-
+   * - ECO-6
+     - A ``presetn`` pulse narrower than about 0.9 ns in the middle of an
+       access. The core sees the link drop up to three cclk cycles late,
+       can execute the access and toggle its acknowledge, and clears the
+       toggle only then. The APB side's refilled acknowledge synchronizer
+       can still take it on the second pclk edge after the release, so the
+       first access after the reset completes at once with an old answer
+       and is executed later. At zero delay that edge comes at least 0.8 ns
+       after the clear, and the routed crossings take 0.83 and 0.81 ns at
+       the slow corner.
+     - minor
+     - None in release 1.1, whose layout is frozen around the ECO. The
+       interface asks for ``presetn`` low for at least one pclk cycle.
+     - Survivor proof of mutant 4, whose first clock model let pclk run
+       short enough to show the sequence (``runs/eco1_mutants.rst``,
+       section "Finding"). No bench run, because simulation has no delay.

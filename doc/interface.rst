@@ -78,7 +78,7 @@ APB
      - in
      - 1
      - async
-     - APB-side reset
+     - APB-side reset, low for at least one pclk cycle
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - 1
@@ -770,7 +770,10 @@ input changes, as in simulation. Allow 2 pclk cycles more in silicon.
 
 While ``presetn`` is low no access completes (``pready`` is low), and for 3
 pclk cycles after its release none is taken. An access that started in that
-time completes afterwards as usual.
+time completes afterwards as usual. Hold ``presetn`` low for at least one pclk
+cycle. A pulse narrower than about 1 ns can leave the APB side holding the
+core's last acknowledge, so that the first access after it completes at once
+with an old answer and is executed later.
 
 Protocol errors and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

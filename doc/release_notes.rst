@@ -42,7 +42,11 @@ Known limitations of release 1.1, beside those of release 1.0 below:
   takes effect twice.
 * The ECO's mutant draw over all modules catches 25 of 30 against a bar of 26, because release
   1.1 removes the replay through which release 1.0 caught the 26th. No run reaches the five
-  survivors (``runs/eco1_mutants.rst``).
+  survivors: a model checker proves for four of them that they change no output, and a probe
+  shows it for the fifth (``runs/eco1_mutants.rst``).
+* ``presetn`` must be low for at least one pclk cycle. A pulse narrower than about 0.9 ns in the
+  middle of an access can let the first access after it complete at once with an old answer
+  (design review ECO-6).
 
 
 Release 1.0

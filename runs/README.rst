@@ -482,7 +482,10 @@ the capture timing by enable (runs cap-1 to cap-4, ``capture_timing.rst``), the 
 constraint checks of the capture enables (runs sdc-cap-1 to sdc-cap-5,
 ``capture_enable_constraints.rst``), the scan capture runs (capture-0 and capture-1,
 ``scan_capture.rst``), the antenna runs on the channel's abstract (ant-lef-1 and ant-lef-2,
-``channel_antenna_lef.rst``) and the trials of the shift-mode balance (``shift_balance.rst``).
+``channel_antenna_lef.rst``), the stricter antenna deck on both tops' GDS (ant-1 to ant-3,
+``antenna_strict.rst``), the survivor proofs of release 1.1's mutants (surv-1, surv-2 and
+surv-bad-2, ``eco1_mutants.rst``) and the trials of the shift-mode balance
+(``shift_balance.rst``).
 The project's checks on the release build (flat-7, se-6, cap-5, capture-2, xing-2 and the rest)
 stand in ``release_1_0.rst``.
 

@@ -34,8 +34,9 @@ survivors in both runs::
 Release 1.0 caught 26 of the same 30 in run folder shaula_eom, with 6, 13, 14 and 23 left. Its
 short-reset check caught mutant 4 through a replay of the last access, which release 1.1 removes.
 For the reasons below, no input sequence at the ports makes any of the five survivors change an
-output, so no bench run can catch them. The bench is left as it is, and the row
-``shaula_eom_eco1:mutants:all`` in ``signoff/pending`` stays open.
+output, so no bench run can catch them. For mutants 4, 6, 13 and 14 a model checker proves it on
+the patched RTL (section "Proofs"), and 23 rests on a probe. The bench is left as it is, and the
+row ``shaula_eom_eco1:mutants:all`` in ``signoff/pending`` stays open.
 
 Survivors
 ---------
@@ -109,12 +110,106 @@ pulses of 0.5, 2, 5, 10, 20, 35, 50 and 70 ns, at 24 positions each, after a rea
 copies gave the same log, and every read after a pulse found ``CODE_START`` at 0x00 and
 ``CODE_STEP`` at 0x01.
 
+Proofs
+------
+
+``tests/mutants/survivors.py`` (``make eco1-survivor-proofs``) builds one small design for each of
+mutants 4, 6, 13 and 14 from the patched RTL and proves with a model checker (SymbiYosys, ABC's PDR
+engine) that the mutant changes nothing that the rest of the design reads. Every run starts from
+the zero state, and every input, the resets included, is free at every step.
+
+- Mutant 4 is a miter of two copies of ``u_apb`` (APB side and core side), the original and the
+  mutant, on shared inputs, with every output compared in every step. Both clocks are free under a
+  clock model: in steps of half a cclk period, each pclk period holds three or four cclk rising
+  edges counted after its previous rising edge. That covers every order of the edges of a 20 ns
+  pclk against a 6.4 ns cclk, and any pclk period from 19.2 to 25.6 ns.
+- Mutants 6, 13 and 14 keep the mutant's register beside the original one in a copy of the module,
+  fed as the mutant feeds it, and assert that the two agree wherever the rest of the design reads
+  them: for 6 the seed, the key and their readiness in the search state (the script stops if the
+  history is read anywhere else), for 13 the count itself, and for 14 the code at the first word
+  of a low bank, the only word at which the DDJ reduction takes it. Everything else is shared, so
+  while these hold the mutant design steps exactly as the original, and a proof of them proves
+  that the mutant changes no output.
+- Mutant 13 is proved in two parts. The first is the sequencer alone, with a count of the sum
+  reads since a copy's first read and the same count of sum words at its word output. Invariants
+  of its reader (the count in a low bank is half the last address read, 128 more in the high
+  bank, 128 between the banks, 255 at the last read of a copy) and the word pipeline (the word
+  count equals the read count five cycles earlier) are proved by induction, and with them that no
+  sum word leaves while the count stands at 256. The second is the DDJ reduction alone, with its
+  word input free under that rule as an assumption, and the mutant count beside the count. The
+  sequencer's word output is the reduction's word input in the top, on the same clock and reset,
+  so the two parts together cover the top.
+
+Run surv-2 is ``make eco1-survivor-proofs`` at commit 9d2691a, and run surv-bad-2 is ``make
+eco1-survivor-proofs-bad`` at the same commit, which runs each proof on a variant that must
+differ: the core's acknowledge toggling while it waits for the Q table (the change of mutant 11,
+which the bench catches), the mutant history with its first bit inverted, the mutant count stepping
+on every seen history instead of every used one, and stage 2 of the mutant code pipeline loading
+itself. An earlier run, surv-1 at commit 7d83a91, proved 4, 6 and 14 alike (4 in 2,082 s), and had
+no verdict for 13 after more than an hour on the sequencer and the DDJ reduction joined in one
+design. The engine's time limits inside a run are in wall time, so mutant 4's proof time varies
+with the load on the machine (surv-2 shared it with other runs for half an hour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run surv-2
+     - Time
+     - Run surv-bad-2
+   * - 4
+     - proved
+     - 4,071 s
+     - differs at step 60
+   * - 6
+     - proved
+     - 2 s
+     - differs at step 1
+   * - 13
+     - proved
+     - 1 s and 137 s
+     - differs at step 2 (second part)
+   * - 14
+     - proved
+     - 1 s
+     - differs at step 19
+
+The last lines of run surv-2::
+
+   PASS  mutant   4  proved, miter: 4071 s
+   PASS  mutant   6  proved, history: 2 s
+   PASS  mutant  13  proved, reads: 1 s; count: 137 s
+   PASS  mutant  14  proved, code: 1 s
+   survivors: 4 of 4 survivors proved
+
+Finding
+-------
+
+The miter of mutant 4 first ran with a clock model that counted the cclk edge coinciding with the
+previous pclk edge, so it allowed pclk periods down to 12.8 ns (that harness was not kept). It found
+a difference whose cause lies in the original design as much as in the mutant. A ``presetn`` pulse
+in the middle of an access resets the APB side at once, while the core sees its link drop up to
+three cclk cycles later. In that time the core can execute the access and toggle its acknowledge,
+and it clears the toggle when it sees the link low. The APB side's acknowledge synchronizer,
+refilled since the reset, can still take the toggle on the second pclk edge after the release, so
+``ack_late`` holds an old acknowledge in the cycle in which the first access after the reset is
+taken. That access then completes at once with an old answer, and the core executes it later while
+the APB side is idle, which is where the mutant's ``req_write`` differs. This needs the core's clear
+to reach the synchronizer after the second pclk edge after the release of ``presetn``. At zero delay
+that edge comes at least 20 - 3 x 6.4 = 0.8 ns after the clear, so the bench cannot show it, and the
+corrected clock model proves the mutant equivalent. The routed crossings take 0.83 ns (APB side's
+alive synchronizer to the core's link synchronizer) and 0.81 ns (``ack_toggle`` to the APB side's
+acknowledge synchronizer) at the slow corner (``make eco1-crossing-report``, bounds 7 and 9, clock
+to output included), so a ``presetn`` pulse narrower than about 0.9 ns can let it happen in silicon.
+The design is left as it is. *Shaula-EOM interface* now asks for ``presetn`` low for at least one
+pclk cycle, and the design review lists the case as ECO-6.
+
 Not checked
 -----------
 
-The reasons for 6, 13 and 14 rest on reading the RTL alone. The probes ran in Verilator on the RTL
-at zero delay, and the probe of 23 inverted the write clock of all twelve eye-map SRAMs rather than
-one. A stop of rxclk0 while it is high after the rising edge was not probed, since neither design
-then writes the word. Mutant 23 is a clock pin of a kit SRAM that changes no output, but the sign-off
-command sets aside only idle pins, unused reads and inverted address bits of such a macro, so it
-stays a survivor.
+The proofs are of the RTL at zero delay, from the zero state, and mutant 4's clock model steps in
+half cclk periods. The probes ran in Verilator on the RTL at zero delay, and the probe of 23
+inverted the write clock of all twelve eye-map SRAMs rather than one. A stop of rxclk0 while it is
+high after the rising edge was not probed, since neither design then writes the word. Mutant 23 is a
+clock pin of a kit SRAM that changes no output, but the sign-off command sets aside only idle pins,
+unused reads and inverted address bits of such a macro, so it stays a survivor.
