@@ -1,6 +1,6 @@
-# Antenna check's bad input: a copy of the GDS whose diode cells are emptied
-# Run with klayout -b -r tests/antenna/no_diodes.py -rd src=GDS -rd dst=GDS
+# GDS without diodes
 
+# Empty every diode cell of a copy, the antenna check's bad input
 layout = pya.Layout()
 layout.read(src)
 cleared = [cell.name for cell in layout.each_cell() if cell.name.startswith("sg13g2_antennanp")]

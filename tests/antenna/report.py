@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Read the antenna deck's report and count its markers by rule."""
+"""Antenna report"""
 
 import argparse
 import collections
 import sys
 import xml.etree.ElementTree as ElementTree
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Count the antenna deck's markers by rule")
 parser.add_argument("report")
 parser.add_argument("--expect", choices=("clean", "markers"), default="clean")
 args = parser.parse_args()

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Stricter antenna deck
-
-Write a copy of the kit's antenna deck that credits a diode only to the net that it sits on. The
-kit's deck lets any gate pass whose net, joined up to the top metal, reaches a diode, so a driver
-that only a higher metal joins hides a long lower-metal antenna. The copy is written at run time
-and never kept in the repository.
-"""
+"""Stricter antenna deck"""
 
 import argparse
 import re
@@ -17,6 +11,9 @@ parser.add_argument("--kit-deck", required=True, type=Path)
 parser.add_argument("--out", required=True, type=Path)
 args = parser.parse_args()
 
+# Credit a diode only to its own net. The kit's deck passes any gate whose net, joined up to the top
+# metal, reaches a diode, so a driver that only a higher metal joins hides a long lower-metal
+# antenna. The copy is written at run time and never kept in the repository.
 text = args.kit_deck.read_text()
 changes = [
     # Give no gate the blanket pass of a diode somewhere on its joined net

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Survivor proofs
-
-Prove that a surviving mutant of the release 1.1 top changes no output, by a model checker on
-the patched RTL. Each proof is a small design of its own that holds the original logic and the
-mutant's logic side by side and asserts that they agree wherever the rest of the design reads them.
-A proof that finds a difference or does not end in time fails.
-"""
+"""Survivor proofs"""
 
 import argparse
 import os
@@ -87,6 +81,10 @@ def miter(top, ports, extra=""):
 
 
 # ---- The proofs ----
+
+# Each proof holds the original logic and the mutant's side by side and asserts that they agree
+# wherever the rest of the design reads them, so a proof of the assertions shows that the mutant
+# changes no output.
 
 class Part:
     """One run of the model checker: its files (the top's file last), top module and engine."""
