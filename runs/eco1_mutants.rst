@@ -7,7 +7,9 @@ holds the same 30 changes as release 1.0's, at other line numbers in the two pat
 the control draw differs. Both runs below are
 ``signoff run signoff/shaula_eom_eco1.toml --only coverage,mutants``, run into a folder of its own.
 Run eco1-mut-1 (folder ``eco1_try_mut``) ran on the working tree before commit 74e12b5, which added the release 1.1 bench, and
-run eco1-mut-2 (folder ``eco1_mut_check``) on that commit, with ``eco/tb.patch`` unchanged.
+run eco1-mut-2 (folder ``eco1_mut_check``) on that commit, with ``eco/tb.patch`` unchanged. Run
+eco1-mut-3 (folder ``eco1_mut_3``, ``--only mutants``) ran at commit e2df419 with ``patience`` raised
+from 4 to 360 in the working tree and then set back (section "The sign-off command's own proofs").
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +26,13 @@ run eco1-mut-2 (folder ``eco1_mut_check``) on that commit, with ``eco/tb.patch``
      - 25 of 30 (83.3%)
      - 2
      - 15 of 20
+   * - eco1-mut-3
+     - 25 of 30 (83.3%)
+     - 2
+     - 15 of 20
 
 The control draw passes and the draw over all modules misses its bar by one, with the same five
-survivors in both runs::
+survivors in all three runs::
 
    FAIL  mutants      1 of 2 items passed, 760 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
@@ -181,6 +187,70 @@ The last lines of run surv-2::
    PASS  mutant  13  proved, reads: 1 s; count: 137 s
    PASS  mutant  14  proved, code: 1 s
    survivors: 4 of 4 survivors proved
+
+The sign-off command's own proofs
+---------------------------------
+
+The sign-off command replaces a mutant that its own proof shows to change no output, and counts
+one that is still undecided after about a minute as a survivor. Its logs show why the four mutants
+that the project's proofs settle stay survivors there. For each survivor it runs ABC's sequential
+proof on a miter of the design with and without the mutant, and every such command line sets a
+limit of 20 s of CPU time. In run eco1-mut-2 the logs ``proofs/proof4.log``, ``proof6.log``,
+``proof13.log`` and ``proof14.log`` are empty, while that of 23 ends with ``SATISFIABLE`` at the cut
+SRAM pin. An ABC run stopped by that limit leaves an empty log: the same command on the run's own
+model with a limit of 2 s was killed after 2.0 s (exit 137) and wrote nothing. So each of the four
+proofs ran for its 20 s of CPU time and stopped there without a verdict.
+
+The overview of the sign-off command says that ``patience`` multiplies every tool's time-out, and
+release 1.1's configuration has ``patience = 4``. Run eco1-mut-3 raised it to 360, which would give
+each proof 30 minutes if the proof's limit followed it. It does not. The proof commands of the run
+read exactly as at patience 4, and the channel's run, which sets no ``patience``, has the same limit:
+
+.. code-block:: text
+
+   eco1_mut_3/mutants/proofs/proof4.log.cmd:
+     cd .../eco1_mut_3/mutants/proofs && prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof4.blif;
+     strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+   eom_channel/mutants/proofs/proof4.log.cmd:
+     cd .../eom_channel/mutants/proofs && prlimit --cpu=20 --core=0 yosys-abc -c ...
+
+The CPU limits of the mutant check's bench runs did not grow either (``ulimit -S -t`` 14 to 42 s in
+eco1-mut-3, 14 to 44 s in eco1-mut-2). The run took 697 s and decided as eco1-mut-2 did:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 697 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+         note: survivor 4 (all): .../eom_top_port.v:134: u_apb.u_port.req_write inverted in ...
+         note: survivor 6 (all): rtl/eom_ch_pattern.v:279: u_channel2.u_pattern.history is never reset
+         note: survivor 13 (all): rtl/eom_top_ddj.v:128: u_ddj.used[8] stuck at 0 in ...
+         note: survivor 14 (all): rtl/eom_top_seq.v:466: bit 0 of a constant inverted in ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof log in eco1-mut-3
+     - Decision
+   * - 4
+     - empty (CPU limit 20 s)
+     - survivor
+   * - 6
+     - empty (CPU limit 20 s)
+     - survivor
+   * - 13
+     - empty (CPU limit 20 s)
+     - survivor
+   * - 14
+     - empty (CPU limit 20 s)
+     - survivor
+
+``patience`` is back at 4. The row ``shaula_eom_eco1:mutants:all`` stays open as it was, naming
+eco1-mut-3 beside the project's proofs (surv-2). The row is not a fault of the command: it behaves as
+its help states, since a proof still undecided after about a minute leaves a survivor, and the bar
+allows for survivors. After the bench runs, the project's proofs and the command's own proof with
+its one time setting raised, release 1.1 is released from its ECO database with this miss listed
+and is not signed off (README, *Shaula-EOM release notes*).
 
 Finding
 -------
