@@ -178,3 +178,8 @@ include handoff.mk
 include eco/eco.mk
 include $(wildcard eco/bench.mk)
 include eco/checks.mk
+
+# Release 1.2: the spare levels, their project checks and their hand-off views
+include eco2/checks.mk
+include eco2/eco2.mk
+include eco2/handoff.mk
