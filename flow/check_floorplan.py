@@ -40,6 +40,7 @@ def read_lef_sizes():
     """Sizes and pin directions of every cell in the kit's LEF files."""
     sizes = {}
     outputs = {}
+    inputs = {}
     files = [os.path.join(PDK, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     files += glob.glob(os.path.join(PDK, "sg13g2_sram", "lef", "*.lef"))
     for path in files:
@@ -49,7 +50,8 @@ def read_lef_sizes():
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
             outputs[name] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", body))
-    return sizes, outputs
+            inputs[name] = set(re.findall(r"PIN (\S+)\s+DIRECTION INPUT", body))
+    return sizes, outputs, inputs
 
 
 class Design:
@@ -87,9 +89,48 @@ class Design:
                 target = self.soft_blockages if "+ SOFT" in line else self.blockages
                 target.append([int(v) / self.dbu for v in box.groups()])
 
+        # Take a net's connections from ahead of its first option, since routed wires follow as points
         self.nets = {}
         for words in statements(text, "NETS"):
-            self.nets[words[0]] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[1:]))
+            connections = words[1:words.index("+")] if "+" in words else words[1:]
+            self.nets[words[0]] = re.findall(r"\( (\S+) (\S+) \)", " ".join(connections))
+
+
+def unused_spares(design, outputs, inputs):
+    """Spares named spare_* with every input on a net that tie cells alone drive and no load on any output"""
+    net_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    def is_tie_net(net):
+        drivers = [(instance, pin) for instance, pin in design.nets.get(net, [])
+                   if instance == "PIN" or pin in outputs.get(design.components[instance][0], ())]
+        return bool(drivers) and all(instance != "PIN" and re.match(r"sg13g2_tie(lo|hi)$",
+                                                                    design.components[instance][0])
+                                     for instance, _ in drivers)
+
+    spares = {}
+    for name, (master, _) in design.components.items():
+        if not name.startswith("spare_") or not inputs.get(master):
+            continue
+        tied = all(is_tie_net(net_of.get((name, pin))) for pin in inputs[master])
+        loaded = any(len(design.nets.get(net_of.get((name, pin)), [])) > 1 for pin in outputs.get(master, ()))
+        if tied and not loaded:
+            spares[name] = master
+    return spares
+
+
+def spare_text(spares):
+    kinds = [("flops", r"sg13g2_s?dfr"), ("delay cells", r"sg13g2_dlygate"), ("buffers", r"sg13g2_buf_"),
+             ("antenna diodes", r"sg13g2_antenna")]
+    counts = {kind: 0 for kind, _ in kinds}
+    counts["logic cells"] = 0
+    for master in spares.values():
+        kind = next((kind for kind, pattern in kinds if re.match(pattern, master)), "logic cells")
+        counts[kind] += 1
+    order = ["flops", "delay cells", "buffers", "logic cells", "antenna diodes"]
+    return f"{len(spares)} unused spares set aside: " + ", ".join(f"{counts[kind]} {kind}" for kind in order)
 
 
 def box_of(design, sizes, name):
@@ -100,27 +141,8 @@ def box_of(design, sizes, name):
     return [x, y, x + width, y + height]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--flow", required=True)
-    args = parser.parse_args()
-    if args.level != "eom_channel":
-        print(f"FAIL no floorplan targets are written for {args.level}")
-        return 1
-
-    targets = CHANNEL
-    failures = []
-
-    def check(ok, text):
-        print(("pass " if ok else "FAIL ") + text)
-        if not ok:
-            failures.append(text)
-
-    print(f"reading {args.def_file}")
-    sizes, outputs = read_lef_sizes()
-    design = Design(args.def_file)
+def floorplan_targets(design, sizes, targets, flow, check):
+    """Outline, SRAM rows, corridors, keep-outs, pins and routing layers of the channel"""
     die_x0, die_y0, die_x1, die_y1 = design.die
 
     # Utilization: cells and macros over the core
@@ -209,10 +231,38 @@ def main():
     check(not wrong_layer, f"pins on their layers ({len(wrong_layer)} off: {' '.join(wrong_layer[:5])})")
 
     # Routing layers of the flow
-    settings = open(os.path.join(args.flow, "floorplan.tcl")).read()
+    settings = open(os.path.join(flow, "floorplan.tcl")).read()
     layer = re.search(r"set_routing_layers -signal \S+-(\S+)", settings)
     check(layer is not None and layer.group(1) == targets["top_routing_layer"],
           f"signal routing stops at {targets['top_routing_layer']} ({layer.group(1) if layer else 'not set'})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check the scan chains alone, at a level without floorplan targets")
+    parser.add_argument("--block", help="hardened block whose scan_in[N] leads to its scan_out[N] inside")
+    args = parser.parse_args()
+    if args.level != "eom_channel" and not args.scan_only:
+        print(f"FAIL no floorplan targets are written for {args.level}")
+        return 1
+
+    targets = CHANNEL
+    failures = []
+
+    def check(ok, text):
+        print(("pass " if ok else "FAIL ") + text)
+        if not ok:
+            failures.append(text)
+
+    print(f"reading {args.def_file}")
+    sizes, outputs, inputs = read_lef_sizes()
+    design = Design(args.def_file)
+    if not args.scan_only:
+        floorplan_targets(design, sizes, targets, args.flow, check)
 
     # Scan chains, once stitched
     scan_inputs = sorted(name for name in design.pins if name.startswith("scan_in["))
@@ -255,7 +305,7 @@ def main():
             if master.startswith("sg13g2_inv_"):
                 inversions += 1
                 net = input_of.get((instance, "A"))
-            elif master.startswith("sg13g2_buf_"):
+            elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                 net = input_of.get((instance, "A"))
             elif master.startswith("sg13g2_slgcp_"):
                 net = input_of.get((instance, "CLK"))
@@ -265,8 +315,18 @@ def main():
                 return None, 0
         return None, 0
 
-    # Follow a scan net through repair buffers and inverter pairs to the scan inputs and ports that it reaches
-    def reached(net):
+    # Follow a scan net through repair buffers, hold delay cells and inverter pairs to the scan inputs and ports
+    # that it reaches
+    # A chain that enters a hardened block at scan_in[N] goes on from its scan_out[N], and the block's own
+    # flops are left to the block's check.
+    block_outputs = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance != "PIN" and design.components[instance][0] == args.block and pin.startswith("scan_out["):
+                block_outputs[(instance, pin)] = net
+    passed = {}
+
+    def reached(net, port):
         flops, ports, nets = [], [], [net]
         while nets:
             current = nets.pop()
@@ -276,8 +336,11 @@ def main():
                         ports.append(pin)
                 elif pin == "SCD":
                     flops.append(instance)
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", design.components[instance][0]):
+                elif pin == "A" and re.match(r"sg13g2_(buf_|inv_|dlygate)", design.components[instance][0]):
                     nets.append(net_of_q.get(instance))
+                elif args.block and design.components[instance][0] == args.block and pin.startswith("scan_in["):
+                    passed.setdefault(port, []).append(instance)
+                    nets.append(block_outputs.get((instance, pin.replace("scan_in", "scan_out"))))
         return flops, ports
 
     lengths = []
@@ -286,7 +349,7 @@ def main():
         chain = []
         ends_at_output = False
         while net is not None and len(chain) <= 10000:
-            flops, ports = reached(net)
+            flops, ports = reached(net, port)
             if len(flops) != 1 or flops[0] in chain:
                 ends_at_output = not flops and len(ports) == 1
                 break
@@ -302,9 +365,19 @@ def main():
     stitched = [entry for entry in lengths if entry[1] > 0]
     if stitched:
         for port, length, ends in lengths:
+            blocks = passed.get(port, [])
+            if blocks:
+                check(len(blocks) == 1 and length <= targets["max_chain_length"] and ends,
+                      f"chain from {port} holds {length} flops, passes through {' '.join(blocks)} and ends at a scan output")
+                continue
             check(0 < length <= targets["max_chain_length"] and ends,
                   f"chain from {port} holds {length} flops and ends at a scan output")
-        scan_flops = sum(1 for master, _ in design.components.values() if master.startswith("sg13g2_sdf"))
+
+        # Unused spare flops belong to no chain
+        spares = unused_spares(design, outputs, inputs)
+        print(spare_text(spares) + ", their flops not counted as scan flops")
+        scan_flops = sum(1 for name, (master, _) in design.components.items()
+                         if master.startswith("sg13g2_sdf") and name not in spares)
         chained = sum(length for _, length, _ in lengths)
         check(chained == scan_flops, f"every scan flop is in a chain ({chained} of {scan_flops})")
     else:

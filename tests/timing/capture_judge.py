@@ -4,6 +4,8 @@
 import argparse
 import sys
 
+from spare_count import FIELDS as SPARE_FIELDS, spare_text
+
 DOMAINS = {0: "cclk", 1: "pclk", 2: "rxclk0", 3: "rxclk1", 4: "rxclk2", 5: "rxclk3"}
 CHANNELS = [f"u_channel{index}" for index in range(4)]
 FIELDS = {
@@ -17,10 +19,12 @@ FIELDS = {
     "slack": ["enable", "kind", "paths"],
     "miss": ["enable", "kind", "slack", "start", "end"],
     "end": ["enables"],
+    "spares": SPARE_FIELDS,
+    "unmapped": ["pin"],
 }
 OPTIONAL = {"input": ["instance"], "slack": ["worst", "failing", "start", "end"]}
 INTEGERS = {"pins", "clocked", "inside", "outside", "missing", "enable", "paths", "failing", "enables", "loaded",
-            "unannotated"}
+            "unannotated"} | set(SPARE_FIELDS)
 FLOATS = {"worst", "slack"}
 
 
@@ -90,12 +94,23 @@ def main():
         if len(annotation) != 1 or annotation[0]["loaded"] != 0:
             problems.append(f"{corner}: loaded nets without parasitics")
         if select(records, "domain", clock="none"):
-            problems.append(f"{corner}: clock pins without one functional clock: {select(records, 'domain', clock='none')[0]['pins']}")
+            names = [record["pin"] for record in select(records, "unmapped")]
+            problems.append(f"{corner}: clock pins without one functional clock: {select(records, 'domain', clock='none')[0]['pins']}"
+                            f" ({', '.join(names)})")
+        spares = select(records, "spares")
+        if len(spares) != 1:
+            problems.append(f"{corner}: unused spares not counted")
         ends = select(records, "end")
         if len(ends) != 1 or ends[0]["enables"] != len(enables):
             problems.append(f"{corner}: the report does not close with {len(enables)} enables")
 
+    counts = [select(records, "spares")[:1] for _, _, records in reports]
+    if counts[0] != counts[1]:
+        problems.append(f"{reports[1][1]}: unused spares differ from the {reports[0][1]} corner's")
+    spares = counts[0][0] if counts[0] else None
+
     out = [f"Scan capture timing by enable {args.label}".rstrip(),
+           spare_text(spares) + ", their clock pins left out of the domains.",
            "Clock at the enabled gate's output alone, no crossing exceptions; setup judged at "
            f"{reports[0][1]}, hold at {reports[1][1]}.", "",
            f"{'verdict':8} {'enable':6} {'domain':7} {'corner':6} {'clocked':>8} {'outside':>8} {'missing':>8} "

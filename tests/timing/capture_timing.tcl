@@ -9,6 +9,12 @@ source tests/timing/flat_load.tcl
 lassign [count_unannotated] unannotated loaded
 puts $report "annotation unannotated=$unannotated loaded=$loaded"
 
+# Set unused spares aside, since a spare flop's clock is tied low and belongs to no domain
+source tests/timing/spares.tcl
+set spares [unused_spares]
+puts $report [spare_line $spares]
+log_step "[dict size $spares] unused spares set aside"
+
 # Map every clock pin to its functional clock, which names its domain
 # The map comes from the functional trees, so it does not rest on the test gates that are checked.
 log_step "mapping the clock pins to their functional domains"
@@ -18,7 +24,10 @@ foreach {name period} $functional_clocks {
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
-set clock_pins [all_registers -edge_triggered -clock_pins]
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $spares [get_full_name [get_cells -of_objects $pin]]]} { lappend clock_pins $pin }
+}
 foreach pin $clock_pins {
     set names [lmap clock [get_property $pin clocks] { get_name $clock }]
     set name [get_full_name $pin]
@@ -28,6 +37,11 @@ foreach pin $clock_pins {
 foreach name [lsort [array names domain_count]] {
     puts $report "domain clock=$name pins=$domain_count($name)"
 }
+set unmapped {}
+foreach name [lsort [array names domain]] {
+    if {$domain($name) eq "none"} { lappend unmapped $name }
+}
+foreach name [lrange $unmapped 0 19] { puts $report "unmapped pin=$name" }
 delete_clock [all_clocks]
 unset_case_analysis [get_ports {test_mode scan_en}]
 

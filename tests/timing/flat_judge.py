@@ -4,6 +4,8 @@
 import argparse
 import sys
 
+from spare_count import FIELDS as SPARE_FIELDS, spare_text
+
 # Records of the flat timing report, with the fields each must carry
 NUMBERS = {
     "annotation": ["unannotated", "loaded"],
@@ -15,6 +17,7 @@ NUMBERS = {
     "slack": ["paths"],
     "miss": ["slack"],
     "reference": ["registers", "mean"],
+    "spares": SPARE_FIELDS,
 }
 NAMES = {
     "corner": ["name"],
@@ -26,6 +29,7 @@ NAMES = {
     "sram": ["clock", "group"],
     "slack": ["kind", "scope"],
     "reference": ["clock", "register"],
+    "unclocked": ["register"],
 }
 OPTIONAL = {"input": ["instance"], "slack": ["worst", "failing", "start", "end"]}
 
@@ -105,9 +109,13 @@ def check_complete(corner, mode, records, problems):
     annotation = find(records, "annotation")
     if annotation is None or annotation["loaded"] != 0:
         problems.append(f"{corner}: loaded nets without parasitics: {annotation and annotation['loaded']}")
+    if find(records, "spares") is None:
+        problems.append(f"{corner}: unused spares not counted")
     registers = find(records, "registers")
     if registers is None or registers["total"] <= 0 or registers["unclocked"] != 0:
-        problems.append(f"{corner}: register clock pins without a clock: {registers and registers['unclocked']}")
+        names = [record["register"] for record in records if record["record"] == "unclocked"]
+        listed = f" ({', '.join(names[:LISTED_MISSES])}{', ...' if len(names) > LISTED_MISSES else ''})" if names else ""
+        problems.append(f"{corner}: register clock pins without a clock: {registers and registers['unclocked']}{listed}")
 
     # Each port budget must count from a register of the top
     for clock in REFERENCE_CLOCKS[mode]:
@@ -188,9 +196,14 @@ def main():
         check_complete(corner, args.mode, records, problems)
         corners.append((corner, records))
     judged_corner, judged = corners[0]
+    spares = find(judged, "spares")
+    for corner, records in corners[1:]:
+        if find(records, "spares") != spares:
+            problems.append(f"{corner}: unused spares differ from the {judged_corner} corner's")
 
     out = []
     out.append(f"Flat timing in {args.mode} mode {args.label}".rstrip())
+    out.append(spare_text(spares) + ", not counted as registers.")
     failed = 0
     if args.mode == "func":
         beside = ", ".join(corner for corner, _ in corners[1:])

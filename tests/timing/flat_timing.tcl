@@ -10,6 +10,12 @@ set mode $::env(FLAT_MODE)
 puts $report "mode name=$mode"
 source tests/timing/flat_load.tcl
 
+# Set unused spares aside, since a spare flop's clock is tied low
+source tests/timing/spares.tcl
+set spares [unused_spares]
+puts $report [spare_line $spares]
+log_step "[dict size $spares] unused spares set aside"
+
 # Count the top's port budgets from the register nearest the mean arrival of the top's own registers
 # The constraints take their reference from the level's registers. The top's sign-off and its hand-off
 # constraints see each channel as an abstract, so their reference is a top register, while here the
@@ -97,12 +103,17 @@ proc partition_of {pin} {
 # Sort the clock pins of each clock by kind and partition
 set register_count 0
 set clocked_count 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set clocks [get_property $pin clocks]
     set cell [get_cells -of_objects $pin]
+    if {[dict exists $spares [get_full_name $cell]]} continue
     set kind [expr {[get_property $cell is_memory] || [get_property $cell is_macro] ? "sram" : "register"}]
     if {$kind eq "register"} { incr register_count }
-    if {![llength $clocks]} continue
+    if {![llength $clocks]} {
+        if {$kind eq "register"} { lappend unclocked [get_full_name $cell] }
+        continue
+    }
     if {$kind eq "register"} { incr clocked_count }
     foreach clock $clocks {
         set name [get_name $clock]
@@ -112,6 +123,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 puts $report "registers total=$register_count clocked=$clocked_count unclocked=[expr {$register_count - $clocked_count}]"
+foreach name [lsort -unique $unclocked] { puts $report "unclocked register=$name" }
 log_step "$register_count register clock pins, [expr {$register_count - $clocked_count}] without a clock"
 
 # Insertion and spread of a group of clock pins, late and early

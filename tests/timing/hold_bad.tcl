@@ -47,5 +47,34 @@ if {$kind eq "loose"} {
     log_step "added [$loose getName] on net [$source getName] with nothing behind it"
 }
 
+# Wire the input of an unused spare delay cell to a register output, and leave its own output open
+# It is then no spare, and it must fail as a delay cell with no sink.
+if {$kind eq "spare"} {
+    source tests/timing/spares.tcl
+    set spare ""
+    dict for {name spare_kind} [unused_spares] {
+        if {$spare_kind eq "delay_cells"} {
+            set spare [$block findInst $name]
+            break
+        }
+    }
+    if {$spare eq ""} { error "no unused spare delay cell" }
+    set source ""
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+            set source [[$inst findITerm Q] getNet]
+            if {$source ne "NULL"} break
+        }
+    }
+    if {$source eq "" || $source eq "NULL"} { error "no register output to wire the spare to" }
+    set input [$spare findITerm A]
+    set tie [$input getNet]
+    $spare setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $input disconnect
+    $input connect $source
+    log_step "moved [$spare getName] input from [$tie getName] onto net [$source getName]"
+}
+
 log_step "writing $::env(HOLD_BAD_DB)"
 write_db $::env(HOLD_BAD_DB)

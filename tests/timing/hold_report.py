@@ -8,11 +8,13 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spare_count import KINDS as SPARE_KINDS, spare_text
+
 CAUSES = ["port", "crossing", "SRAM pin", "scan", "same domain"]
 PRIORITY = ["port", "SRAM pin", "scan", "same domain", "crossing"]
 BUDGET = 2.0
 STAGES = ["taps", "repair", "shift_hold", "route", "final"]
-FIELDS = {"database": 2, "master": 5, "cell": 4, "driver": (3, 4, 5), "sink": 9, "end": 2, "inst": 3}
+FIELDS = {"database": 2, "master": 5, "cell": 4, "driver": (3, 4, 5), "sink": 9, "end": 2, "inst": 3, "spare": 5}
 
 
 class CheckError(Exception):
@@ -43,14 +45,20 @@ def read_lines(path, tags):
 
 
 def read_walk(path):
-    records, ended = read_lines(path, {"database", "master", "cell", "driver", "sink", "end"})
+    records, ended = read_lines(path, {"database", "master", "cell", "driver", "sink", "end", "spare"})
     database = None
     masters = {}
     cells = {}
+    spares = {}
     for fields in records:
         tag = fields[0]
         if tag == "database":
             database = fields[1]
+        elif tag == "spare":
+            _, name, master, area, kind = fields
+            if kind not in dict(SPARE_KINDS):
+                raise CheckError(f"{path}: spare {name} of unknown kind {kind}")
+            spares[name] = (master, float(area), kind)
         elif tag == "master":
             _, name, kind, area, count = fields
             masters[name] = (kind, float(area), int(count))
@@ -72,7 +80,7 @@ def read_walk(path):
         raise CheckError(f"{path} ends at {ended} cells but lists {len(cells)}")
     if database is None or not masters:
         raise CheckError(f"{path} names no database or no masters")
-    return database, masters, cells
+    return database, masters, cells, spares
 
 
 def read_stage(path):
@@ -241,13 +249,15 @@ def main():
     try:
         for level, path in args.walk:
             print(f"reading the walk of {level} from {path}")
-            database, masters, cells = read_walk(path)
+            database, masters, cells, spares = read_walk(path)
             stages = [(stage, read_stage(file)) for name, stage, file in args.stage if name == level]
             if [stage for stage, _ in stages] != STAGES:
                 raise CheckError(f"{level} needs the stage lists {', '.join(STAGES)} in that order")
             stages += [(stage, read_stage(file)) for name, stage, file in args.eco_stage if name == level]
+            # Keep unused spares out of the standard-cell area as well as out of the hold cells
+            spare_area = sum(area for _, area, _ in spares.values())
             levels[level] = {"database": database, "masters": masters, "cells": cells, "stages": stages,
-                             "area": standard_area(masters, path)}
+                             "area": standard_area(masters, path) - spare_area, "spares": spares}
         for level in (args.top, args.block):
             if level not in levels:
                 raise CheckError(f"no walk of {level}")
@@ -322,6 +332,10 @@ def main():
     for level in (block, top):
         lines += cause_table(f"{level} ({levels[level]['database']})", summary[level], verdicts[level])
         lines.append(f"  cells whose ends are of more than one kind: {summary[level]['mixed']}")
+        counts = {"unused": len(levels[level]["spares"])}
+        for key, _ in SPARE_KINDS:
+            counts[key] = sum(kind == key for _, _, kind in levels[level]["spares"].values())
+        lines.append(f"  {spare_text(counts)}, out of the hold cells and the standard-cell area")
         lines.append("")
     lines += cause_table(f"total ({top} and {copies} x {block})", total, verdicts["total"])
     lines.append("")

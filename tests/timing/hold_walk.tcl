@@ -130,12 +130,22 @@ proc driver_of {net} {
     return {none -}
 }
 
+# List the unused spares, which are not walked
+source tests/timing/spares.tcl
+set spares [unused_spares]
+dict for {name kind} $spares {
+    set master [[$block findInst $name] getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    puts $output [format "spare\t%s\t%s\t%.4f\t%s" $name [$master getName] $area $kind]
+}
+
 # Walk every hold cell, delay cell and sclk leg to its driver and sinks
 # A sink on combinational logic stands for the timing endpoints behind it, which are written in its place.
 set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
+    if {[dict exists $spares $name]} continue
     if {![regexp {^(hold|sclk_leg_delay)[0-9]+$} $name] && ![is_delay $master] && ![is_extra $name]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     puts $output [format "cell\t%s\t%s\t%.4f" $name [$master getName] $area]
@@ -179,4 +189,4 @@ foreach inst [$block getInsts] {
 }
 puts $output "end\t$count"
 close $output
-log_step "walked $count hold cells, delay cells and sclk legs of $::env(HOLD_DB)"
+log_step "walked $count hold cells, delay cells and sclk legs of $::env(HOLD_DB), [dict size $spares] unused spares set aside"

@@ -4,7 +4,10 @@
 import argparse
 import sys
 
-CATEGORIES = ["scan_enable_rise", "scan_enable_fall", "capture_gate", "functional_gate", "reset", "other"]
+from spare_count import FIELDS as SPARE_FIELDS, spare_text
+
+CATEGORIES = ["scan_enable_rise", "scan_enable_fall", "capture_gate", "functional_gate", "reset", "other",
+              "scan_enable_unclocked"]
 REQUIRED = CATEGORIES[:4]
 CAPTURE_GATES = 6
 CHANNELS = [f"u_channel{index}" for index in range(4)]
@@ -17,7 +20,7 @@ def number(text):
 
 def parse(path, problems):
     report = {"corner": None, "delay": None, "channels": [], "annotation": None, "gates": [], "pins": [],
-              "end": None}
+              "end": None, "spares": None}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -52,6 +55,10 @@ def parse(path, problems):
                                        "hold_start": values.get("hold_start", "-")})
             elif kind == "end":
                 report["end"] = int(values["pins"])
+            elif kind == "spares":
+                if set(values) != set(SPARE_FIELDS):
+                    raise ValueError("spare counts")
+                report["spares"] = {key: int(value) for key, value in values.items()}
             else:
                 raise ValueError(f"record {kind}")
         except (KeyError, ValueError) as error:
@@ -73,6 +80,11 @@ def check_complete(corner, delay, report, problems):
     captures = [name for name, kind in report["gates"] if kind == "capture_gate"]
     if len(captures) != CAPTURE_GATES:
         problems.append(f"{corner}: {len(captures)} capture gates found, not {CAPTURE_GATES}")
+    if report["spares"] is None:
+        problems.append(f"{corner}: unused spares not counted")
+    for pin in report["pins"]:
+        if pin["category"] == "scan_enable_unclocked":
+            problems.append(f"{corner}: sclk does not reach the register of scan enable pin {pin['name']}")
     for category in REQUIRED:
         if not any(pin["category"] == category for pin in report["pins"]):
             problems.append(f"{corner}: no pin of category {category}")
@@ -98,8 +110,13 @@ def main():
         report = parse(path, problems)
         check_complete(corner, args.delay, report, problems)
         corners.append((corner, report))
+    spares = corners[0][1]["spares"]
+    for corner, report in corners[1:]:
+        if report["spares"] != spares:
+            problems.append(f"{corner}: unused spares differ from the {corners[0][0]} corner's")
 
     out = [f"Scan enable timing {args.label}".rstrip(),
+           spare_text(spares) + ", their scan enable pins not required.",
            f"scan_en and scan_cap_en change {args.delay:g} ns after sclk's fall ({args.delay + 20:g} ns after its rise).",
            "",
            f"{'verdict':8} {'pins':20} {'corner':6} {'count':>6} {'setup':>8} {'hold':>8} {'failing':>8}"]

@@ -7,6 +7,12 @@ set report [open $report_path w]
 puts $report "corner name=$corner"
 source tests/timing/flat_load.tcl
 
+# Set unused spares aside, since a spare flop's scan enable is tied low
+source tests/timing/spares.tcl
+set spares [unused_spares]
+puts $report [spare_line $spares]
+log_step "[dict size $spares] unused spares set aside"
+
 # Constrain the test cycle, with the change of the test controls after sclk's fall
 set scan_enable_delay $::env(SCAN_ENABLE_DELAY)
 read_sdc $::env(SCAN_ENABLE_SDC)
@@ -16,14 +22,13 @@ lassign [count_unannotated] unannotated loaded
 puts $report "annotation unannotated=$unannotated loaded=$loaded"
 
 # Find a falling-edge flop by its clock pin, where the rise comes half a period after the fall
+# A flop that sclk does not reach gives -1.
 proc falling_edge {cell} {
     foreach pin [get_pins -of_objects $cell] {
         if {![get_property $pin is_register_clock]} continue
         set rise [get_property $pin arrival_max_rise]
         set fall [get_property $pin arrival_max_fall]
-        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-            error "no sclk arrival at [get_full_name $pin]"
-        }
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} { return -1 }
         return [expr {$rise > $fall}]
     }
     error "no clock pin on [get_full_name $cell]"
@@ -38,7 +43,9 @@ array set category {}
 foreach pin [all_registers -data_pins] {
     if {[get_property $pin lib_pin_name] ne "SCE"} continue
     set cell [get_cells -of_objects $pin]
-    set category([get_full_name $pin]) [expr {[falling_edge $cell] ? "scan_enable_fall" : "scan_enable_rise"}]
+    if {[dict exists $spares [get_full_name $cell]]} continue
+    set category([get_full_name $pin]) [lindex {scan_enable_unclocked scan_enable_rise scan_enable_fall} \
+        [expr {[falling_edge $cell] + 1}]]
 }
 set gate_count 0
 foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
