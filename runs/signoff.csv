@@ -15,6 +15,22 @@ eom_channel,setup_slack_ns,0.260419
 eom_channel,synth_cells,26743
 eom_channel,timed_endpoints,17422
 eom_channel,wire_length_um,1.98532e+06
+eom_channel_eco2,bench_cycles,17561
+eom_channel_eco2,bench_fit_words_per_cycle,1
+eom_channel_eco2,bench_samples_per_cycle,128
+eom_channel_eco2,cell_area_um2,529685
+eom_channel_eco2,core_area_um2,1.46711e+06
+eom_channel_eco2,die_area_um2,1.48137e+06
+eom_channel_eco2,excepted_endpoints,646
+eom_channel_eco2,exceptions,32
+eom_channel_eco2,hold_slack_ns,0.109493
+eom_channel_eco2,max_delays_ns,6.4
+eom_channel_eco2,period_ns,6.4
+eom_channel_eco2,power_mw,45.8137
+eom_channel_eco2,setup_slack_ns,0.260415
+eom_channel_eco2,synth_cells,26743
+eom_channel_eco2,timed_endpoints,17422
+eom_channel_eco2,wire_length_um,1.99469e+06
 shaula_eom,bench_cycles,17561
 shaula_eom,bench_fit_words_per_cycle,1
 shaula_eom,bench_samples_per_cycle,128
@@ -48,3 +64,20 @@ shaula_eom_eco1,setup_slack_ns,0.171331
 shaula_eom_eco1,synth_cells,24087
 shaula_eom_eco1,timed_endpoints,19983
 shaula_eom_eco1,wire_length_um,2.53274e+06
+shaula_eom_eco2,bench_core_back_cycles,7
+shaula_eom_eco2,bench_cycles,17561
+shaula_eom_eco2,bench_fit_words_per_cycle,1
+shaula_eom_eco2,bench_samples_per_cycle,128
+shaula_eom_eco2,cell_area_um2,528096
+shaula_eom_eco2,core_area_um2,7.31789e+06
+shaula_eom_eco2,die_area_um2,7.31789e+06
+shaula_eom_eco2,excepted_endpoints,1292
+shaula_eom_eco2,exceptions,48
+shaula_eom_eco2,hold_slack_ns,0.119672
+shaula_eom_eco2,max_delays_ns,26.4
+shaula_eom_eco2,period_ns,6.4
+shaula_eom_eco2,power_mw,222.624
+shaula_eom_eco2,setup_slack_ns,0.161966
+shaula_eom_eco2,synth_cells,24087
+shaula_eom_eco2,timed_endpoints,19983
+shaula_eom_eco2,wire_length_um,2.54134e+06
