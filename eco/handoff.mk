@@ -1,9 +1,28 @@
 # Hand-off release
 
-# Choose the release whose views make handoff builds: 1.1 by default, 1.0 to rebuild the frozen one
-HANDOFF_RELEASE ?= 1.1
+# Choose the release whose views make handoff builds: 1.2 by default, 1.1 or 1.0 to rebuild an earlier one
+HANDOFF_RELEASE ?= 1.2
 
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifeq ($(HANDOFF_RELEASE),1.2)
+
+# Take both levels from the spare databases, with their own sign-off runs and the spare levels' hold and
+# crossing reports. The report folders are those of eco2/checks.mk, which is read later, so these stay recursive.
+HANDOFF_LAYOUT_eom_channel := build/eom_channel_eco2
+HANDOFF_LAYOUT_shaula_eom := build/shaula_eom_eco2
+LAYOUT_RUN_eom_channel ?= ch-eco2-1
+LAYOUT_RUN_shaula_eom ?= top-eco2-1
+HANDOFF_SIGNOFF_eom_channel ?= build/signoff/eom_channel_eco2
+HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom_eco2
+HOLD_REPORT ?= $(ECO2_HOLD)/hold_report.txt
+HOLD_REPORT_TARGET ?= eco2-hold-report
+CROSSING_SUMMARY ?= $(ECO2_CROSSING)/summary.txt
+CROSSING_REPORT_TARGET ?= eco2-crossing-report
+
+else ifeq ($(HANDOFF_RELEASE),1.1)
+
+# Keep release 1.1's views apart from the current release's
+HANDOFF ?= build/handoff_1.1
+HANDOFF_WORK ?= build/handoff_1.1_work
 
 # Take the top from the ECO's layout, its sign-off run and the ECO's own hold and crossing reports
 # The report folders are those of eco/checks.mk, which is read later, so these stay recursive.
@@ -22,5 +41,5 @@ HANDOFF ?= build/handoff_1.0
 HANDOFF_WORK ?= build/handoff_1.0_work
 
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not '$(HANDOFF_RELEASE)')
 endif
