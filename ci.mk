@@ -2,6 +2,7 @@
 
 SIGNOFF_LEVELS := eom_channel shaula_eom
 ECO_LEVELS := shaula_eom_eco1
+ECO2_LEVELS := eom_channel_eco2 shaula_eom_eco2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Flags of the full sign-off runs
@@ -31,16 +32,18 @@ ci-function: eco-rtl eco-bench-src
 	  signoff run signoff/$$level.toml -j 4 --only $(CI_ECO_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
 
-# Both levels at full size to GDS, the channel first since the top is built on its views
+# Both levels at full size to GDS, the channel first since the top is built on its views, then the ECO
+# of release 1.1 and the spare cells of release 1.2
 ci-flow:
 	$(MAKE) LEVEL=channel gds views
 	$(MAKE) LEVEL=top gds
 	$(MAKE) eco1
+	$(MAKE) eco2
 
 # Routed levels: legal placement and macros, supplies, router violations, unrouted nets and slack
 LAYOUT_CHECKS ?= placement,grid,routing,slack,constrained,sdc,frozen
 ci-layout:
-	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS); do \
 	  echo "sign-off checks $(LAYOUT_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout_$$level || exit 1; \
 	done
@@ -74,34 +77,68 @@ ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-tim
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
 	@echo "8 passed, 0 failed"
 
-# Every level from a clean build to GDS, the ECO included, then the sign-off command and the project's
-# own checks, on release 1.0's top and on the ECO's
-signoff:
+# Every level from a clean build to GDS, then the sign-off command at all five levels and the project's
+# own checks on every routed database. Release 1.0's top and the ECOs build beside release 1.2's
+# channel. The sign-off runs go two at a time: the two channels together, then the three tops one
+# after another, each after its channel's run, which its levels check reads. A top's run reads the
+# merged GDS of five blocks flat, so two of them together could outgrow the machine's memory; the
+# project's checks, which read no sign-off output, take the second slot beside them.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_ORDER := eom_channel eom_channel_eco2 shaula_eom shaula_eom_eco2 shaula_eom_eco1
+
+.PHONY: signoff-build signoff-build-top signoff-runs signoff-checks
+
+signoff-build:
 	$(MAKE) LEVEL=channel gds views
+	$(MAKE) -j 2 signoff-build-top eco2-channel
+	$(MAKE) eco2-top
+
+signoff-build-top:
 	$(MAKE) LEVEL=top gds
 	$(MAKE) eco1 eco-bench-src
-	status=0; \
-	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) LEVEL=channel scan-sim || status=1; \
-	$(MAKE) LEVEL=top scan-sim || status=1; \
-	for level in channel top; do $(MAKE) LEVEL=$$level scan-capture || status=1; done; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) LEVEL=channel equiv || status=1; \
-	$(MAKE) LEVEL=top equiv || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) hold-report || status=1; \
-	$(MAKE) crossing-report || status=1; \
-	$(MAKE) scan-enable-timing || status=1; \
-	$(MAKE) capture-timing || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
 
-# Release bars at both levels, on the build and the figures that make signoff left
+# One level's run, its log beside the folder that the run empties and its exit status kept
+signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "sign-off of $*, log in build/signoff/$*.log"
+	@signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.status; tail -1 build/signoff/$*.log
+
+signoff-run-shaula_eom signoff-run-shaula_eom_eco1: signoff-run-eom_channel
+signoff-run-shaula_eom_eco2: signoff-run-eom_channel_eco2 signoff-run-shaula_eom
+signoff-run-shaula_eom_eco1: signoff-run-shaula_eom_eco2
+
+# The project's checks on every routed database, one after another, the status of each kept
+SIGNOFF_CHECKS := channel-scan-sim top-scan-sim channel-scan-capture top-scan-capture xcheck \
+  channel-equiv top-equiv flat-timing hold-report crossing-report scan-enable-timing capture-timing \
+  eco1-checks eco2-checks
+
+signoff-checks:
+	@mkdir -p build/signoff
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	  case $$check in \
+	    channel-*|top-*) target="LEVEL=$${check%%-*} $${check#*-}" ;; \
+	    *) target=$$check ;; \
+	  esac; \
+	  echo "project check $$check, log in build/signoff/check_$$check.log"; \
+	  $(MAKE) -j 1 $$target > build/signoff/check_$$check.log 2>&1; rc=$$?; \
+	  tail -3 build/signoff/check_$$check.log; \
+	  test $$rc = 0 || { echo "project check $$check exited $$rc"; status=1; }; \
+	done; echo $$status > build/signoff/checks.status; exit $$status
+
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
+	@status=0; for level in $(SIGNOFF_ORDER); do \
+	  test "$$(cat build/signoff/$$level.status)" = 0 || { echo "sign-off of $$level exited $$(cat build/signoff/$$level.status)"; status=1; }; \
+	done; exit $$status
+
+signoff:
+	$(MAKE) signoff-build
+	$(MAKE) -j $(SIGNOFF_JOBS) -k signoff-runs signoff-checks
+
+# Release bars at every level, on the build and the figures that make signoff left
 release:
 	status=0; \
-	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do \
+	for level in $(SIGNOFF_ORDER); do \
 	  signoff run signoff/$$level.toml -j 4 --release --out build/signoff/release_$$level || status=1; \
 	done; \
 	exit $$status
