@@ -555,3 +555,94 @@ change, and its test was seen failing on release 1.0 first where it is a bench r
      - Survivor proof of mutant 4, whose first clock model let pclk run
        short enough to show the sequence (``runs/eco1_mutants.rst``,
        section "Finding"). No bench run, because simulation has no delay.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds unused spare cells to both levels as a placement-only change of the routed
+databases of release 1.0's channel and release 1.1's top. The plan of the change was reviewed by
+working failing cases through it against the project's checks, the sign-off configurations and the
+ECO records of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP-1
+     - Four project checks take an unused spare for a fault: flat timing
+       finds spare flops with their clock tied low unclocked, scan-enable
+       timing finds tied scan-enable pins with no path from the test
+       controls, the hold report finds a delay cell with no sink, and the
+       floorplan check finds scan flops in no chain. Capture timing, a
+       fifth, finds 306 flop clock pins without a functional clock.
+     - serious
+     - Each check sets aside unused spares, found by name (``spare_*``)
+       and by structure (every input on a tie net, no load), counts them
+       in its report, and judges every other cell as before.
+     - ``make eco2-checks`` on both new databases, and ``make
+       eco2-checks-bad``, in which a spare-named cell connected into the
+       logic fails each of the five (run eco2-checks-1)
+   * - SP-2
+     - A ``[frozen]`` except list that names fill cells matches nothing,
+       since the frozen check does not count fill, and one that omits the
+       spare flops fails the clock-tree item, which counts every added
+       flop.
+     - serious
+     - The except list names the spare flops (``spare_*_flop_*``) with
+       their reason and no fill cell.
+     - Sign-off ``frozen`` at both new levels (runs ch-eco2-1, top-eco2-1)
+   * - SP-3
+     - About 20 groups a level leave cells more than 150 um from a spare:
+       the channel's register bands between the SRAM rows are 227 um or
+       more from other placeable area, and the top's north strip at the
+       threshold outputs is 418 um from the nearest placeable area.
+     - serious
+     - Groups are laid over the real placeable regions, both register
+       bands and the north strip included: 29 in the channel, 37 at the
+       top.
+     - Spare report: worst distance 135.0 um in the channel and 134.3 um
+       at the top (``runs/eco2.rst``)
+   * - SP-4
+     - A goal on rerouted nets taken from the tie nets alone is overrun,
+       because the router also moves neighbouring wires, clock trunks
+       among them.
+     - serious
+     - The goal is set from a trial route with an allowance. Spares keep
+       clear of Metal1 signal wires and of clock wires on Metal2, and a
+       trial that moves a clock wire switches the route to one with every
+       other net held as special wiring and the tie routes spliced in.
+     - Trial figures and sign-off ``frozen`` and ``goals``
+       (``runs/eco2.rst``)
+   * - SP-5
+     - The rules for using a spare leave gaps: the chain nearest ``u_apb``
+       is a cclk chain, a full leaf net has 8 sinks, a new sink needs a
+       clock-tree except, and a metal-only change cannot add the antenna
+       diode that the route stage inserts.
+     - minor
+     - The integration notes give the rules: a chain of the flop's own
+       domain, a leaf with fewer than 8 sinks, the except entry, and the
+       group's diode or a higher layer for an antenna.
+     - Release 1.3's metal-only change
+   * - SP-6
+     - A group has 31 pins to tie low and 2 to tie high, and two tie cells
+       of each kind would drive 15 and 16 pins against the fanout limit
+       of 8.
+     - minor
+     - Four tie-low cells and one tie-high a group, five tie-low cells in
+       the groups with two more delay cells.
+     - Spare report (most pins on one tie net: 8) and sign-off
+       ``electrical`` at both new levels
+   * - SP-7
+     - One mux and one delay cell a group fall short of what release 1.1's
+       fix needed beside ``u_apb`` (33 muxes) and at the outputs (40 delay
+       cells).
+     - minor
+     - The two groups beside ``u_apb`` carry two more muxes, and the groups
+       at the south and north outputs two more delay cells.
+     - Spare report

@@ -17,34 +17,49 @@ ch-rel-1 and the top's run top-rel-1), and flat clock figures are from run flat-
 arrivals, the standalone slack and the scan chains come from ``make handoff`` on the databases of
 ch-rel-1 and top-eco1-1.
 
+Release 1.2 adds spare cells to both levels (section "Spare cells") in free sites of the routed
+databases of release 1.0's channel and release 1.1's top. It moves no cell and keeps the clock
+trees, pins and outline. Its views come from runs ch-eco2-1 (channel) and top-eco2-1 (top), and a
+figure below that names no release 1.2 run is that of the earlier release.
+
 
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from the final databases of both levels into
-``build/handoff/LEVEL`` and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt`` gives the size and
-sha256 of each file. ``make handoff HANDOFF_RELEASE=1.0`` builds the views of release 1.0 into
-``build/handoff_1.0`` instead. Each view comes from the sources below.
+``make handoff`` builds every view of release 1.2 from the final databases of both levels into
+``build/handoff/LEVEL`` and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt``
+gives the size and sha256 of each file. ``make handoff HANDOFF_RELEASE=1.1`` builds the views of release 1.1 into
+``build/handoff_1.1``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0 into ``build/handoff_1.0``.
+Each view comes from the sources below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 19 27 27 27
 
    * - Views
-     - Release 1.1 (``make handoff``)
+     - Release 1.2 (``make handoff``)
+     - Release 1.1 (``HANDOFF_RELEASE=1.1``)
      - Release 1.0 (``HANDOFF_RELEASE=1.0``)
    * - ``eom_channel``
+     - run ch-eco2-1, the spares on run ch-rel-1 (``build/eom_channel_eco2``)
      - run ch-rel-1 (``build/eom_channel``)
      - run ch-rel-1 (``build/eom_channel``)
    * - ``shaula_eom``
+     - run top-eco2-1, the spares on run top-eco1-1 (``build/shaula_eom_eco2``)
      - run top-eco1-1, the ECO on run top-rel-1 (``build/shaula_eom_eco1``)
      - run top-rel-1 (``build/shaula_eom``)
-   * - power and IR drop of the top
-     - sign-off run in ``build/signoff/shaula_eom_eco1``
-     - sign-off run in ``build/signoff/shaula_eom``
+   * - power and IR drop
+     - sign-off runs in ``build/signoff/eom_channel_eco2`` and ``build/signoff/shaula_eom_eco2``
+     - sign-off runs in ``build/signoff/eom_channel`` and ``build/signoff/shaula_eom_eco1``
+     - sign-off runs in ``build/signoff/eom_channel`` and ``build/signoff/shaula_eom``
    * - hold report and crossing bounds
+     - the spare levels' own checks, in ``build/verif_eco2``
      - the ECO's own checks, in ``build/verif_eco1``
      - the project's checks, in ``build/verif``
+   * - spare reports
+     - each level's final DEF
+     - none
+     - none
 
 .. list-table::
    :header-rows: 1
@@ -76,18 +91,22 @@ sha256 of each file. ``make handoff HANDOFF_RELEASE=1.0`` builds the views of re
    * - ``reports/``
      - hold report by cause, crossing bounds, power and IR drop of each level, and the comparison
        of the standalone constraints with the project's own
+   * - ``reports/LEVEL_spares.txt``
+     - spare groups of the level (release 1.2 only, section "Spare cells")
 
 The standalone constraints read a Tcl variable ``corner`` (``slow``, ``typ`` or ``fast``, slow when
 unset) to pick the clock arrivals of that corner. Each port check takes the early or late arrival
 that makes it harder, widened to the register nearest the mean, so they are never looser than the
-project's own constraints, which count from that register. On the layouts of release 1.1 the input
-paths agree with those within 0.04 ns, and the output paths read up to 0.21 ns tighter.
+project's own constraints, which count from that register. On the layouts of releases 1.1 and 1.2
+the input paths agree with those within 0.04 ns, and the output paths read up to 0.21 ns tighter.
 
 Release 1.1 meets the top's shift-mode output hold under the standalone constraints at both
 corners. Its ECO puts 40 delay cells (``eco1_hold_*``) at the result outputs and at the threshold
 outputs of channel 2, and the worst output then holds +0.045 ns (slow) and +0.040 ns (fast) under
 the standalone constraints, against +0.099 ns and +0.059 ns under the project's own
 (``reports/standalone_sdc.txt`` of ``make handoff`` on runs ch-rel-1 and top-eco1-1, release 1.1).
+Release 1.2 holds +0.041 ns (slow) and +0.039 ns (fast) there, against +0.095 ns and +0.058 ns
+under the project's own (``make handoff`` on runs ch-eco2-1 and top-eco2-1).
 Release 1.0 (run top-rel-1) reads -0.096 ns (slow) and -0.066 ns (fast) there, against +0.070 ns
 and +0.045 ns under the project's own, so if you integrate release 1.0, budget its scan outputs
 from the project's figures or allow for that difference.
@@ -603,6 +622,124 @@ each channel at the power of its own run, and the top's drop counts the channels
 that run, so the top's figures rest on the channel's abstract.
 The specification allows 3% of static drop per rail, shared as 1.5% for the top and 1.5% for each
 channel.
+
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of unused standard cells, so that a late fix can be made
+in metal alone. Every standard cell of a level has a group within 150 um. Each level's spare report
+lists its groups and is generated from the level's final DEF by ``flow/eco2/spare_report.py``.
+``make handoff`` writes them as ``reports/eom_channel_spares.txt`` and
+``reports/shaula_eom_spares.txt`` and fails when either counts a fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Channel (ch-eco2-1)
+     - Top (top-eco2-1)
+   * - Groups
+     - 29
+     - 37
+   * - Spare cells
+     - 598
+     - 785
+   * - Standard cells served
+     - 32,427
+     - 30,909
+   * - Worst distance from a standard cell to its nearest spare
+     - 135.0 um
+     - 134.3 um
+   * - Tie nets, most pins on one
+     - 151, 8
+     - 200, 8
+
+The channel's groups lie in its north region (``north_1`` to ``north_14``), its south strip
+(``south_1`` to ``south_5``) and the two register bands between the SRAM rows (``band1_*`` and
+``band2_*``). The top's lie in the south strip (``south_1`` to ``south_23``), in the north strip at
+the threshold outputs (``north_1`` to ``north_9``) and beside the APB bridge (``apb_1``, ``apb_2``),
+the sequencer (``seq``), the fit (``fit``) and the DDJ correlator (``ddj``). A group's location in
+the report is the centre of its cells in the level's own coordinates. For a channel's group at
+the top, add the channel's origin (section "Outline and placement"), since every channel is placed
+in N.
+
+Each spare is named ``spare_GROUP_ROLE_N`` (``spare_band1_1_flop_2``), and within a channel at the
+top it is found under the channel's instance (``u_channel2/spare_band1_1_flop_2``). A group holds
+the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Role
+     - Cell
+     - Count
+     - Pins as delivered
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs low
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - input low
+   * - ``a21oi``, ``o21ai``, ``xor2``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - inputs low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1, 3 in ``apb_1`` and ``apb_2``
+     - data and select low
+   * - ``buffer``
+     - ``sg13g2_buf_16``
+     - 1
+     - input low
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - input low
+   * - ``outdelay``
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+     - 1 each, in the groups at the north and south outputs only
+     - input low
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - clock, data, scan input and scan enable low, reset high (inactive), in no scan chain
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - pin on a tie-low net
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 or 5, and 1
+     - drive the tie nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_1``
+
+Every output is left open. The groups at the outputs are ``south_1``
+to ``south_5`` and ``north_9`` in the channel, and ``south_2``, ``south_3``, ``south_9``,
+``south_11``, ``south_15``, ``south_20``, ``south_22``, ``north_2``, ``north_4``, ``north_7``,
+``north_9``, ``fit`` and ``ddj`` at the top.
+
+The project's timing, hold and floorplan checks set a spare aside while its name starts with
+``spare_``, every input is on a tie net and no output has a load. Once you connect a spare it is
+judged like any other cell.
+
+To use a spare in a metal-only change, keep to these rules:
+
+1. Cut each input that you use free of its tie net, and leave the others tied. A tie cell must
+   still drive 8 pins or fewer.
+2. Connect a used flop's clock to a leaf net of its own domain that has fewer than 8 sinks. A leaf
+   with 8 already fails the electrical check with a ninth. List the new sink under the ``except``
+   of the change's ``[frozen]`` table, since the ``clock_tree`` item counts it as added.
+3. Stitch a used flop in metal into a scan chain of its own domain, such as a pclk chain for a
+   pclk flop, even where a chain of another domain runs closer. The scan checks take the chain's
+   new length from the database.
+4. Fix an antenna violation on a new wire with the group's diode, whose pin you cut free of its
+   tie-low net, or by moving the wire to a higher layer. A metal-only change cannot add a cell, so
+   the router's own diode insertion is not available.
+5. Time the level again in both modes at both sign-off corners.
 
 
 Known limitations

@@ -8,6 +8,42 @@ jitter, and streams the results out over a 32-bit valid/ready interface, with AP
 The core clock is 156.25 MHz.
 
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, so that the next fix can be made in metal alone.
+Release 1.0's channel and release 1.1's top hold none, which is why release 1.1's fix needed new
+base layers. The spares are a placement-only change of the routed databases. The channel
+(``eom_channel_eco2``) starts from release 1.0's, and the top (``shaula_eom_eco2``) from release
+1.1's ECO with the new channel merged in all four places. The change leaves the RTL, the ports,
+pins and outline, the place of every existing cell and the cells and sinks of the clock trees as
+they were.
+
+* The channel holds 29 spare groups (598 cells) and the top 37 groups (785 cells), laid over the
+  placeable regions of each level, the channel's register bands between the SRAM rows and the
+  top's north strip at the threshold outputs included. Every standard cell has a group within
+  135.0 um in the channel and 134.3 um at the top (runs ch-eco2-1 and top-eco2-1).
+* A group holds two NANDs, two NORs, two inverters, an AOI21, an OAI21, a mux, an XOR, a buffer,
+  a delay cell, two scan flops, an antenna diode and the tie cells of its inputs, no tie cell
+  driving more than 8 pins. The groups at the outputs carry two more delay cells, and the two
+  beside the APB bridge two more muxes.
+* Every spare input is tied, with clocks low and resets inactive, every output is open, and the
+  spare flops join no scan chain, so the count and lengths of the chains are unchanged.
+* The project's flat timing, scan-enable timing, hold report and floorplan check set unused spares
+  aside and count them in their reports. Spare delay cells are not counted as hold cells.
+
+``make handoff`` builds release 1.2's views into ``build/handoff``. They are the files of release
+1.1 from the two new databases, with the spare report of each level beside them
+(``reports/eom_channel_spares.txt`` and ``reports/shaula_eom_spares.txt``).
+``HANDOFF_RELEASE=1.1`` builds release 1.1's views, now into ``build/handoff_1.1``. The integration
+notes (section "Spare cells") describe the groups and the rules for using a spare in metal.
+
+The channel level ``eom_channel_eco2`` is signed off (run ch-eco2-1). The top level
+``shaula_eom_eco2`` passes every check but release 1.1's mutant draw over all modules, which is the
+same draw with the same five survivors (run top-eco2-1), so release 1.2's top is not signed off.
+Release 1.2 is built from commit 7a51a1b.
+
+
 Release 1.1
 -----------
 
@@ -25,11 +61,12 @@ channel, its views and every register name are those of release 1.0.
   shift-mode output hold of its standalone constraints at both corners.
 
 *Shaula-EOM interface* (section "Protocol errors and resets") gives release 1.1's outcomes beside
-release 1.0's. ``make handoff`` builds release 1.1's views, with the same files as release 1.0 and
-the top's from the ECO database (run top-eco1-1); ``make handoff HANDOFF_RELEASE=1.0`` builds
-release 1.0's.
+release 1.0's. Release 1.1's views are the files of release 1.0 with the top's from the ECO
+database (run top-eco1-1). ``make handoff HANDOFF_RELEASE=1.1`` builds them into
+``build/handoff_1.1``, and ``HANDOFF_RELEASE=1.0`` builds release 1.0's.
 
-Release 1.1 is not signed off. One ``make signoff`` from a clean checkout of commit 6a80868 gave
+Release 1.1 is released at commit 6a80868 and is not signed off. One ``make signoff`` from a clean
+checkout of that commit gave
 SIGNOFF OPEN for its level ``shaula_eom_eco1`` (run eco1-rel-1, 30 checks passed), with the mutant
 draw over all modules open at 25 of 30 against a bar of 26, and SIGNOFF PASS again for release 1.0's
 two levels (runs ch-rel-3 and top-rel-3). Every project check passed on release 1.1's top
@@ -43,7 +80,8 @@ Known limitations of release 1.1, beside those of release 1.0 below:
 * The ECO's mutant draw over all modules catches 25 of 30 against a bar of 26, because release
   1.1 removes the replay through which release 1.0 caught the 26th. No run reaches the five
   survivors: a model checker proves for four of them that they change no output, and a probe
-  shows it for the fifth (``runs/eco1_mutants.rst``).
+  shows it for the fifth. The sign-off command's own proofs of the four stop at their CPU limit of
+  20 s without a verdict, whatever its ``patience`` (run eco1-mut-3, ``runs/eco1_mutants.rst``).
 * ``presetn`` must be low for at least one pclk cycle. A pulse narrower than about 0.9 ns in the
   middle of an access can let the first access after it complete at once with an old answer
   (design review ECO-6).
