@@ -80,9 +80,11 @@ ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-tim
 # Every level from a clean build to GDS, then the sign-off command at all five levels and the project's
 # own checks on every routed database. Release 1.0's top and the ECOs build beside release 1.2's
 # channel. The sign-off runs go two at a time: the two channels together, then the three tops one
-# after another, each after its channel's run, which its levels check reads. A top's run reads the
-# merged GDS of five blocks flat, so two of them together could outgrow the machine's memory; the
-# project's checks, which read no sign-off output, take the second slot beside them.
+# after another, each after its channel's run, which its levels check reads; the project's checks,
+# which read no sign-off output, take the second slot beside them. The tops were put one at a time
+# before their memory was measured: in the clean build of commit 54d0550 the machine held at most
+# 21 GB in use, also while one top's sign-off ran beside another top's release run, so two tops side
+# by side would likely fit, but that order has not been run whole.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_ORDER := eom_channel eom_channel_eco2 shaula_eom shaula_eom_eco2 shaula_eom_eco1
 
