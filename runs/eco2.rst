@@ -5,8 +5,11 @@ Release 1.2 adds groups of unused spare cells to release 1.0's routed channel (l
 ``eom_channel_eco2``) and to release 1.1's routed top (level ``shaula_eom_eco2``, with the new
 channel merged in its four places), so that a later fix can be made in metal alone. No cell of the
 start moves, and every spare input sits on a tie net of its own group. ``make eco2`` builds both
-levels (``eco2/eco2.mk``, ``flow/eco2``). The figures below come from the build at commit 49c5f28,
-layout runs ch-eco2-1 and top-eco2-1.
+levels (``eco2/eco2.mk``, ``flow/eco2``). The figures below come from a working build whose
+commits were not kept in the history; its files landed in commits 7a29860 to 54d0550 (layout
+inputs in 7a29860), unchanged but for the order of the sign-off runs in ``make signoff``. The
+clean build of commit 54d0550 rebuilt both levels to the same final DEF and netlist and repeated the
+sign-off and the project's checks (``runs/clean_build_54d0550.rst``).
 
 Spare plan
 ----------
@@ -129,7 +132,8 @@ most likely coupling to a new tie wire beside it. Nothing else moves by more tha
 Project checks
 --------------
 
-``make eco2-checks`` (run eco2-checks-1, at commit 5123881 with the scripts of that commit) passed
+``make eco2-checks`` (run eco2-checks-1, on the working build with the scripts that landed in
+af3bf86) passed
 all 14 checks on both new databases, and ``make eco2-checks-bad`` all 16 of its runs that must
 fail. A cell counts as an unused spare only while its name starts with ``spare_``, every input is
 on a net driven by tie cells alone and no output has a load. Five checks set such cells aside and
@@ -182,8 +186,8 @@ flops to a chain that passes through a channel.
 Sign-off
 --------
 
-Run ch-eco2-1 is ``signoff run signoff/eom_channel_eco2.toml -j 4 --record`` on the build of commit
-5123881 (layout unchanged since 49c5f28). A first start was cut short by a restart of the shell
+Run ch-eco2-1 is ``signoff run signoff/eom_channel_eco2.toml -j 4 --record`` on the working build
+(the layout inputs of 7a29860). A first start was cut short by a restart of the shell
 before its mutant check ended, and was run again whole::
 
     PASS  frozen       7 of 7 items passed, 120 s
@@ -264,29 +268,40 @@ so are its survivors (``runs/eco1_mutants.rst``), and ``signoff/pending`` lists 
 Rebuild
 -------
 
-A fresh clone of commit 7a51a1b, given hard-linked copies of the release 1.0 and 1.1 databases of
+A fresh clone of the working build's last commit, given hard-linked copies of the release 1.0 and 1.1 databases of
 this build and an empty folder for the new levels, rebuilt both with ``make eco2``. The final DEF and
 netlist of each level equal this build's (sha256 779caa637607 and a6b41a3c2872 for the channel,
 cd7f87ac2848 and efa58ab2f6e3 for the top). The GDS files have the same size and differ in 2,304
 bytes from byte 18 on, where the merge writes its dates; they were not compared further.
 
+Clean build and release bars
+----------------------------
+
+One ``make signoff`` from a clean checkout of commit 54d0550 rebuilt all five levels, the new
+levels to the same final DEF and netlist, and repeated these results to the last digit: SIGNOFF
+PASS for ``eom_channel_eco2`` (run ch-eco2-2) and SIGNOFF OPEN for ``shaula_eom_eco2`` on the
+mutant row alone (run top-eco2-2), with ``make eco2-checks`` passing (run eco2-checks-2) and ``make
+eco2-checks-bad`` failing each of its 16 runs as it must (``runs/clean_build_54d0550.rst``). The
+release bars (``--release``) on the same build give SIGNOFF PASS for ``eom_channel_eco2`` (31
+passed, the lock, frozen and record compared) and SIGNOFF FAIL for ``shaula_eom_eco2`` on the
+mutant row alone, since the release bars allow no open item.
+
 Not run
 -------
 
-``make signoff`` was not run from a clean checkout with the five levels, so the new levels were
-built and signed off in the working build, on release 1.0 and 1.1 databases built earlier from the
-same inputs (``runs/clean_build_6a80868.rst``). The release bars (``--release``) were not run on the
-new levels. The held-wire route stage ran on the channel while the plan was tried, but neither final
-build uses it.
+The held-wire route stage ran on the channel while the plan was tried, but neither final build uses
+it.
 
 Hand-off
 --------
 
-``make handoff`` on this build (commit dacc783) gave ``HANDOFF PASS: 39 views``, release 1.1's 37
+``make handoff`` on the working build (the hand-off files of d05c3dd) gave ``HANDOFF PASS: 39 views``, release 1.1's 37
 with the spare report of each level (``reports/eom_channel_spares.txt``,
 ``reports/shaula_eom_spares.txt``), and ``STANDALONE SDC PASS``. The top's shift-mode output hold
 under its standalone constraints reads +0.0412 ns slow and +0.0388 ns fast (release 1.1: +0.0447
-and +0.0400 ns).
+and +0.0400 ns). ``make handoff`` on the clean build of commit 54d0550 gave the same: HANDOFF PASS,
+39 views, the spare reports with 29 groups, 598 cells and 135.0 um for the channel and 37 groups,
+785 cells and 134.3 um for the top, and +0.0412 and +0.0388 ns.
 ``make handoff-bad`` passed: it fails a copy without the channel's fast view, a spare report written
 from a DEF with one spare output wired into the logic, and standalone constraints without clock
 arrivals, each alone. ``make handoff HANDOFF_RELEASE=1.1`` rebuilt release 1.1's 37 views into
