@@ -38,10 +38,12 @@ they were.
 ``HANDOFF_RELEASE=1.1`` builds release 1.1's views, now into ``build/handoff_1.1``. The integration
 notes (section "Spare cells") describe the groups and the rules for using a spare in metal.
 
-The channel level ``eom_channel_eco2`` is signed off (run ch-eco2-1). The top level
-``shaula_eom_eco2`` passes every check but release 1.1's mutant draw over all modules, which is the
-same draw with the same five survivors (run top-eco2-1), so release 1.2's top is not signed off.
-Release 1.2 is built from commit 7a51a1b.
+Release 1.2 is built from commit 54d0550. One ``make signoff`` from a clean checkout of that commit
+built all five levels and ran the sign-off command at each: the channel level ``eom_channel_eco2``
+is signed off (run ch-eco2-2, as ch-eco2-1 before it). The top level ``shaula_eom_eco2`` passes
+every check but release 1.1's mutant draw over all modules, which is the same draw with the same
+five survivors (runs top-eco2-1 and top-eco2-2), so release 1.2's top is not signed off. Release
+1.0's two levels gave SIGNOFF PASS again in the same run (runs ch-rel-4 and top-rel-4).
 
 
 Release 1.1
