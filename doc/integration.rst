@@ -19,8 +19,9 @@ ch-rel-1 and top-eco1-1.
 
 Release 1.2 adds spare cells to both levels (section "Spare cells") in free sites of the routed
 databases of release 1.0's channel and release 1.1's top. It moves no cell and keeps the clock
-trees, pins and outline. Its views come from runs ch-eco2-1 (channel) and top-eco2-1 (top), and a
-figure below that names no release 1.2 run is that of the earlier release.
+trees, pins and outline. Its views come from runs ch-eco2-1 (channel) and top-eco2-1 (top), built
+again with the same figures from runs ch-eco2-2 and top-eco2-2 of the clean build of commit 54d0550,
+and a figure below that names no release 1.2 run is that of the earlier release.
 
 
 Views
@@ -106,7 +107,8 @@ outputs of channel 2, and the worst output then holds +0.045 ns (slow) and +0.04
 the standalone constraints, against +0.099 ns and +0.059 ns under the project's own
 (``reports/standalone_sdc.txt`` of ``make handoff`` on runs ch-rel-1 and top-eco1-1, release 1.1).
 Release 1.2 holds +0.041 ns (slow) and +0.039 ns (fast) there, against +0.095 ns and +0.058 ns
-under the project's own (``make handoff`` on runs ch-eco2-1 and top-eco2-1).
+under the project's own (``make handoff`` on runs ch-eco2-1 and top-eco2-1, and the same on runs
+ch-eco2-2 and top-eco2-2).
 Release 1.0 (run top-rel-1) reads -0.096 ns (slow) and -0.066 ns (fast) there, against +0.070 ns
 and +0.045 ns under the project's own, so if you integrate release 1.0, budget its scan outputs
 from the project's figures or allow for that difference.
