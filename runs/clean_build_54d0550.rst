@@ -107,3 +107,13 @@ Not run
   own folder, as the sign-off runs they need ended, from a checkout of the same commit.
 * The bad-input runs of release 1.0's and 1.1's checks were not repeated on this build; CI runs
   some of them, and ``make eco1-checks-bad`` ran on the build of commit 328d1e3.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran once in a fresh clone of commit 6709676 (records and documents only after 54d0550)
+with ``HOME`` unset and an empty ``build/``, and ended with ``8 passed, 0 failed`` after 63
+minutes: the model self-test, the function checks of both levels with their mutant draws, all five
+levels to GDS, the layout checks of all five, the early sign-off, the floorplan check, equivalence
+and the timing checks with their bad-input runs. As in the clean build, its runs found no lock
+beside the clone and report that item as not applicable.
