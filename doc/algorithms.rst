@@ -137,7 +137,8 @@ to about one phase per word, so the loop also acquires a 5,000 ppm offset withou
 Pipeline
 ~~~~~~~~
 
-The loop meets its latency with three rising edges from the launch of a word at the pins:
+A word at the pins reaches the pointer register on the fourth rising edge after its launch, within
+the four cycles allowed:
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +151,10 @@ The loop meets its latency with three rising edges from the launch of a word at 
    * - rising, 1
      - word register, with its valid bit
    * - rising, 2
-     - ``E`` and ``I`` for all 16 pointers, ``N``, the word and its valid bit
+     - edge histogram ``h``, the word and its valid bit
    * - rising, 3
+     - ``E`` and ``I`` for all 16 pointers, ``N``, the word and its valid bit
+   * - rising, 4
      - ``PHI``, ``F``, ``FWD``, ``BWD``
 
 Recovery, checking and counting run in later stages on delayed copies of the word, of ``c`` and of
@@ -208,8 +211,8 @@ The rules, per valid word, in this order:
 1. ``SEARCH`` seeds the generator at the end of a word, as described for each pattern kind below,
    and enters ``CHECK`` with the run count at zero.
 2. In ``CHECK``, a word with any mismatch returns to ``SEARCH``. Otherwise the run count adds the
-   word's bit count, and when it reaches 64 while ``EDGE`` (before this word's window update) is
-   high, the state becomes ``LOCKED``.
+   word's bit count, and once it is 64 or more while ``EDGE`` (before this word's window update)
+   is high, the state becomes ``LOCKED``.
 3. At a window end, after the window update, a low ``EDGE`` returns any state to ``SEARCH`` and
    restarts the search, and ``XW > 32`` returns ``LOCKED`` to ``SEARCH``. These take precedence
    over 1 and 2.
@@ -281,7 +284,8 @@ become the key ``k[0..31]`` (``k[0]`` oldest), and a scan starts with ``Q = 0`` 
    ``k[t]`` for every ``t`` = 0 to 31.
 3. If a candidate matches, the lowest such ``i`` is taken, ``POS = (Q + i + 32 + O) mod L``, and
    the align phase starts.
-4. Otherwise ``Q = Q + 32``, and when ``Q >= L`` the search starts again with a new key.
+4. Otherwise ``Q = Q + 32``, and when ``Q >= L`` the search starts again and collects a new key
+   from 32 newly received bits.
 
 The align phase stays in ``SEARCH`` for 8 more valid words. These words are not compared, and each
 advances ``POS`` by its bit count modulo ``L``. At the end of the 8th the state becomes ``CHECK``.
@@ -501,9 +505,9 @@ It then forms, in exact integer arithmetic:
 
 where ``rdiv(x, y) = sign(x) * floor((2 * |x| + y) / (2 * y))`` rounds to nearest with halves away
 from zero, and the quotient saturates to -32768 to 32767. A tail is valid when ``NP >= 2`` and
-``DEN != 0``. An invalid tail reports zeros. The four divisions of a record are independent, so
-one divider pipelined for one division per cycle (17 quotient bits) solves a record while the next
-is read.
+``DEN != 0``. An invalid tail reports zero for ``A`` and ``B``, and its ``NP`` as counted. The four
+divisions of a record are independent, so one divider pipelined for one division per cycle (17
+quotient bits) solves a record while the next is read.
 
 RJ and DJ
 ~~~~~~~~~
@@ -629,8 +633,8 @@ when ``CODE_START > CODE_STOP`` there is no eye dwell. The stream carries, in or
 2. for each eye dwell, one fit packet per active channel, channels 0 to 3;
 3. the end-of-sweep word.
 
-A channel that is dropped during the sweep has no packets from the dwell in which it was dropped
-on. The DDJ packets always precede the first fit packet.
+A channel that is dropped during the sweep has packets for every record that was completely read
+before it was dropped, and none after. The DDJ packets always precede the first fit packet.
 
 .. list-table:: End-of-sweep word
    :header-rows: 1

@@ -462,8 +462,8 @@ its clock runs.
      - the sample side of channel *i*
 
 To start the block, release the resets with every clock running, and wait until ``STATUS`` shows the
-channels ready before you configure them. For 3 pclk cycles after ``presetn`` is released the APB
-side takes no access, and an access started then completes afterwards.
+channels ready before you configure them. For 5 pclk cycles after ``presetn`` rises at the pin the
+APB side takes no access, and an access started then completes afterwards.
 
 You can reset one domain alone at any time. The partner end of every crossing clears its handshake
 state with it, so no transfer is left half done:

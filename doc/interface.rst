@@ -193,7 +193,7 @@ Test
      - 0 to 8.0 ns output delay in shift mode
 
 Scan bits ``10i`` to ``10i + 9`` are the chains of channel *i*, and bits 40 to
-43 are the top's own chains. In functional mode the scan ports carry only a
+49 are the top's own chains. In functional mode the scan ports carry only a
 bound of one cclk period with no hold check, because nothing samples them there.
 In shift mode the functional inputs are held steady by the tester, with the
 same input delays as ``scan_in``, and the functional outputs are strobed like
@@ -449,8 +449,8 @@ Sweep commands
      - out
      - 1
      - level, a dwell or a ring clear is in progress, from ``cb_start`` until
-       the dwell's last bank is full, or from ``cb_clear`` until the clear has
-       finished
+       the dwell's last bank is counted in ``cb_count``, or from ``cb_clear``
+       until the clear has finished
    * - ``cb_count[1:0]``
      - out
      - 2
@@ -483,13 +483,14 @@ before the copy, and holds them until the next reference dwell ends.
 ``cb_ref_flags`` takes them in every cycle in which ``cb_count`` counts a newly
 full bank, so the new flags are at the pins from the cycle in which the first
 bank of the copy is counted until the first bank of the next reference dwell's
-copy is counted. Eye dwells leave them unchanged. A reference dwell cancelled
-by ``cb_clear`` before it ends leaves them unchanged too, and one cancelled
-during its copy has already changed them. ``cb_ref_flags`` is 0 after
-``rst_n``, and a reset
-of the sample side (``rx_rst_n``, or the control side's reset of a sample side
-that timed out) clears it to 0 in the same cycle in which it takes
-``cb_ready`` low.
+copy is counted. A bank that becomes full while a clear holds ``cb_count`` at
+0 also passes the flags. Eye dwells leave them unchanged. A reference dwell
+cancelled by ``cb_clear`` before it ends leaves them unchanged too, and one
+cancelled during its copy has already changed them. ``cb_ref_flags`` is 0
+after ``rst_n``. A reset of the sample side (``rx_rst_n``, or the control
+side's reset of a sample side that timed out) clears it to 0 in the same cycle
+in which it takes ``cb_ready`` low. When rxclk stops, ``cb_ref_flags`` clears
+one cycle after ``cb_ready`` falls, once the control side has seen rxclk stop.
 
 Banks fill in ring order and are read in the same order, so neither side
 names a bank. An eye dwell fills one bank and a reference dwell two.
@@ -671,6 +672,8 @@ Requests at the channel
      - ``cb_err``. The control side resets the sample side and holds it in
        reset until rxclk runs again, so the write is never executed late.
        Ready is low for that time.
+   * - ``CH_PAT_DATA`` write that ends with ``cb_err``
+     - ``CH_PAT_ADDR`` is unchanged, so write the word again.
    * - ``CH_PAT_DATA`` write while the checker replays a user pattern outside
        a sweep
      - The word is written, and the checker returns to its search state, so
@@ -683,6 +686,9 @@ Requests at the channel
        has finished.
    * - ``cb_free`` with no full bank
      - Ignored.
+   * - A dwell that ends while no bank is free
+     - The record waits, with ``cb_busy`` high, until ``cb_free`` gives a
+       bank back.
    * - Configuration write or register read while ready is low and no dwell
        is in progress
      - Taken by the control side. The configuration reaches the sample side
@@ -768,10 +774,10 @@ to the core at a time.
 These bounds hold when each synchronizer takes the first clock edge after its
 input changes, as in simulation. Allow 2 pclk cycles more in silicon.
 
-While ``presetn`` is low no access completes (``pready`` is low), and for 3
-pclk cycles after its release none is taken. An access that started in that
-time completes afterwards as usual. Hold ``presetn`` low for at least one pclk
-cycle. A pulse narrower than about 1 ns can leave the APB side holding the
+While ``presetn`` is low no access completes (``pready`` is low), and for 5
+pclk cycles after ``presetn`` rises at the pin none is taken. An access that
+started in that time completes afterwards as usual. Hold ``presetn`` low for at
+least one pclk cycle. A pulse narrower than about 1 ns can leave the APB side holding the
 core's last acknowledge, so that the first access after it completes at once
 with an old answer and is executed later.
 
@@ -909,13 +915,15 @@ a read of the broadcast range all end with ``pslverr`` and read 0.
      - RO
      - [1]
      - 0
-     - done, the last sweep ran to its last dwell
+     - done, the last sweep ran to its last dwell. From a start until its
+       end-of-sweep word is queued, done reads 0.
    * -
      -
      - RO
      - [2]
-     - 0
-     - aborted, the last sweep was aborted or the core was reset during it
+     - 0, or 1 after a ``rst_n`` during a sweep while ``presetn`` is high
+     - aborted, the last sweep was aborted or the core was reset during it.
+       From a start it reads 0 until an abort is taken, and 1 after it.
    * -
      -
      - RO
@@ -1070,9 +1078,9 @@ Result stream
 
 The result stream carries 32-bit words on ``res_data`` under a valid/ready
 handshake. A word moves on every rising cclk edge at which ``res_valid`` and
-``res_ready`` are both high. While ``res_valid`` is high, ``res_data`` holds
-its value until the word moves. ``res_valid`` and ``res_data`` leave from flops
-and never depend on ``res_ready`` in the same cycle. ``res_valid`` is low
+``res_ready`` are both high. ``res_valid`` stays high until its word moves,
+and ``res_data`` holds its value until then. ``res_valid`` and ``res_data``
+leave from flops and never depend on ``res_ready`` in the same cycle. ``res_valid`` is low
 during and after ``rst_n``, and ``res_data`` is not reset.
 
 Back-pressure
@@ -1095,9 +1103,9 @@ A sweep sends, in this order:
    to 3
 3. one end-of-sweep word.
 
-A channel dropped during the sweep has packets for every dwell before the one
-in which it was dropped, and none from that dwell on. Its DDJ packet counts
-as dwell 0.
+A channel dropped during the sweep has packets for every record that was
+completely read before it was dropped, and none after. Its DDJ packet is sent
+only when both banks of its correlator copy were read.
 
 Fit packet
 ~~~~~~~~~~
@@ -1163,8 +1171,9 @@ algorithms* (section "Tail fitter").
      - compared UIs of the record, ``U``
 
 Slopes, positions, RJ and DJ are signed 16-bit values in units of
-2\ :sup:`-8` phase (0.195 ps). An invalid tail, and RJ and DJ when either
-tail is invalid, read 0. Bits not listed are 0.
+2\ :sup:`-8` phase (0.195 ps). An invalid tail's slope and position, and RJ
+and DJ when either tail is invalid, read 0. The point counts are given as
+counted. Bits not listed are 0.
 
 DDJ packet
 ~~~~~~~~~~

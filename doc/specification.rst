@@ -460,9 +460,9 @@ of that sweep, even if it becomes ready again before the sweep ends. A channel
 that has not finished its ring clear within 255 cclk cycles of the start is dropped
 in the same way. Its records that were not completely read are
 discarded, it receives no further commands, and its bit in the dropped mask
-is set until the next sweep starts. It therefore has results for every dwell
-before the one in which it was dropped and none from that dwell on. The other
-channels go on.
+is set until the next sweep starts. It has results for every record that was
+completely read before it was dropped, and none after. The other channels go
+on.
 
 This one rule covers a sample-side reset, a stopped rxclk and a request
 time-out, and it gives a short reset in mid-dwell a single outcome. The
@@ -570,12 +570,13 @@ cclk chains, and the top has cclk and pclk chains. Falling-edge flops stand at
 the head of their chain. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``.
 
-A channel has C = 10 scan ports. At K = 1 its rxclk flops fill eight chains of
-435 or 436 and its cclk flops two chains of 231 and 232, as stitched by the
-placement of the RTL at commit 776eeb0. The top's own 4,289 flops need at
-least eight chains of 600, so the top has 10 chains of its own and its scan
-ports are S = 4C + 10 = 50 wide. Channel *i* uses scan bits ``10i`` to
-``10i + 9`` and the top's own chains use bits 40 to 49.
+A channel has C = 10 scan ports. At K = 1 its rxclk flops fill eight chains
+and its cclk flops two, each well within 600 flops. The length of every chain
+in the final netlist is given in *Shaula-EOM integration notes* (section
+"Test"). The top's own 4,289 flops need at least eight chains of 600, so the
+top has 10 chains of its own and its scan ports are S = 4C + 10 = 50 wide.
+Channel *i* uses scan bits ``10i`` to ``10i + 9`` and the top's own chains use
+bits 40 to 49.
 
 In shift mode sclk reaches the roots of the cclk, pclk and four rxclk trees,
 whose latencies differ by several nanoseconds. The sclk leg into each test
