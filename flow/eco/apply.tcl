@@ -2,9 +2,13 @@
 
 set ::env(CORNER) slow
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/shaula_eom/block_views.tcl
+set level_views $::env(FLOW_DIR)/$design/block_views.tcl
+if {[file exists $level_views]} { source $level_views }
 source $::env(FLOW_DIR)/common/eco_steps.tcl
 source $::env(FLOW_DIR)/eco/start_layout.tcl
+
+# Name new cells and nets after the ECO
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 # Take tcllib from the system's Tcl, whose search path the layout tool does not share
 if {[catch {package require json}]} {
@@ -55,7 +59,7 @@ proc find_pin {instance pin} {
 
 # Check a new name
 proc check_new_name {kind name} {
-    if {![string match eco1_* $name]} { error "new $kind $name does not start with eco1_" }
+    if {![string match ${::eco_prefix}_* $name]} { error "new $kind $name does not start with ${::eco_prefix}_" }
     if {[[ord::get_db_block] find[string totitle $kind] $name] ne "NULL"} { error "$kind $name is already in the database" }
 }
 
@@ -171,17 +175,18 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
-# Centre of u_apb's cells, for new cells without a placed neighbour
+# Centre of the changed unit's cells, for new cells without a placed neighbour
+set home [expr {[info exists ::env(ECO_HOME)] ? $::env(ECO_HOME) : "u_apb"}]
 set apb_cells {}
 foreach inst [$block getInsts] {
-    if {[string match u_apb.* [$inst getName]]} { lappend apb_cells $inst }
+    if {[string match $home.* [$inst getName]]} { lappend apb_cells $inst }
 }
 set apb_centre [mean_of [placed_centres $apb_cells]]
-if {$apb_centre eq ""} { error "no placed u_apb cells" }
+if {$apb_centre eq ""} { error "no placed $home cells" }
 
 # Start each new cell at the centre of the cells that it is near, or else of those on its nets
 # A cell named near a removed cell takes that cell's old centre. Cells whose only neighbours are new
-# wait for those; what is left starts at u_apb's centre.
+# wait for those; what is left starts at the unit's centre.
 set targets {}
 for {set round 0} {$round < 10} {incr round} {
     set placed 0
@@ -209,7 +214,7 @@ dict for {name near} $added {
     if {[dict exists $targets $name]} continue
     place_at [$block findInst $name] $apb_centre
     dict set targets $name $apb_centre
-    log_step "$name has no placed neighbour, put at u_apb's centre"
+    log_step "$name has no placed neighbour, put at $home's centre"
 }
 
 # Pull each new cell to the weighted mean of the other pins on its nets

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/common/setup.tcl
 set level_views $::env(FLOW_DIR)/$design/block_views.tcl
 if {[file exists $level_views]} { source $level_views }
 source $::env(FLOW_DIR)/common/eco_steps.tcl
+
+# Name new cells and nets after the ECO
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 unset_dont_use sg13g2_dlygate4sd*_1
 
 # Hold slack that every output must keep under the standalone shift constraints, the slack under
@@ -48,7 +51,7 @@ proc insert_hold_cells {plan} {
         set place [list [expr {double([lindex $home 0]) / $dbu}] [expr {double([lindex $home 1]) / $dbu}]]
         foreach master $masters {
             set cell [insert_buffer -buffer_cell $master -load_pins [get_pins [$buffer getName]/A] \
-                -location $place -buffer_name eco1_hold_ -net_name eco1_hold_net_]
+                -location $place -buffer_name ${::eco_prefix}_hold_ -net_name ${::eco_prefix}_hold_net_]
             dict lappend added $port [get_full_name $cell]
             dict set homes [get_full_name $cell] $home
         }
@@ -318,7 +321,7 @@ dict for {port pair} $distances { set farthest [expr {max($farthest, [tcl::mathf
 log_step [format "every output's cells stand within %.1f um of its buffer or of the pin that drives them" $farthest]
 
 # Fill the rows again where fillers were taken out
-if {$removed} { filler_placement -prefix eco1_fill_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} }
+if {$removed} { filler_placement -prefix ${::eco_prefix}_fill_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} }
 global_connect
 check_placement
 set unchecked [file rootname $::env(OUTPUT_DB)]_unchecked.odb
@@ -406,7 +409,7 @@ foreach pass [dict keys $after] {
 }
 set counts {}
 foreach name $cells { dict incr counts [[[$block findInst $name] getMaster] getName] }
-puts $report "cells added: [llength $cells] ([join [lmap {master count} $counts {string cat "$count $master"}] {, }]), named eco1_hold_*"
+puts $report "cells added: [llength $cells] ([join [lmap {master count} $counts {string cat "$count $master"}] {, }]), named ${::eco_prefix}_hold_*"
 puts $report "buffer, driver: distance in um from an output's cells to its buffer and to the pin that drives them"
 puts $report [format "every output's cells within %.1f um of its buffer or driver, fillers taken out: %d" $farthest $removed]
 foreach failure $failures { puts $report "FAIL $failure" }

@@ -2,7 +2,8 @@
 
 set ::env(CORNER) slow
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/shaula_eom/block_views.tcl
+set level_views $::env(FLOW_DIR)/$design/block_views.tcl
+if {[file exists $level_views]} { source $level_views }
 source $::env(FLOW_DIR)/common/eco_steps.tcl
 source $::env(FLOW_DIR)/eco/start_layout.tcl
 
@@ -18,8 +19,8 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Route as the release's route stage did, up to TopMetal1 with its reserve on the lower layers
-set top_layer TopMetal1
+# Route as the level's route stage did, up to its top layer with the reserve on the lower layers
+set top_layer [dict get {eom_channel Metal5 shaula_eom TopMetal1} $design]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -2,9 +2,13 @@
 
 set ::env(CORNER) [expr {[info exists ::env(PASS_CORNER)] ? $::env(PASS_CORNER) : "slow"}]
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/shaula_eom/block_views.tcl
+set level_views $::env(FLOW_DIR)/$design/block_views.tcl
+if {[file exists $level_views]} { source $level_views }
 source $::env(FLOW_DIR)/common/eco_steps.tcl
 source $::env(FLOW_DIR)/eco/start_layout.tcl
+
+# Name new cells and nets after the ECO
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 # Slack that every path through a changed net must keep at the slow corner in functional mode, on the
 # trial route, and the tries of the repair: the margin that it aims for, which covers the few tens of
@@ -14,7 +18,7 @@ source $::env(FLOW_DIR)/eco/start_layout.tcl
 set setup_target 0.08
 set setup_tries {{0.12 1.2} {0.12 20} {0.18 30}}
 set report_slack 0.3
-set top_layer TopMetal1
+set top_layer [dict get {eom_channel Metal5 shaula_eom TopMetal1} $design]
 
 # Route as the route stage does
 proc set_route_layers {} {
@@ -247,14 +251,14 @@ proc repair_with {margin price unchecked} {
     set added 0
     foreach inst [$block getInsts] {
         if {[dict exists $before_places [$inst getName]]} continue
-        set name eco1_setup_[incr added]
+        set name ${::eco_prefix}_setup_[incr added]
         if {[$block findInst $name] ne "NULL"} { error "$name is already in the database" }
         $inst rename $name
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [dict exists $::start_nets [$net getName]]} continue
-            set net_name eco1_setup_net_$added
+            set net_name ${::eco_prefix}_setup_net_$added
             if {[$block findNet $net_name] ne "NULL"} { error "net $net_name is already in the database" }
             $net rename $net_name
         }
@@ -365,7 +369,7 @@ foreach end $ends {
 puts $report ""
 set counts {}
 foreach inst [$block getInsts] {
-    if {[string match eco1_setup_* [$inst getName]]} { dict incr counts [[$inst getMaster] getName] }
+    if {[string match ${::eco_prefix}_setup_* [$inst getName]]} { dict incr counts [[$inst getMaster] getName] }
 }
 puts $report "cells added: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]"
 foreach failure $failures { puts $report "FAIL $failure" }
