@@ -76,21 +76,38 @@ class Replay:
         for address, value in self.writes:
             self.apply(address, value)
         for channel in range(4):
-            base = 0x1000 + 0x100 * channel
-            if base not in self.registers:
-                self.sides[channel] = None
-                continue
-            word = self.registers[base]
-            pattern = min(word & 7, PATTERN_USER)
-            length = (self.registers.get(base + 0xC, 31) | 31) + 1
-            bits = [(self.patterns[channel][k >> 5] >> (k & 31)) & 1 for k in range(length)]
-            config = ChannelConfig(pattern=pattern, gain_p=(word >> 4) & 7,
-                                   gain_i=(word >> 8) & 7, dwell=self.registers[base + 4],
-                                   settle=self.registers[base + 8], user_pattern=bits)
-            if self.sides[channel] is None:
-                self.sides[channel] = SampleSide(config)
-            else:
-                self.sides[channel].config = config
+            self.configure_channel(channel)
+
+    def configure_channel(self, channel):
+        base = 0x1000 + 0x100 * channel
+        if base not in self.registers:
+            self.sides[channel] = None
+            return
+        word = self.registers[base]
+        pattern = min(word & 7, PATTERN_USER)
+        length = (self.registers.get(base + 0xC, 31) | 31) + 1
+        bits = [(self.patterns[channel][k >> 5] >> (k & 31)) & 1 for k in range(length)]
+        config = ChannelConfig(pattern=pattern, gain_p=(word >> 4) & 7,
+                               gain_i=(word >> 8) & 7, dwell=self.registers[base + 4],
+                               settle=self.registers[base + 8], user_pattern=bits)
+        if self.sides[channel] is None:
+            self.sides[channel] = SampleSide(config)
+        else:
+            self.sides[channel].config = config
+
+    # A channel register written between sweeps acts from the next valid word, and a pattern word
+    # returns the checker to its search
+    def write(self, address, value):
+        if not 0x1000 <= address < 0x1400:
+            self.registers[address] = value
+            return
+        channel = (address - 0x1000) >> 8
+        self.apply(address, value)
+        if self.sides[channel] is None:
+            return
+        self.configure_channel(channel)
+        if (address & 0xFF) == 0x14:
+            self.sides[channel].restart_search()
 
     def window_words(self, channel):
         first, count, code, kind = self.windows[channel][self.next_window[channel]]
@@ -163,7 +180,11 @@ class Replay:
             elif verb == 'acquire':
                 self.acquire()
             elif verb == 'write':
-                self.registers[int(action[1], 16)] = int(action[2], 16)
+                self.write(int(action[1], 16), int(action[2], 16))
+            elif verb == 'rx_pulse':
+                for channel in range(4):
+                    if self.sides[channel] is not None and (int(action[1], 16) >> channel) & 1:
+                        self.sides[channel].reset()
             elif verb == 'start':
                 resets = {}
                 for later in actions[position + 1:]:

@@ -19,7 +19,8 @@ def channel_address(channel, register):
 
 
 class Sweep:
-    def __init__(self, code_ref, code_start, code_stop, code_step, reset=None, timeouts=None):
+    def __init__(self, code_ref, code_start, code_stop, code_step, reset=None, timeouts=None,
+                 before=None):
         self.code_ref = code_ref
         self.code_start = code_start
         self.code_stop = code_stop
@@ -28,6 +29,9 @@ class Sweep:
         self.reset = reset
         # {(channel, eye dwell index): words delivered}
         self.timeouts = timeouts or {}
+        # actions with the gate low before the start: ('acquire', words), where words maps a channel
+        # and its Channel to a count, ('rx_pulse', mask) and ('write', address, value)
+        self.before = before or []
 
     def dwells(self):
         return [(self.code_ref, True)] + [(code, False) for code in
@@ -44,6 +48,37 @@ class Channel:
         self.words = []
         self.windows = []
         self.code = RESET_CODE
+        self.memory = [0] * 256
+        if config.pattern == PATTERN_USER:
+            words = config.pattern_words()
+            self.memory[:len(words)] = words
+            self.pattern_address = len(words) & 0xFF
+        else:
+            self.pattern_address = 0
+
+    # register write while no valid word arrives
+    def write(self, register, value):
+        config = self.config
+        if register == 0:
+            config.pattern = value & 7
+            config.gain_p = (value >> 4) & 7
+            config.gain_i = (value >> 8) & 7
+        elif register == 1:
+            config.dwell = value & 0xFFFFFFF
+        elif register == 2:
+            config.settle = value & 0xFFFF
+        elif register == 3:
+            self.load_pattern((((value >> 5) & 0xFF) + 1) * 32)
+        elif register == 4:
+            self.pattern_address = value & 0xFF
+        elif register == 5:
+            self.memory[self.pattern_address] = value & 0xFFFFFFFF
+            self.pattern_address = (self.pattern_address + 1) & 0xFF
+            self.load_pattern(len(config.user_pattern))
+            self.side.restart_search()
+
+    def load_pattern(self, length):
+        self.config.user_pattern = [(self.memory[k >> 5] >> (k & 31)) & 1 for k in range(length)]
 
     def window(self, count, code, kind):
         words = self.lane.words(count, code) if count else []
@@ -89,13 +124,30 @@ class Run:
         return [(ADDRESS_CODE_START, sweep.code_start), (ADDRESS_CODE_STOP, sweep.code_stop),
                 (ADDRESS_CODE_STEP, sweep.code_step), (ADDRESS_CODE_REF, sweep.code_ref)]
 
-    def acquire_all(self, only=None):
+    def acquire_all(self, only=None, words=None):
         for index, channel in enumerate(self.channels):
             if not channel.running or (only is not None and index not in only):
                 continue
-            for word in channel.window(self.acquire, RESET_CODE, ACQUIRE):
+            count = self.acquire if words is None else words(index, channel)
+            for word in channel.window(count, RESET_CODE, ACQUIRE):
                 channel.side.step(word)
             channel.code = RESET_CODE
+
+    def before_sweep(self, sweep):
+        for action in sweep.before:
+            if action[0] == 'acquire':
+                self.acquire_all(words=action[1])
+                self.sequence.append('acquire')
+            elif action[0] == 'rx_pulse':
+                for index, channel in enumerate(self.channels):
+                    if channel.running and (action[1] >> index) & 1:
+                        channel.side.reset()
+                self.sequence.append('rx_pulse %x' % action[1])
+            else:
+                _, address, value = action
+                if 0x1000 <= address < 0x1400:
+                    self.channels[(address - 0x1000) >> 8].write((address & 0xFF) >> 2, value)
+                self.sequence.append('write %04x %08x' % (address, value))
 
     def simulate(self):
         self.sequence.append('reset')
@@ -113,6 +165,7 @@ class Run:
             elif outcome is not None:
                 self.acquire_all(only=[outcome])
                 self.sequence.append('acquire')
+            self.before_sweep(sweep)
             if number > 0:
                 for address, value in self.sweep_writes(sweep):
                     self.sequence.append('write %04x %08x' % (address, value))
