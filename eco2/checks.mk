@@ -263,10 +263,13 @@ ECO2_HOLD := $(ECO2_VERIF)/hold
 ECO2_HOLD_WALKS := $(ECO2_HOLD)/walk
 ECO2_CHANNEL_STAGES ?= spares route final
 ECO2_TOP_STAGES ?= spares route final
+ECO2_STAGE_TAG ?= eco2
 ECO2_HOLD_CELLS := $(ECO1_HOLD_CELLS)
 ECO2_HOLD_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- tests/timing/hold* tests/timing/spare* \
 	eco2/checks.mk),-modified)
-ECO2_HOLD_INPUTS := $(foreach level,$(HOLD_LEVELS),$(foreach stage,$(HOLD_STAGES),build/$(level)/$(stage).odb)) \
+ECO2_BASE_eom_channel ?= build/eom_channel
+ECO2_BASE_shaula_eom ?= build/shaula_eom
+ECO2_HOLD_INPUTS := $(foreach level,$(HOLD_LEVELS),$(foreach stage,$(HOLD_STAGES),$(ECO2_BASE_$(level))/$(stage).odb)) \
 	$(foreach stage,$(ECO1_HOLD_STAGES),$(ECO1_DB_DIR)/$(stage).odb) \
 	$(foreach stage,$(ECO2_CHANNEL_STAGES),$(ECO2_CHANNEL_DIR)/$(stage).odb) \
 	$(foreach stage,$(ECO2_TOP_STAGES),$(ECO2_TOP_DIR)/$(stage).odb) \
@@ -276,17 +279,15 @@ ECO2_HOLD_INPUTS := $(foreach level,$(HOLD_LEVELS),$(foreach stage,$(HOLD_STAGES
 eco2_hold_session = HOLD_EXTRA_NAMES='^$(ECO2_HOLD_CELLS)$$' CHANNEL_VIEWS=$(ECO2_CHANNEL_VIEWS) \
 	$(call hold_session,$(1),$(2),$(3),$(4),$(5),$(6))
 
-# List the buffers and delay cells of every stage of release 1.0, of release 1.1's top and of both spare
-# levels, and walk both spare databases
+# List the buffers and delay cells of every stage of release 1.0 (or of the levels named in ECO2_BASE_*),
+# of release 1.1's top and of both spare levels, and walk both spare databases
 define eco2_hold_walks
 	$(call eco2_inputs,eco2-hold-report,$(ECO2_HOLD_INPUTS))
 	@mkdir -p $(ECO2_HOLD_WALKS)
-	@for level in $(HOLD_LEVELS); do \
-	  echo "listing the buffers and delay cells of each stage of $$level"; \
+	@$(foreach level,$(HOLD_LEVELS),echo "listing the buffers and delay cells of each stage of $(level) in $(ECO2_BASE_$(level))"; \
 	  for stage in $(HOLD_STAGES); do \
-	    $(call hold_session,tests/timing/hold_walk.tcl,$${level},build/$${level}/$${stage}.odb,list,$(ECO2_HOLD_WALKS)/$${level}_$${stage}.tsv,$(ECO2_HOLD_WALKS)/$${level}_$${stage}.log); \
-	  done; \
-	done
+	    $(call hold_session,tests/timing/hold_walk.tcl,$(level),$(ECO2_BASE_$(level))/$${stage}.odb,list,$(ECO2_HOLD_WALKS)/$(level)_$${stage}.tsv,$(ECO2_HOLD_WALKS)/$(level)_$${stage}.log); \
+	  done;)
 	@echo "listing the buffers and delay cells of each ECO stage in $(ECO1_DB_DIR)"
 	@for stage in $(ECO1_HOLD_STAGES); do \
 	  $(call eco1_hold_session,tests/timing/hold_walk.tcl,$(ECO1_DB_DIR)/$${stage}.odb,list,$(ECO2_HOLD_WALKS)/eco1_$${stage}.tsv,$(ECO2_HOLD_WALKS)/eco1_$${stage}.log); \
@@ -309,8 +310,8 @@ eco2_hold_tables = python3 tests/timing/hold_report.py --walk $(HOLD_BLOCK) $(1)
 	--walk $(HOLD_TOP) $(ECO2_HOLD_WALKS)/$(HOLD_TOP)_walk.tsv \
 	$(foreach level,$(HOLD_LEVELS),$(foreach stage,$(HOLD_STAGES),--stage $(level) $(stage) $(ECO2_HOLD_WALKS)/$(level)_$(stage).tsv)) \
 	$(foreach stage,$(ECO1_HOLD_STAGES),--eco-stage $(HOLD_TOP) eco1_$(stage) $(ECO2_HOLD_WALKS)/eco1_$(stage).tsv) \
-	$(foreach stage,$(ECO2_CHANNEL_STAGES),--eco-stage $(HOLD_BLOCK) eco2_$(stage) $(ECO2_HOLD_WALKS)/eco2_channel_$(stage).tsv) \
-	$(foreach stage,$(ECO2_TOP_STAGES),--eco-stage $(HOLD_TOP) eco2_$(stage) $(ECO2_HOLD_WALKS)/eco2_top_$(stage).tsv) \
+	$(foreach stage,$(ECO2_CHANNEL_STAGES),--eco-stage $(HOLD_BLOCK) $(ECO2_STAGE_TAG)_$(stage) $(ECO2_HOLD_WALKS)/eco2_channel_$(stage).tsv) \
+	$(foreach stage,$(ECO2_TOP_STAGES),--eco-stage $(HOLD_TOP) $(ECO2_STAGE_TAG)_$(stage) $(ECO2_HOLD_WALKS)/eco2_top_$(stage).tsv) \
 	--hold-names 'hold\d+|$(ECO2_HOLD_CELLS)' --port-cells '$(ECO2_HOLD_CELLS)' \
 	--top $(HOLD_TOP) --block $(HOLD_BLOCK) --placements 4 --commit $(ECO2_HOLD_COMMIT) --report $(2) --csv $(3)
 

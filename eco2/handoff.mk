@@ -2,7 +2,7 @@
 
 .PHONY: handoff-bad-spares
 
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
 
 SPARE_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/reports/$(level)_spares.txt)
 

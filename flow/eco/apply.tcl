@@ -101,13 +101,21 @@ foreach name [dict get $edits add_nets] {
     odb::dbNet_create $block $name
 }
 set added {}
+set anchored {}
 foreach cell [dict get $edits add_cells] {
     set name [dict get $cell name]
-    check_new_name inst $name
+    if {[dict exists $cell register] && [dict get $cell register]} {
+        # A new register keeps its name from synthesis, with brackets escaped as the database has them
+        set name [string map {[ \\[ ] \\]} $name]
+        if {[$block findInst $name] ne "NULL"} { error "register $name is already in the database" }
+    } else {
+        check_new_name inst $name
+    }
     set master [[ord::get_db] findMaster [dict get $cell master]]
     if {$master eq "NULL"} { error "no master [dict get $cell master] for $name" }
     set inst [odb::dbInst_create $block $master $name]
     dict set added $name [expr {[dict exists $cell near] ? [dict get $cell near] : {}}]
+    if {[dict exists $cell anchor] && [dict get $cell anchor]} { dict set anchored $name 1 }
 }
 
 # Connect pins
@@ -221,7 +229,32 @@ dict for {name near} $added {
 # Placed by its near lists alone, a chain of new logic zigzagged across u_apb, which spans 1.8 mm of
 # the south strip, and its smallest gates drove up to 1.1 mm of wire each. Each net counts
 # 1/(pins - 1), and clock nets and nets of more than 24 pins count not at all, so that resets and
-# scan enables do not pull. Sweeps stop once no cell moves by a micron.
+# scan enables do not pull. Sweeps stop once no cell moves by a micron. A buffer that takes the new
+# loads of an existing net is anchored and stays at the net's driver.
+# Keep the targets off the macros where ECO_OFF_MACROS is set
+# A target that the pull puts over an SRAM moves to the SRAM's nearest edge, so that a chain of new
+# logic stays on one side of it instead of being split across it by the legalizer.
+set macro_boxes {}
+if {[info exists ::env(ECO_OFF_MACROS)] && $::env(ECO_OFF_MACROS)} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc off_macros {point} {
+    global macro_boxes
+    lassign $point x y
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 set pulls {}
 dict for {name near} $added {
     set inst [$block findInst $name]
@@ -257,6 +290,7 @@ dict for {name near} $added {
 for {set sweep 1} {$sweep <= 200} {incr sweep} {
     set largest 0.0
     dict for {name terms} $pulls {
+        if {[dict exists $anchored $name]} continue
         set weight 0.0
         set x 0.0
         set y 0.0
@@ -275,7 +309,7 @@ for {set sweep 1} {$sweep <= 200} {incr sweep} {
             }
         }
         if {$weight == 0.0} continue
-        set point [list [expr {round($x / $weight)}] [expr {round($y / $weight)}]]
+        set point [off_macros [list [expr {round($x / $weight)}] [expr {round($y / $weight)}]]]
         set old [dict get $targets $name]
         set largest [expr {max($largest, abs([lindex $point 0] - [lindex $old 0]) + abs([lindex $point 1] - [lindex $old 1]))}]
         dict set targets $name $point
@@ -289,13 +323,54 @@ log_step [format "new cells pulled to their nets in %d sweeps" $sweep]
 
 # Legalize the new cells alone
 # Fill goes first, and the route stage fills the rows again. Every other cell is locked, so the
-# legalizer takes only free sites.
+# legalizer takes only free sites. Where ECO_MOVE_NEIGHBOURS is set, the cells of the start stay free
+# and the legalizer moves neighbours aside, so that new logic in a crowded region lands at its targets.
 remove_fillers
-set locked [lock_unchanged $before]
+set move_neighbours [expr {[info exists ::env(ECO_MOVE_NEIGHBOURS)] && $::env(ECO_MOVE_NEIGHBOURS)}]
+set locked [expr {$move_neighbours ? {} : [lock_unchanged $before]}]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 log_step "[dict size $added] new cells legalized around [llength $locked] locked cells"
+
+# Clock each new register from the nearest leaf of its own clock tree that has room for one more sink
+# The netlist patch clocks a new register like a register of a similar name, whose leaf can stand far
+# from where the register lands. A leaf drives at most 8 sinks, the Liberty's fanout limit.
+set leaves {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(_.*)$} [$net getName] -> tree]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    dict lappend leaves $tree [list $net [centre $driver]]
+}
+foreach cell [dict get $edits add_cells] {
+    if {!([dict exists $cell register] && [dict get $cell register])} continue
+    set inst [find_object Inst [dict get $cell name]]
+    set clock_pin [$inst findITerm CLK]
+    set old [$clock_pin getNet]
+    if {![regexp {^clknet_leaf_\d+_(_.*)$} [$old getName] -> tree]} continue
+    set here [centre $inst]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $tree] {
+        lassign $leaf net point
+        set sinks [expr {[llength [$net getITerms]] - 1 - ($net eq $old ? 1 : 0)}]
+        if {$sinks >= 8} continue
+        set distance [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne $old} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        log_step [format "%s clocked from %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
 
 # Report how far each new cell stands from its target
 set report [open $build/reports/eco_logic_placement.txt w]
@@ -320,7 +395,8 @@ dict for {name place} $before {
         incr moved
     }
 }
-if {$moved} { error "$moved cells of the start moved" }
+if {$moved && !$move_neighbours} { error "$moved cells of the start moved" }
+log_step "$moved cells of the start moved"
 
 # Join the supplies and check every new cell's
 global_connect

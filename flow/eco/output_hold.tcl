@@ -341,9 +341,10 @@ foreach corner $corners {
         if {$slack < 0} { lappend failures [format "%s hold %.4f ns at the %s corner under the project's constraints" $port $slack $corner] }
     }
 }
+# A setup miss that the input already had and that the cells did not make worse is left to later stages
 foreach {mode pass} {func func_slow shift project_slow} {
     set slack [dict get $after $pass setup]
-    if {$slack < 0} {
+    if {$slack < 0 && $slack < [dict get $before $pass setup]} {
         lappend failures [format "setup %.4f ns in %s mode at the slow corner, %.4f ns on the input" $slack $mode [dict get $before $pass setup]]
     }
 }

@@ -122,7 +122,8 @@ foreach name [dict get $lists cells_moved] { log_step "moved: $name" }
 
 if {$violations} { error "$violations router violations, listed in $drc_report" }
 if {[llength $unrouted]} { error "[llength $unrouted] unrouted nets: [lrange $unrouted 0 9]" }
-if {[dict get $changes cells_moved] || [dict get $changes cells_resized]} {
+set move_neighbours [expr {[info exists ::env(ECO_MOVE_NEIGHBOURS)] && $::env(ECO_MOVE_NEIGHBOURS)}]
+if {([dict get $changes cells_moved] && !$move_neighbours) || [dict get $changes cells_resized]} {
     error "[dict get $changes cells_moved] cells of the start moved and [dict get $changes cells_resized] changed master"
 }
 

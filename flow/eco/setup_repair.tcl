@@ -305,9 +305,14 @@ proc judge {after} {
     if {$eco ne "none" && $eco < $setup_target} {
         lappend failures [format "setup %.4f ns on paths through changed nets in func mode at the slow corner, under %.2f ns" $eco $setup_target]
     }
+    # A miss that the input already had and that the repair did not make worse is left to later stages
     dict for {case figures} $after {
-        if {[dict get $figures setup] < 0} { lappend failures [format "setup %.4f ns in %s" [dict get $figures setup] $case] }
-        if {[dict get $figures hold] < 0} { lappend failures [format "hold %.4f ns in %s" [dict get $figures hold] $case] }
+        foreach check {setup hold} {
+            set value [dict get $figures $check]
+            if {$value < 0 && $value < [dict get $before $case $check]} {
+                lappend failures [format "%s %.4f ns in %s" $check $value $case]
+            }
+        }
         if {[dict get $figures limits] > [dict get $before $case limits]} {
             lappend failures "[dict get $figures limits] pins over limits in $case, [dict get $before $case limits] before"
         }

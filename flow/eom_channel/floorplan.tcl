@@ -71,6 +71,30 @@ foreach inst [$block getInsts] {
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
 set die_height [expr {($core_rows + 2) * $row_height}]
+
+# Keep the outline and the pins of an earlier layout where CHANNEL_FRAME_DEF names its DEF, so that a
+# layout of changed RTL fits the top that was routed to that abstract
+set frame_pins {}
+if {[info exists ::env(CHANNEL_FRAME_DEF)]} {
+    set file [open $::env(CHANNEL_FRAME_DEF)]
+    set pin ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {
+            if {abs($width / double($dbu) - $die_width) > 0.001} { error "the frame is $width wide, the channel [expr {$die_width * $dbu}]" }
+            set die_height [expr {$height / double($dbu)}]
+        } elseif {[regexp {^    - (\S+) \+ NET \S+ \+ DIRECTION} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {^        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            set box [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$pin ne "" && [regexp {^        \+ PLACED \( (\d+) (\d+) \) N ;} $line -> x y]} {
+            lassign $box layer x0 y0 x1 y1
+            dict set frame_pins $pin [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+            set pin ""
+        }
+    }
+    close $file
+    log_step "frame of $::env(CHANNEL_FRAME_DEF): die height $die_height um, [dict size $frame_pins] signal pins"
+}
 log_step [format "cells %.0f um2 with scan flops, SRAMs %.0f um2" $cell_area $macro_area]
 log_step "SRAM stack is $stack_width um wide, corridors of $stack_west um"
 log_step "initializing a die of $die_width x $die_height um"
@@ -171,6 +195,21 @@ set corner_keep [expr {$stack_west + 10.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$corner_keep}]-[expr {$die_width - $corner_keep}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$corner_keep}]-[expr {$die_width - $corner_keep}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# Move every signal pin to its place in the frame
+if {[dict size $frame_pins]} {
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $frame_pins $name]} { error "pin $name is not in the frame" }
+        lassign [dict get $frame_pins $name] layer x0 y0 x1 y1
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+    }
+    log_step "[dict size $frame_pins] pins placed as in the frame"
+}
 
 # Swap the flops for scan flops
 source $::env(FLOW_DIR)/common/scan_swap.tcl

@@ -34,6 +34,23 @@ log_step "[llength $rxclk_srams] rxclk and [llength $cclk_srams] cclk SRAM clock
 
 # Lead every SRAM by 0.8 ns on its own tree, which pays for the SRAMs' hold on address and data
 tap_early $rxclk_root $rxclk_srams 0.8 rxclk_sram
+
+# Delay the cclk registers to the frame's mean arrival where CHANNEL_FRAME_CCLK gives it, so that a
+# channel laid out again in an earlier frame keeps the cclk arrival that the top's tree was balanced to
+if {[info exists ::env(CHANNEL_FRAME_CCLK)]} {
+    for {set step 0} {$step < 8} {incr step} {
+        set short [expr {$::env(CHANNEL_FRAME_CCLK) - [register_arrival $cclk_root]}]
+        log_step [format "cclk registers %.3f ns short of the frame's %.3f ns" $short $::env(CHANNEL_FRAME_CCLK)]
+        if {$short < 0.1} break
+        set loads {}
+        foreach iterm [[$block findNet $cclk_root] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+        }
+        insert_buffer -buffer_cell [tap_step $short] -load_pins $loads -buffer_name cclk_frame_delay_buffer -net_name cclk_frame_delay
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 tap_early $cclk_root $cclk_srams 0.8 cclk_sram
 
 # Clock the threshold output flops about 0.03 ns ahead of the other rxclk registers, on a branch of their own
