@@ -183,3 +183,8 @@ include eco/checks.mk
 include eco2/checks.mk
 include eco2/eco2.mk
 include eco2/handoff.mk
+
+# Release 1.3: the ECO of both levels on release 1.2's layouts
+include eco3/eco3.mk
+include eco3/checks.mk
+include eco3/bench.mk

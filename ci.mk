@@ -3,6 +3,7 @@
 SIGNOFF_LEVELS := eom_channel shaula_eom
 ECO_LEVELS := shaula_eom_eco1
 ECO2_LEVELS := eom_channel_eco2 shaula_eom_eco2
+ECO3_LEVELS := eom_channel_eco3 shaula_eom_eco3
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Flags of the full sign-off runs
@@ -22,28 +23,29 @@ bench:
 # The ECO's bench runs in CI too; its coverage and mutants, which take a quarter of an hour, run in
 # make signoff
 CI_ECO_CHECKS ?= lock,design,bench
-ci-function: eco-rtl eco-bench-src
+ci-function: eco-rtl eco-bench-src eco3-src
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off checks $(CI_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
-	for level in $(ECO_LEVELS); do \
+	for level in $(ECO_LEVELS) $(ECO3_LEVELS); do \
 	  echo "sign-off checks $(CI_ECO_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(CI_ECO_CHECKS) --out build/signoff/ci_$$level || exit 1; \
 	done
 
 # Both levels at full size to GDS, the channel first since the top is built on its views, then the ECO
-# of release 1.1 and the spare cells of release 1.2
+# of release 1.1, the spare cells of release 1.2 and the ECO of release 1.3
 ci-flow:
 	$(MAKE) LEVEL=channel gds views
 	$(MAKE) LEVEL=top gds
 	$(MAKE) eco1
 	$(MAKE) eco2
+	$(MAKE) eco3
 
 # Routed levels: legal placement and macros, supplies, router violations, unrouted nets and slack
 LAYOUT_CHECKS ?= placement,grid,routing,slack,constrained,sdc,frozen
 ci-layout:
-	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS); do \
 	  echo "sign-off checks $(LAYOUT_CHECKS) of $$level"; \
 	  signoff run signoff/$$level.toml -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout_$$level || exit 1; \
 	done
@@ -62,6 +64,7 @@ ci-equiv:
 	$(MAKE) LEVEL=channel equiv
 	$(MAKE) LEVEL=top equiv
 	$(MAKE) eco1-equiv
+	$(MAKE) eco3-equiv-patch eco3-equiv-channel eco3-equiv-top
 
 # Flat timing across the levels, the hold report by cause, the crossing bounds, scan enable timing and
 # capture timing by enable, each with its run that must fail
@@ -72,21 +75,22 @@ ci-timing:
 	$(MAKE) scan-enable-timing scan-enable-timing-bad
 	$(MAKE) capture-timing capture-timing-bad
 	$(MAKE) eco1-checks eco1-checks-bad
+	$(MAKE) eco3-checks
 
 ci: ci-model ci-function ci-flow ci-layout ci-early ci-floorplan ci-equiv ci-timing
 	@echo "ci: model, function checks, flow, layout checks, early sign-off, floorplan check, equivalence and timing checks done"
 	@echo "8 passed, 0 failed"
 
-# Every level from a clean build to GDS, then the sign-off command at all five levels and the project's
+# Every level from a clean build to GDS, then the sign-off command at all seven levels and the project's
 # own checks on every routed database. Release 1.0's top and the ECOs build beside release 1.2's
-# channel. The sign-off runs go two at a time: the two channels together, then the three tops one
-# after another, each after its channel's run, which its levels check reads; the project's checks,
-# which read no sign-off output, take the second slot beside them. The tops were put one at a time
+# channel, and release 1.3's ECO after release 1.2's top. The sign-off runs go two at a time: the three
+# channels first, then the four tops one after another, each after its channel's run, which its levels
+# check reads; the project's checks, which read no sign-off output, take the second slot beside them. The tops were put one at a time
 # before their memory was measured: in the clean build of commit 54d0550 the machine held at most
 # 21 GB in use, also while one top's sign-off ran beside another top's release run, so two tops side
 # by side would likely fit, but that order has not been run whole.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_ORDER := eom_channel eom_channel_eco2 shaula_eom shaula_eom_eco2 shaula_eom_eco1
+SIGNOFF_ORDER := eom_channel eom_channel_eco2 eom_channel_eco3 shaula_eom shaula_eom_eco2 shaula_eom_eco1 shaula_eom_eco3
 
 .PHONY: signoff-build signoff-build-top signoff-runs signoff-checks
 
@@ -94,6 +98,7 @@ signoff-build:
 	$(MAKE) LEVEL=channel gds views
 	$(MAKE) -j 2 signoff-build-top eco2-channel
 	$(MAKE) eco2-top
+	$(MAKE) eco3
 
 signoff-build-top:
 	$(MAKE) LEVEL=top gds
@@ -109,11 +114,12 @@ signoff-run-%:
 signoff-run-shaula_eom signoff-run-shaula_eom_eco1: signoff-run-eom_channel
 signoff-run-shaula_eom_eco2: signoff-run-eom_channel_eco2 signoff-run-shaula_eom
 signoff-run-shaula_eom_eco1: signoff-run-shaula_eom_eco2
+signoff-run-shaula_eom_eco3: signoff-run-eom_channel_eco3 signoff-run-shaula_eom_eco1
 
 # The project's checks on every routed database, one after another, the status of each kept
 SIGNOFF_CHECKS := channel-scan-sim top-scan-sim channel-scan-capture top-scan-capture xcheck \
   channel-equiv top-equiv flat-timing hold-report crossing-report scan-enable-timing capture-timing \
-  eco1-checks eco2-checks
+  eco1-checks eco2-checks eco3-checks
 
 signoff-checks:
 	@mkdir -p build/signoff
