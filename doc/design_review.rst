@@ -646,3 +646,63 @@ ECO records of release 1.1.
      - The two groups beside ``u_apb`` carry two more muxes, and the groups
        at the south and north outputs two more delay cells.
      - Spare report
+
+
+Release 1.3
+-----------
+
+Release 1.3 mends four defects found in release 1.2's RTL. Each row names the project bench run that
+fails on release 1.2's RTL and passes on release 1.3's (``make eco3-bench-frozen``, ``make
+eco3-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - FX-1
+     - After ``cb_clear``, ``cb_count`` shows the banks of the ring for one
+       cycle in the cycle in which the clear's acknowledge is taken, because
+       the free toggles take the sample side's ring state only at the end of
+       that cycle. A top that samples it then reads a bank that does not
+       exist.
+     - serious
+     - ``cb_count`` is also held at 0 in the cycle that takes a clear's
+       acknowledge.
+     - Bench run ``ringclear``, all five clear cases on all four channels,
+       and ``CH_STATUS`` read in each cycle of a clear
+   * - FX-2
+     - The user-pattern search starts on a stale queue of pattern words after
+       any change of the sample side's pattern configuration (a sample-side
+       reset, or a ``CH_CONFIG`` or ``CH_USER_LEN`` write), because the queue
+       is refilled only by a pattern write, a search restart, a match or a
+       failed scan. The lane then locks late and counts fewer UIs than the
+       reference model.
+     - serious
+     - The checker keeps the user selection and length that its queue was
+       fetched under, and refetches the queue from the word at its head
+       whenever they change.
+     - Bench runs ``userlength`` and ``userreset``, compared with the
+       reference model
+   * - FX-3
+     - ``presetn`` clears the held APB request while the core can still take
+       it, so that the core executes a mix of held and cleared bits: a
+       ``CODE_STEP`` write can start a sweep.
+     - serious
+     - The held request has no reset. The core executes a request as it was
+       made or not at all.
+     - Bench run ``heldrequest``, with ``presetn`` falling across the window
+       and the request bits skewed
+   * - FX-4
+     - A reset asserted near a clock edge changes the control pins of the
+       pattern memory and of the Q table between edges, inside the macro's
+       setup and hold window, and can overwrite a stored word.
+     - serious
+     - The registers that drive these pins have a synchronous reset or none,
+       so that the pins change only at their clock's rising edge.
+     - Bench run ``sramreset``, which checks every pin change of both
+       memories against the clock and every other stored word

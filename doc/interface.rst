@@ -670,8 +670,9 @@ Requests at the channel
    * - ``CH_PAT_DATA`` write that the sample side does not acknowledge within
        64 cclk cycles, or whose rxclk stops
      - ``cb_err``. The control side resets the sample side and holds it in
-       reset until rxclk runs again, so the write is never executed late.
-       Ready is low for that time.
+       reset until rxclk runs again. Ready is low for that time. The word is
+       written at the first rxclk edge of that reset or not at all, and no
+       other word of the pattern memory changes.
    * - ``CH_PAT_DATA`` write that ends with ``cb_err``
      - ``CH_PAT_ADDR`` is unchanged, so write the word again.
    * - ``CH_PAT_DATA`` write while the checker replays a user pattern outside
@@ -816,10 +817,13 @@ whether ``psel`` falls or a new setup phase follows at once.
        takes effect twice.
    * - ``presetn`` low during an access
      - The access never completes. An access that the core had already
-       executed stays done and is not executed again.
+       executed stays done and is not executed again. One that the core takes
+       while ``presetn`` falls is executed as it was made.
    * - ``rst_n`` low during an access, for any time
      - Every core register returns to its reset value, and no access that
-       was passed to the core before the reset is executed after it. An
+       was passed to the core before the reset is executed after it. A
+       ``QTABLE`` write that the core has begun is completed at the first
+       cclk edge after ``rst_n`` falls or not at all. An
        access that waits for the core, or that starts before the APB side
        has seen the reset, ends with ``pslverr`` high and reads 0. Core
        accesses are then refused with ``pslverr`` until the core is back,

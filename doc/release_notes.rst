@@ -8,6 +8,47 @@ jitter, and streams the results out over a 32-bit valid/ready interface, with AP
 The core clock is 156.25 MHz.
 
 
+Release 1.3
+-----------
+
+Release 1.3 mends four defects of release 1.2's RTL, at both levels (*Shaula-EOM design review*,
+findings FX-1 to FX-4):
+
+* ``cb_count`` reads 0 from the second cycle after ``cb_clear`` until the clear has finished, also
+  in the cycle in which ``cb_busy`` falls (and so ``CH_STATUS`` [3:2]).
+* The user-pattern checker refetches its queue of pattern words whenever the user selection or the
+  length changes at the sample side, by a reset of the sample side or a ``CH_CONFIG`` or
+  ``CH_USER_LEN`` write, so that the search and the replay always read the words of the
+  configuration in force.
+* The APB side's held request has no reset, so ``presetn`` can no longer turn a request into
+  another while the core takes it.
+* The pins of the pattern memory and of the Q table change only at their clock's rising edge, also
+  when a reset falls between edges, so that a reset never overwrites a stored word.
+
+The RTL stays frozen: the changes are ``eco3/rtl.patch``, applied after release 1.1's patch to a copy.
+The channel (``eom_channel_eco3``) is laid out again from the patched RTL, in the outline and with
+the pins of release 1.2's channel and with the cclk arrival that the top's tree was balanced to, and
+carries release 1.2's spare groups, placed afresh (29 groups, 598 cells, every cell within 133.4 um
+of one). The top (``shaula_eom_eco3``) is a functional ECO of release 1.2's routed top, with the new
+channel in its four places. The project's bench has five new runs, one or more for each defect, each
+failing on release 1.2's RTL (``runs/eco3.rst``).
+
+``make handoff`` builds release 1.3's views into ``build/handoff``, with both spare reports.
+``HANDOFF_RELEASE=1.2`` builds release 1.2's views into ``build/handoff_1.2``.
+
+Both levels of release 1.3 are signed off: ``eom_channel_eco3`` (run ch-eco3-1, setup +0.095 ns,
+hold +0.123 ns) and ``shaula_eom_eco3`` (run top-eco3-1, setup +0.133 ns, hold +0.117 ns, mutants 26
+of 30).
+
+Known limitations of release 1.3, beside those of the earlier releases below:
+
+* In shift mode sclk reaches the port registers of both levels within 0.870 ns at the slow corner,
+  against the 0.8 ns that the specification plans. Every path meets setup and hold in shift mode.
+* A length shortened below the replay position while the checker is locked is taken modulo the
+  new length by the reference model and at the next wrap by the checker, as in release 1.2.
+* The pattern words of a refill, 3 to 4 rxclk cycles after a change of the pattern configuration,
+  are checked against the old queue, so configure with no valid words.
+
 Release 1.2
 -----------
 
@@ -32,10 +73,10 @@ they were.
 * The project's flat timing, scan-enable timing, hold report and floorplan check set unused spares
   aside and count them in their reports. Spare delay cells are not counted as hold cells.
 
-``make handoff`` builds release 1.2's views into ``build/handoff``. They are the files of release
-1.1 from the two new databases, with the spare report of each level beside them
+``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2's views into ``build/handoff_1.2``. They
+are the files of release 1.1 from the two new databases, with the spare report of each level beside them
 (``reports/eom_channel_spares.txt`` and ``reports/shaula_eom_spares.txt``).
-``HANDOFF_RELEASE=1.1`` builds release 1.1's views, now into ``build/handoff_1.1``. The integration
+``HANDOFF_RELEASE=1.1`` builds release 1.1's views into ``build/handoff_1.1``. The integration
 notes (section "Spare cells") describe the groups and the rules for using a spare in metal.
 
 Release 1.2 is built from commit 54d0550. One ``make signoff`` from a clean checkout of that commit

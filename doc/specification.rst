@@ -149,7 +149,11 @@ and released by an ``eom_reset_sync`` on two edges of its own clock.
 
 The sample side of a channel is therefore in reset while either ``rx_rst_n``
 or ``rst_n`` is low. SRAM contents are never cleared by a reset, so a user
-pattern written before a reset is still in the pattern memory after it.
+pattern written before a reset is still in the pattern memory after it. The
+pins of the pattern memory and of the Q table change only at their clock's
+rising edge, also when a reset falls between edges. A write in progress is
+therefore completed at the first edge after the reset falls or not at all, and
+no other word changes.
 
 Pairing of crossing ends
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,8 +205,10 @@ What a reset of one domain alone does:
 ``presetn`` alone
    The APB side is cleared. The core side of ``u_apb`` clears its handshake
    state, so an access in flight is discarded and never completed twice. A
-   write that the core had already executed stays done. A running sweep is
-   aborted and ends with an end-of-sweep word marked aborted.
+   write that the core had already executed stays done. The held request has
+   no reset and stays still until the core has seen the link drop, so the core
+   executes a request as it was made or not at all. A running sweep is aborted
+   and ends with an end-of-sweep word marked aborted.
 
 A reset asserted in mid-traffic never leaves a half-done transfer behind,
 because the partner end is cleared in step. An access in the first cycle

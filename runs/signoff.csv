@@ -31,6 +31,22 @@ eom_channel_eco2,setup_slack_ns,0.260415
 eom_channel_eco2,synth_cells,26743
 eom_channel_eco2,timed_endpoints,17422
 eom_channel_eco2,wire_length_um,1.99469e+06
+eom_channel_eco3,bench_cycles,17561
+eom_channel_eco3,bench_fit_words_per_cycle,1
+eom_channel_eco3,bench_samples_per_cycle,128
+eom_channel_eco3,cell_area_um2,529222
+eom_channel_eco3,core_area_um2,1.46711e+06
+eom_channel_eco3,die_area_um2,1.48137e+06
+eom_channel_eco3,excepted_endpoints,650
+eom_channel_eco3,exceptions,32
+eom_channel_eco3,hold_slack_ns,0.122897
+eom_channel_eco3,max_delays_ns,6.4
+eom_channel_eco3,period_ns,6.4
+eom_channel_eco3,power_mw,45.625
+eom_channel_eco3,setup_slack_ns,0.095033
+eom_channel_eco3,synth_cells,26844
+eom_channel_eco3,timed_endpoints,17487
+eom_channel_eco3,wire_length_um,1.95824e+06
 shaula_eom,bench_cycles,17561
 shaula_eom,bench_fit_words_per_cycle,1
 shaula_eom,bench_samples_per_cycle,128
@@ -81,3 +97,20 @@ shaula_eom_eco2,setup_slack_ns,0.161966
 shaula_eom_eco2,synth_cells,24087
 shaula_eom_eco2,timed_endpoints,19983
 shaula_eom_eco2,wire_length_um,2.54134e+06
+shaula_eom_eco3,bench_core_back_cycles,7
+shaula_eom_eco3,bench_cycles,17561
+shaula_eom_eco3,bench_fit_words_per_cycle,1
+shaula_eom_eco3,bench_samples_per_cycle,128
+shaula_eom_eco3,cell_area_um2,528177
+shaula_eom_eco3,core_area_um2,7.31789e+06
+shaula_eom_eco3,die_area_um2,7.31789e+06
+shaula_eom_eco3,excepted_endpoints,1292
+shaula_eom_eco3,exceptions,48
+shaula_eom_eco3,hold_slack_ns,0.116983
+shaula_eom_eco3,max_delays_ns,26.4
+shaula_eom_eco3,period_ns,6.4
+shaula_eom_eco3,power_mw,221.872
+shaula_eom_eco3,setup_slack_ns,0.133375
+shaula_eom_eco3,synth_cells,24049
+shaula_eom_eco3,timed_endpoints,19909
+shaula_eom_eco3,wire_length_um,2.54361e+06
