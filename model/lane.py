@@ -85,6 +85,14 @@ class Lane:
         self.bits = bits
         self.edges = np.concatenate([self.edges, index + jitter])
 
+    # Send another user pattern from the first UI that no word has sampled yet
+    def switch_pattern(self, user_pattern):
+        keep = int(self.tau) + 2
+        self.bits = self.bits[:keep]
+        self.clean = self.clean[:keep]
+        self.edges = self.edges[:keep]
+        self.user_pattern = np.array(user_pattern, dtype=np.uint8)
+
     def continue_prbs(self, count):
         n, m = PRBS_TAPS[self.pattern]
         tail = self.clean[-n:]

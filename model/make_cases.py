@@ -10,7 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eom_model import ChannelConfig, PATTERN_USER, ALIGN_WORDS, q_table  # noqa: E402
+from eom_model import ChannelConfig, PATTERN_USER, ALIGN_WORDS, LOCKED, q_table  # noqa: E402
 from lane import Lane  # noqa: E402
 from sweep import Run, Sweep, Channel, RESET_CODE, channel_address  # noqa: E402
 
@@ -98,6 +98,109 @@ def apply_writes(writes):
             if (address - 0x1000) >> 8 == index:
                 item.write((address & 0xFF) >> 2, value)
     return event
+
+
+# Words 32 to 255 of every pattern memory, random, written by broadcast
+def filler_writes(seed):
+    generator = random.Random(seed)
+    writes = [('write', 0x1410, 32)]
+    writes += [('write', 0x1414, generator.getrandbits(32)) for _ in range(224)]
+    return writes
+
+
+def user_length_writes(length):
+    return [('write', channel_address(index, 3), length - 1) for index in range(4)]
+
+
+# Count of acquisition words after which the channel first meets `condition`. The words are drawn
+# from a copy of the lane and stepped on a copy of the channel, then drawn again as one window and
+# checked, so that the count holds for the window that the run delivers.
+def words_until(item, condition, first=1, last=800):
+    kept = item.words, item.side.trace
+    item.words, item.side.trace = [], []
+    try:
+        trial = copy.deepcopy(item)
+        found = None
+        for number, word in enumerate(trial.lane.words(last, RESET_CODE), 1):
+            trial.side.step(word)
+            if number >= first and condition(trial.side):
+                found = number
+                break
+        if found is not None:
+            trial = copy.deepcopy(item)
+            for word in trial.lane.words(found, RESET_CODE):
+                trial.side.step(word)
+            if not condition(trial.side):
+                found = None
+    finally:
+        item.words, item.side.trace = kept
+    return found
+
+
+# Acquire until each channel is locked with its position in [target, target + 64)
+def locked_position(targets, first=16):
+    def words(index, item):
+        target = targets[index]
+        found = words_until(item, lambda side: side.state == LOCKED and target <= side.position < target + 64,
+                            first)
+        if found is None:
+            raise ValueError('channel %d: no lock at position %d' % (index, target))
+        return found
+    return words
+
+
+def scan_at(side, target):
+    return side.scanning and side.align == 0 and side.scan_q == target
+
+
+# Choose the acquisition before a search restart so that the scan after it reaches Q = target without
+# a match, and then acquire up to that point
+def scan_phase(event, targets, first=4, tries=256):
+    def words(index, item):
+        kept = item.words, item.side.trace
+        item.words, item.side.trace = [], []
+        try:
+            for count in range(first, first + tries):
+                trial = copy.deepcopy(item)
+                for word in trial.lane.words(count, RESET_CODE):
+                    trial.side.step(word)
+                event(index, trial)
+                for word in trial.lane.words(64, RESET_CODE):
+                    trial.side.step(word)
+                    if scan_at(trial.side, targets[index]):
+                        return count
+        finally:
+            item.words, item.side.trace = kept
+        raise ValueError('channel %d: no acquisition of %d to %d words leaves the scan at Q = %d'
+                         % (index, first, first + tries - 1, targets[index]))
+    return words
+
+
+def scan_until(targets):
+    def words(index, item):
+        found = words_until(item, lambda side: scan_at(side, targets[index]))
+        if found is None:
+            raise ValueError('channel %d: the scan misses Q = %d' % (index, targets[index]))
+        return found
+    return words
+
+
+# Words of the new pattern up to the lock on the channels in `lanes`, and none on the others
+def lock_lead(lanes):
+    def words(index, item):
+        if index not in lanes:
+            return 0
+        found = words_until(item, lambda side: side.state == LOCKED)
+        if found is None:
+            raise ValueError('channel %d: no lock on the new pattern' % index)
+        return found
+    return words
+
+
+def send_patterns(patterns):
+    def change(index, item):
+        item.lane.switch_pattern(patterns[index])
+    return change
 
 
 # run definitions
@@ -240,6 +343,62 @@ def runs():
              'sweeps every rx_rst_n is pulsed with the gate low, so the sweep starts from the '
              'reset state. The acquisition before each pulse is chosen so that the first key '
              'after it is clean and lies 20 or more words into the pattern.')
+
+    sequences = [user_pattern(1401 + index, 128) for index in range(4)]
+    targets = [(753, 327, 130, 980), (512, 200, 640, 870)]
+    attempts = []
+    for number, positions in enumerate(targets):
+        before = filler_writes(1400) if number == 0 else user_length_writes(1024)
+        before += [('acquire', locked_position(positions))] + user_length_writes(128)
+        attempts.append(Sweep((0x78, 0x75)[number], (0x72, 0x79)[number], (0x72, 0x79)[number], 8,
+                              before=before))
+    yield Run('userlock', [
+        channel(1401 + index, pattern=6, settle=0, dwell=1500, pattern_bits=sequences[index] * 8,
+                rj=0.05, phase=0.5) for index in range(4)
+    ], attempts,
+        note='Locked lanes whose 1,024-bit user pattern is one 128-bit sequence sent eight times over, '
+             'with random words in the rest of the pattern memory, GI 6, SETTLE 0 and DWELL 1500. '
+             'Before each of two sweeps, with the gate low, CH_USER_LEN drops from 1,024 to 128 bits '
+             'while the replay position is at or above bit 128 (753, 327, 130 and 980, then 512, 200, '
+             '640 and 870), so the lanes stay locked at the position modulo 128. Between the sweeps '
+             'the length goes back to 1,024 bits.')
+
+    patterns = [user_pattern(1501 + index, 1024) for index in range(4)]
+    shorts = [bits[:128] for bits in patterns]
+    targets = [(160, 160, 224, 320), (160, 192, 416, 608)]
+    leads = [(0, 1), (2, 3)]
+    attempts = []
+    for number in range(2):
+        rewrite = []
+        for index, bits in enumerate(patterns):
+            word = ChannelConfig(pattern=PATTERN_USER, user_pattern=bits).pattern_words()[0]
+            rewrite += [(channel_address(index, 4), 0), (channel_address(index, 5), word)]
+        before = filler_writes(1500) if number == 0 else (user_length_writes(1024) +
+                                                           [('lane', send_patterns(patterns))])
+        before += [('acquire', scan_phase(apply_writes(rewrite), targets[number]))]
+        before += [('write', address, value) for address, value in rewrite]
+        turns = random.Random(1510 + number)
+        rotated = []
+        for bits in shorts:
+            turn = turns.randrange(1, 128)
+            rotated.append(bits[turn:] + bits[:turn])
+        before += [('acquire', scan_until(targets[number])), ('lane', send_patterns(rotated))]
+        before += user_length_writes(128) + [('acquire', lock_lead(leads[number]))]
+        attempts.append(Sweep((0x76, 0x73)[number], (0x71, 0x78)[number], (0x71, 0x78)[number], 8,
+                              before=before))
+    yield Run('userscan', [
+        channel(1501 + index, pattern=6, settle=0, dwell=1500, pattern_bits=patterns[index],
+                rj=0.05, phase=0.5) for index in range(4)
+    ], attempts,
+        note='Random 1,024-bit user patterns, random words in the rest of the pattern memory, GI 6, '
+             'SETTLE 0 and DWELL 1500. Before each of two sweeps a pattern write of word 0 with its '
+             'own value restarts the search, and the gate falls once the scan has reached Q = 160 to '
+             '608 with no match. The lanes then send the first 128 bits of their pattern from a '
+             'random bit, and CH_USER_LEN drops to 128 bits, so the next scan step ends the search. '
+             'Two lanes in each sweep then send words of the new pattern up to the word at which they '
+             'lock, so that their reference dwell is complete only if they are locked by then. The '
+             'other two lock early in the reference dwell. Between the sweeps the length goes back to '
+             '1,024 bits.')
 
 
 # file writers

@@ -96,8 +96,13 @@ class Replay:
             self.sides[channel].config = config
 
     # A channel register written between sweeps acts from the next valid word, and a pattern word
-    # returns the checker to its search
+    # returns the checker to its search. A broadcast write goes to every running channel.
     def write(self, address, value):
+        if 0x1400 <= address < 0x1500:
+            for channel in range(4):
+                if self.sides[channel] is not None:
+                    self.write(0x1000 + 0x100 * channel + (address & 0xFF), value)
+            return
         if not 0x1000 <= address < 0x1400:
             self.registers[address] = value
             return

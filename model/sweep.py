@@ -30,7 +30,8 @@ class Sweep:
         # {(channel, eye dwell index): words delivered}
         self.timeouts = timeouts or {}
         # actions with the gate low before the start: ('acquire', words), where words maps a channel
-        # and its Channel to a count, ('rx_pulse', mask) and ('write', address, value)
+        # and its Channel to a count, ('rx_pulse', mask), ('write', address, value), and ('lane', change),
+        # where change takes a channel and its Channel and alters the lane's stimulus alone
         self.before = before or []
 
     def dwells(self):
@@ -99,8 +100,15 @@ class Run:
         self.optional = []
         self.sequence = []
         self.table = table if table is not None else q_table()
+        self.initial_writes = None
 
+    # Writes of the configuration as it stands before the run, which the run's own writes may change
     def config_writes(self):
+        if self.initial_writes is None:
+            self.initial_writes = self.start_writes()
+        return self.initial_writes
+
+    def start_writes(self):
         writes = [(ADDRESS_QTABLE + 4 * index, value) for index, value in enumerate(self.table)]
         first = self.sweeps[0]
         writes += [(ADDRESS_CODE_START, first.code_start), (ADDRESS_CODE_STOP, first.code_stop),
@@ -143,13 +151,22 @@ class Run:
                     if channel.running and (action[1] >> index) & 1:
                         channel.side.reset()
                 self.sequence.append('rx_pulse %x' % action[1])
+            elif action[0] == 'lane':
+                for index, channel in enumerate(self.channels):
+                    if channel.running:
+                        action[1](index, channel)
             else:
                 _, address, value = action
                 if 0x1000 <= address < 0x1400:
                     self.channels[(address - 0x1000) >> 8].write((address & 0xFF) >> 2, value)
+                elif 0x1400 <= address < 0x1500:
+                    for channel in self.channels:
+                        if channel.running:
+                            channel.write((address & 0xFF) >> 2, value)
                 self.sequence.append('write %04x %08x' % (address, value))
 
     def simulate(self):
+        self.config_writes()
         self.sequence.append('reset')
         self.sequence.append('config')
         self.acquire_all()
