@@ -188,3 +188,8 @@ include eco2/handoff.mk
 include eco3/eco3.mk
 include eco3/checks.mk
 include eco3/bench.mk
+
+# Release 1.4: the channel laid out again from the repaired checker, and the top on its views
+include eco4/eco4.mk
+include eco4/checks.mk
+include eco4/bench.mk

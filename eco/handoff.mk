@@ -1,11 +1,30 @@
 # Hand-off release
 
-# Choose the release whose views make handoff builds: 1.3 by default, 1.2, 1.1 or 1.0 to rebuild an earlier one
-HANDOFF_RELEASE ?= 1.3
+# Choose the release whose views make handoff builds: 1.4 by default, 1.3, 1.2, 1.1 or 1.0 to rebuild an earlier one
+HANDOFF_RELEASE ?= 1.4
 
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(HANDOFF_RELEASE),1.4)
 
-# Take both levels from release 1.3's ECO databases, with their own sign-off runs and hold and crossing
+# Take both levels from release 1.4's databases, with their own sign-off runs and hold and crossing
+# reports. The report folders are those of eco4/checks.mk, which is read later, so these stay recursive.
+HANDOFF_LAYOUT_eom_channel := build/eom_channel_eco4
+HANDOFF_LAYOUT_shaula_eom := build/shaula_eom_eco4
+LAYOUT_RUN_eom_channel ?= ch-eco4-1
+LAYOUT_RUN_shaula_eom ?= top-eco4-1
+HANDOFF_SIGNOFF_eom_channel ?= build/signoff/eom_channel_eco4
+HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom_eco4
+HOLD_REPORT ?= $(ECO4_VERIF)/hold/hold_report.txt
+HOLD_REPORT_TARGET ?= eco4-hold-report
+CROSSING_SUMMARY ?= $(ECO4_VERIF)/crossings/summary.txt
+CROSSING_REPORT_TARGET ?= eco4-crossing-report
+
+else ifeq ($(HANDOFF_RELEASE),1.3)
+
+# Keep release 1.3's views apart from the current release's
+HANDOFF ?= build/handoff_1.3
+HANDOFF_WORK ?= build/handoff_1.3_work
+
+# Take both levels from release 1.3's databases, with their own sign-off runs and hold and crossing
 # reports. The report folders are those of eco3/checks.mk, which is read later, so these stay recursive.
 HANDOFF_LAYOUT_eom_channel := build/eom_channel_eco3
 HANDOFF_LAYOUT_shaula_eom := build/shaula_eom_eco3
@@ -60,5 +79,5 @@ HANDOFF ?= build/handoff_1.0
 HANDOFF_WORK ?= build/handoff_1.0_work
 
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not '$(HANDOFF_RELEASE)')
 endif

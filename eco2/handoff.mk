@@ -2,7 +2,7 @@
 
 .PHONY: handoff-bad-spares
 
-ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(HANDOFF_RELEASE)),)
 
 SPARE_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/reports/$(level)_spares.txt)
 
