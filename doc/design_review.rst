@@ -706,3 +706,55 @@ eco3-bench``).
        so that the pins change only at their clock's rising edge.
      - Bench run ``sramreset``, which checks every pin change of both
        memories against the clock and every other stored word
+
+
+Release 1.4
+-----------
+
+Release 1.4 mends two defects found in release 1.3's channel RTL and one target that release 1.3's
+layout missed. Each RTL row names the project bench run that fails on release 1.3's RTL and passes on
+release 1.4's (``make eco4-bench-frozen``, ``make eco4-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - FX-5
+     - After ``CH_USER_LEN`` is shortened below a position that the
+       user-pattern checker keeps, the position runs on past the new length,
+       because the checker wraps its word positions only where they equal the
+       last word. A locked lane then replays words beyond the pattern, and a
+       scan goes on past the length, so the lane counts fewer UIs than the
+       reference model.
+     - serious
+     - A change of the pattern configuration reduces the head and the scan
+       offset modulo the new length, every position above the length reads
+       its reduced copy until a valid word moves it, and a scan whose word is
+       at or above the last word ends after its compare.
+     - Bench runs ``userlock`` and ``userscan``, compared with the reference
+       model
+   * - FX-6
+     - The refetch address of FX-2 is formed from flops that the sample-side
+       reset clears, so the pattern memory's address changes between edges
+       when that reset falls, with the enable high.
+     - serious
+     - The refetch address is a register without reset, and the refetch
+       restarts the queue from it one cycle later.
+     - Bench run ``refetchreset``, which checks every pin change of the
+       pattern memory against the clock
+   * - FX-7
+     - The top's channel sclk legs were padded for release 1.0's channel. On
+       a channel laid out again, whose rxclk registers stand later, the
+       threshold outputs keep more shift hold than their margin and sclk
+       reaches the port registers of both levels 0.870 ns apart, against
+       0.8 ns.
+     - minor
+     - A layout stage of the top sets each leg again for the channel at hand,
+       so that its threshold outputs keep 0.06 ns of shift hold at the fast
+       corner and little more.
+     - Flat timing, sclk spread at the port registers (0.624 ns)

@@ -25,22 +25,29 @@ and a figure below that names no release 1.2 run is that of the earlier release.
 
 Release 1.3 mends four RTL defects at both levels. Its channel is laid out again from the patched
 RTL in release 1.2's outline and pins, with release 1.2's spare groups placed afresh, and its top is
-an ECO of release 1.2's top (runs ch-eco3-1 and top-eco3-1). Its views are those that ``make
-handoff`` builds by default, and its scan chains are given below.
+an ECO of release 1.2's top (runs ch-eco3-1 and top-eco3-1).
+
+Release 1.4 mends the user-pattern checker of the channel. Its channel is laid out again from the
+repaired RTL in release 1.3's outline and pins, with release 1.2's spare groups placed afresh, and
+its top is release 1.3's with the channels' sclk legs set again for the new channel (runs ch-eco4-1
+and top-eco4-1). Its views are those that ``make handoff`` builds by default, and its scan chains
+are given below.
 
 
 Views
 -----
 
-``make handoff`` builds every view of release 1.3 from the final databases of both levels into
+``make handoff`` builds every view of release 1.4 from the final databases of both levels into
 ``build/handoff/LEVEL`` and fails when any view is missing or malformed. ``build/handoff/MANIFEST.txt``
-gives the size and sha256 of each file. ``make handoff HANDOFF_RELEASE=1.2`` builds the views of
-release 1.2 into ``build/handoff_1.2``, ``HANDOFF_RELEASE=1.1`` those of release 1.1 into
-``build/handoff_1.1`` and ``HANDOFF_RELEASE=1.0`` those of release 1.0 into ``build/handoff_1.0``.
-Release 1.3's views come from runs ch-eco3-1 and top-eco3-1 (``build/eom_channel_eco3``,
-``build/shaula_eom_eco3``), with power and IR drop from their sign-off runs, hold report and
-crossing bounds from ``build/verif_eco3`` and a spare report from each level's final DEF. The other
-releases' views come from the sources below.
+gives the size and sha256 of each file. ``make handoff HANDOFF_RELEASE=1.3`` builds the views of
+release 1.3 into ``build/handoff_1.3``, ``HANDOFF_RELEASE=1.2`` those of release 1.2 into
+``build/handoff_1.2``, ``HANDOFF_RELEASE=1.1`` those of release 1.1 into ``build/handoff_1.1`` and
+``HANDOFF_RELEASE=1.0`` those of release 1.0 into ``build/handoff_1.0``. Release 1.4's views come
+from runs ch-eco4-1 and top-eco4-1 (``build/eom_channel_eco4``, ``build/shaula_eom_eco4``), with
+power and IR drop from their sign-off runs, hold report and crossing bounds from
+``build/verif_eco4`` and a spare report from each level's final DEF, and release 1.3's in the same
+way from runs ch-eco3-1, top-eco3-1 and ``build/verif_eco3``. The other releases' views come from
+the sources below.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +588,8 @@ A capture with no enable changes nothing, and one with several enables gives und
    * - 10\ *i* to 10\ *i* + 7
      - rxclk\ *i*, channel *i*
      - ``scan_cap_en[2+i]``
-     - 435 or 436 (437 or 438 in release 1.3), falling-edge flops at the heads of the first four
+     - 435 or 436 (437 or 438 in release 1.3, 440 in release 1.4), falling-edge flops at the heads
+       of the first four
    * - 10\ *i* + 8, 10\ *i* + 9
      - cclk, channel *i*
      - ``scan_cap_en[0]``
@@ -597,7 +605,9 @@ A capture with no enable changes nothing, and one with several enables gives und
 
 The chains hold 20,083 flops in all, and the longest takes 466 shift cycles (runs top-rel-1 and
 top-eco1-1). In release 1.3 each channel holds 18 more flops, all in its chains, so the chains hold 20,155
-flops in all, and the longest still takes 466 shift cycles (run ch-eco3-1).
+flops in all, and the longest still takes 466 shift cycles (run ch-eco3-1). In release 1.4 each
+channel holds 3,985 flops, 19 more than in release 1.3, so the chains hold 20,231 flops in all, and
+the longest still takes 466 shift cycles (run ch-eco4-1).
 
 
 Power

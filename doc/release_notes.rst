@@ -8,6 +8,45 @@ jitter, and streams the results out over a 32-bit valid/ready interface, with AP
 The core clock is 156.25 MHz.
 
 
+Release 1.4
+-----------
+
+Release 1.4 mends two defects of release 1.3's channel RTL and a target that release 1.3's layout
+missed (*Shaula-EOM design review*, findings FX-5 to FX-7):
+
+* The user-pattern checker takes every position that it keeps modulo the length in force when
+  ``CH_USER_LEN`` is shortened, as the algorithm document's rules for the user pattern ask: a
+  locked lane replays the new pattern from its position modulo the new length, and a scan whose
+  position is at or beyond the new length ends and collects a new key.
+* The pattern memory's address after a change of the pattern configuration comes from registers
+  alone, so that it changes only at rxclk's rising edge, also when a reset falls between edges.
+* sclk reaches the port registers of both levels within 0.8 ns again in shift mode (0.624 ns at the
+  slow corner), because the top's channel sclk legs are set for the new channel.
+
+The RTL stays frozen: the change is ``eco4/rtl.patch``, applied after releases 1.1's and 1.3's
+patches to a copy. The channel (``eom_channel_eco4``) is laid out again from the repaired RTL in
+release 1.3's outline and pins, and carries release 1.2's spare groups, placed afresh (29 groups,
+598 cells, every cell within 135.7 um of one). The top (``shaula_eom_eco4``) is release 1.3's
+routed top with the new channel in its four places, its sclk legs set again and a setup round on
+its extracted wires. The project's bench has three new runs, each failing on release 1.3's RTL
+(``runs/eco4.rst``).
+
+``make handoff`` builds release 1.4's views into ``build/handoff``. ``HANDOFF_RELEASE=1.3`` builds
+release 1.3's views into ``build/handoff_1.3``.
+
+Both levels of release 1.4 are signed off: one ``make signoff`` from a clean checkout of commit
+4e7d9c9 gave SIGNOFF PASS at ``eom_channel_eco4`` (run ch-eco4-2, setup +0.281 ns, hold +0.103 ns)
+and ``shaula_eom_eco4`` (run top-eco4-2, setup +0.136 ns, hold +0.117 ns, mutants 26 of 30), with the
+project's checks and bench passing on the same build.
+
+Known limitations of release 1.4, beside those of the earlier releases below:
+
+* The pattern words of a refill, 4 to 5 rxclk cycles after a change of the pattern configuration,
+  are checked against the old queue, so configure with no valid words.
+* A switch from a PRBS to a user pattern while the lane is checking or locked starts the replay
+  from a position that the reference model does not take.
+
+
 Release 1.3
 -----------
 
@@ -33,21 +72,29 @@ of one). The top (``shaula_eom_eco3``) is a functional ECO of release 1.2's rout
 channel in its four places. The project's bench has five new runs, one or more for each defect, each
 failing on release 1.2's RTL (``runs/eco3.rst``).
 
-``make handoff`` builds release 1.3's views into ``build/handoff``, with both spare reports.
-``HANDOFF_RELEASE=1.2`` builds release 1.2's views into ``build/handoff_1.2``.
+``make handoff HANDOFF_RELEASE=1.3`` builds release 1.3's views into ``build/handoff_1.3``, with both
+spare reports.
 
-Both levels of release 1.3 are signed off: ``eom_channel_eco3`` (run ch-eco3-1, setup +0.095 ns,
-hold +0.123 ns) and ``shaula_eom_eco3`` (run top-eco3-1, setup +0.133 ns, hold +0.117 ns, mutants 26
-of 30).
+Release 1.3 is not signed off. Both levels gave SIGNOFF PASS in runs of their own
+(``eom_channel_eco3``, run ch-eco3-1, setup +0.095 ns, hold +0.123 ns; ``shaula_eom_eco3``, run
+top-eco3-1, setup +0.133 ns, hold +0.117 ns, mutants 26 of 30), but the project's flat timing
+misses the sclk target in shift mode (0.870 ns against 0.8 ns, row ``eco3_flat_sclk_spread`` in
+``signoff/pending``), and no ``make signoff`` from a clean checkout was run for it.
 
 Known limitations of release 1.3, beside those of the earlier releases below:
 
 * In shift mode sclk reaches the port registers of both levels within 0.870 ns at the slow corner,
   against the 0.8 ns that the specification plans. Every path meets setup and hold in shift mode.
-* A length shortened below the replay position while the checker is locked is taken modulo the
-  new length by the reference model and at the next wrap by the checker, as in release 1.2.
 * The pattern words of a refill, 3 to 4 rxclk cycles after a change of the pattern configuration,
   are checked against the old queue, so configure with no valid words.
+
+Defects of release 1.3, mended in release 1.4:
+
+* A length shortened below a position that the user-pattern checker keeps lets that position run
+  on past the new length, so that a locked lane replays words beyond the pattern and a scan goes on
+  past the length, and the lane's record differs from the reference model.
+* The pattern memory's address can change between edges when the sample-side reset falls in the
+  cycle after a change of the pattern configuration.
 
 Release 1.2
 -----------

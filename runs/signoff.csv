@@ -47,6 +47,22 @@ eom_channel_eco3,setup_slack_ns,0.095033
 eom_channel_eco3,synth_cells,26844
 eom_channel_eco3,timed_endpoints,17487
 eom_channel_eco3,wire_length_um,1.95824e+06
+eom_channel_eco4,bench_cycles,17561
+eom_channel_eco4,bench_fit_words_per_cycle,1
+eom_channel_eco4,bench_samples_per_cycle,128
+eom_channel_eco4,cell_area_um2,543754
+eom_channel_eco4,core_area_um2,1.46711e+06
+eom_channel_eco4,die_area_um2,1.48137e+06
+eom_channel_eco4,excepted_endpoints,650
+eom_channel_eco4,exceptions,32
+eom_channel_eco4,hold_slack_ns,0.102819
+eom_channel_eco4,max_delays_ns,6.4
+eom_channel_eco4,period_ns,6.4
+eom_channel_eco4,power_mw,46.6892
+eom_channel_eco4,setup_slack_ns,0.280542
+eom_channel_eco4,synth_cells,27650
+eom_channel_eco4,timed_endpoints,17563
+eom_channel_eco4,wire_length_um,2.08848e+06
 shaula_eom,bench_cycles,17561
 shaula_eom,bench_fit_words_per_cycle,1
 shaula_eom,bench_samples_per_cycle,128
@@ -114,3 +130,20 @@ shaula_eom_eco3,setup_slack_ns,0.133375
 shaula_eom_eco3,synth_cells,24049
 shaula_eom_eco3,timed_endpoints,19909
 shaula_eom_eco3,wire_length_um,2.54361e+06
+shaula_eom_eco4,bench_core_back_cycles,7
+shaula_eom_eco4,bench_cycles,17561
+shaula_eom_eco4,bench_fit_words_per_cycle,1
+shaula_eom_eco4,bench_samples_per_cycle,128
+shaula_eom_eco4,cell_area_um2,528197
+shaula_eom_eco4,core_area_um2,7.31789e+06
+shaula_eom_eco4,die_area_um2,7.31789e+06
+shaula_eom_eco4,excepted_endpoints,1292
+shaula_eom_eco4,exceptions,48
+shaula_eom_eco4,hold_slack_ns,0.116993
+shaula_eom_eco4,max_delays_ns,26.4
+shaula_eom_eco4,period_ns,6.4
+shaula_eom_eco4,power_mw,226.046
+shaula_eom_eco4,setup_slack_ns,0.135727
+shaula_eom_eco4,synth_cells,24049
+shaula_eom_eco4,timed_endpoints,19909
+shaula_eom_eco4,wire_length_um,2.54364e+06
