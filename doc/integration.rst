@@ -124,7 +124,10 @@ the standalone constraints, against +0.099 ns and +0.059 ns under the project's 
 (``reports/standalone_sdc.txt`` of ``make handoff`` on runs ch-rel-1 and top-eco1-1, release 1.1).
 Release 1.2 holds +0.041 ns (slow) and +0.039 ns (fast) there, against +0.095 ns and +0.058 ns
 under the project's own (``make handoff`` on runs ch-eco2-1 and top-eco2-1, and the same on runs
-ch-eco2-2 and top-eco2-2).
+ch-eco2-2 and top-eco2-2). Release 1.4, whose channel sclk legs are set so that the threshold
+outputs keep 0.06 ns of shift hold at the fast corner under the project's constraints, holds
++0.037 ns (slow) and +0.041 ns (fast) there, against +0.091 ns and +0.060 ns under the project's own
+(``make handoff`` on runs ch-eco4-2 and top-eco4-2).
 Release 1.0 (run top-rel-1) reads -0.096 ns (slow) and -0.066 ns (fast) there, against +0.070 ns
 and +0.045 ns under the project's own, so if you integrate release 1.0, budget its scan outputs
 from the project's figures or allow for that difference.

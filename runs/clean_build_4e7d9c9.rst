@@ -42,9 +42,15 @@ Result
      - the two ``--record`` runs wrote release 1.4's rows into ``runs/signoff.csv``, which are
        committed with this record
 
+After ``make signoff``, ``make handoff`` in the clone gave HANDOFF PASS with 39 views (49 standalone
+constraint comparisons passed; the top's shift output hold under the standalone constraints +0.037 ns
+slow and +0.041 ns fast). ``make release`` then applied the release bars at both levels on the same build, each comparing
+its figures with the record: SIGNOFF PASS eom_channel_eco4, 31 passed; not applicable: rebuilt,
+levels, faults; SIGNOFF PASS shaula_eom_eco4, 32 passed; not applicable: rebuilt, faults.
+
 Not run in the clone: the bad-input runs of the checks (``make eco4-checks-bad`` failed all 16 of
 its runs as they must on the working tree's identical build, run eco4-checks-bad-1), ``make
-eco4-bench-frozen`` (run on the working tree), ``make signoff-all`` and ``make release``.
+eco4-bench-frozen`` (run on the working tree), and ``make signoff-all``.
 
 Excerpt of the top's report (run top-eco4-2, ``build/signoff/shaula_eom_eco4.log`` of the clone)::
 

@@ -223,6 +223,11 @@ equivalence of both final netlists with the repaired RTL (channel 471 s, top 12 
 (82 of 82), scan-enable and capture timing, and the floorplan checks. ``make eco4-checks-bad`` failed all 16 of its runs as they must, the wired spare
 flop of flat timing among them (run eco4-checks-bad-1).
 
+``make handoff`` on the clean build of commit 4e7d9c9 built release 1.4's 39 views (HANDOFF PASS).
+The top's shift output hold under the hand-off's standalone constraints is +0.037 ns slow and
++0.041 ns fast (release 1.3: +0.176 ns and +0.051 ns), smaller because the trimmed legs leave the
+threshold outputs less hold, and still met.
+
 Not done, and weaknesses
 ------------------------
 
