@@ -675,10 +675,16 @@ Requests at the channel
        other word of the pattern memory changes.
    * - ``CH_PAT_DATA`` write that ends with ``cb_err``
      - ``CH_PAT_ADDR`` is unchanged, so write the word again.
-   * - ``CH_PAT_DATA`` write while the checker replays a user pattern outside
-       a sweep
+   * - ``CH_PAT_DATA`` write outside a sweep, under a PRBS or the user
+       pattern
      - The word is written, and the checker returns to its search state, so
        replay never runs on a pattern that is partly old and partly new.
+   * - ``CH_CONFIG`` write that changes the pattern kind, from a PRBS to
+       the user pattern or back
+     - Taken while ``cb_busy`` is low. What the checker compares is not
+       defined until it next enters its search state, so write a pattern word
+       before the next dwell (a word written again with its own value
+       serves).
    * - ``cb_start`` while ready is low
      - Ignored. The sequencer has already dropped the channel.
    * - ``cb_clear`` during a dwell

@@ -17,7 +17,8 @@ missed (*Shaula-EOM design review*, findings FX-5 to FX-7):
 * The user-pattern checker takes every position that it keeps modulo the length in force when
   ``CH_USER_LEN`` is shortened, as the algorithm document's rules for the user pattern ask: a
   locked lane replays the new pattern from its position modulo the new length, and a scan whose
-  position is at or beyond the new length ends and collects a new key.
+  position is at or beyond the new length makes one more step at that position modulo the new
+  length and ends unless that step finds the key.
 * The pattern memory's address after a change of the pattern configuration comes from registers
   alone, so that it changes only at rxclk's rising edge, also when a reset falls between edges.
 * sclk reaches the port registers of both levels within 0.8 ns again in shift mode (0.624 ns at the
@@ -44,8 +45,6 @@ Known limitations of release 1.4, beside those of the earlier releases below:
 
 * The pattern words of a refill, 4 to 5 rxclk cycles after a change of the pattern configuration,
   are checked against the old queue, so configure with no valid words.
-* A switch from a PRBS to a user pattern while the lane is checking or locked starts the replay
-  from a position that the reference model does not take.
 
 
 Release 1.3
