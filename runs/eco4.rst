@@ -1,5 +1,5 @@
 Release 1.4: the user-pattern checker under a shortened length, and the sclk legs
-================================================================================
+=================================================================================
 
 Release 1.4 mends two defects of release 1.3's channel RTL and one miss of its layout (*Shaula-EOM
 design review*, findings FX-5 to FX-7). The user-pattern checker wrapped its word positions only
@@ -237,7 +237,13 @@ Not done, and weaknesses
   old queue. The interface asks for configuration with no valid words.
 * The checker advances ``position_word`` in PRBS mode, where the model's ``POS`` stays put, so a
   switch from PRBS to a user pattern while the lane is checking or locked can still differ from the
-  reference model. It is not one of the defects mended here and is not tested.
+  reference model. It is not one of the defects mended here and is not tested. After release 1.4
+  the interface (*Shaula-EOM interface*, section "Requests at the channel") leaves what the checker
+  compares undefined after a ``CH_CONFIG`` write that changes the pattern kind, until the checker
+  next enters its search state, and asks for a pattern word to be written before the next dwell;
+  the release notes no longer list the switch as a limitation. No run of the project's bench
+  compares records with the reference model after a change of the pattern kind (``refetchreset``
+  changes it only to watch the pattern memory's pins).
 * Not tested: a length change during the align phase, a longer length with a position out of
   range, a change at the longest length (8,192 bits), a length and selection change together, and
   two configuration changes fewer than four cycles apart, which the link's handshake does not
