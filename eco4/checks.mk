@@ -1,6 +1,7 @@
 # Project checks on release 1.4's levels
 
 .PHONY: eco4-checks eco4-checks-bad eco4-equiv-channel eco4-equiv-top eco4-equiv-channel-bad eco4-equiv-top-bad \
+	eco4-wide-space eco4-wide-space-bad \
 	eco4-hold-report eco4-crossing-report
 
 # Release 1.4's channel is a new layout in release 1.3's frame with release 1.2's spare groups, and its
@@ -14,14 +15,14 @@ ECO4_VERIF := build/verif_eco4
 ECO4_AS_ECO2 := ECO2_CHANNEL_DIR=$(ECO4_CHECK_CHANNEL) ECO2_TOP_DIR=$(ECO4_CHECK_TOP) ECO2_RTL_DIR=$(ECO4_SRC)/rtl \
 	ECO2_CHANNEL_VIEWS=$(ECO4_CHECK_CHANNEL)/views ECO2_VERIF=$(ECO4_VERIF) ECO2_STAGE_TAG=eco4 \
 	ECO2_BASE_eom_channel=$(ECO4_CHANNEL_BASE) ECO2_CHANNEL_CHAINS=$(ECO4_CHANNEL_BASE)/logs/place.log \
-	ECO2_CHANNEL_STAGES='spares route final' ECO2_TOP_STAGES='legs eco_hold eco_shift eco final' \
+	ECO2_CHANNEL_STAGES='spares route final' ECO2_TOP_STAGES='legs eco_hold eco_shift eco straps final' \
 	ECO2_HOLD_CELLS='eco[13]_hold_\w+'
 
 # Checks taken from release 1.2 and release 1.4's own equivalence runs
 ECO4_SHARED_CHECKS := $(ECO3_SHARED_CHECKS)
 ECO4_SHARED_BAD_CHECKS := $(ECO3_SHARED_BAD_CHECKS)
-ECO4_OWN_CHECKS := equiv-channel equiv-top
-ECO4_OWN_BAD_CHECKS := equiv-channel-bad equiv-top-bad
+ECO4_OWN_CHECKS := equiv-channel equiv-top wide-space
+ECO4_OWN_BAD_CHECKS := equiv-channel-bad equiv-top-bad wide-space-bad
 
 # $(call eco4_all,TITLE,SHARED,OWN)
 define eco4_all
@@ -84,6 +85,29 @@ eco4-equiv-top-bad:
 	elif [ $$status != $(EQUIV_PASS) ] && $(call equiv_suspect,$(ECO4_EQUIV)/equiv-top-bad/equiv.log,$$instance); then \
 	  echo "equivalence failed the top with $$instance changed and blamed that gate, as it must"; \
 	else echo "equivalence did not find the changed gate $$instance of the top (status $$status)"; exit 1; fi
+
+# TopMetal2 wide-line space (the kit's rule TM2.bR) on the top's merged GDS, by the project's own deck,
+# which the top's sign-off runs too; and on release 1.3's top, whose 34 strap pairs stand 4 um apart
+# and must all be found. The channel draws no TopMetal2.
+ECO4_WIDE_SPACE := $(ECO4_VERIF)/wide_space
+ECO4_WIDE_SPACE_DECK := tests/drc/topmetal2_wide_space.drc
+
+# $(call eco4_wide_space_run,GDS,NAME,EXPECTED)
+define eco4_wide_space_run
+	@test -f $(1) || { echo "wide-space: missing $(1)"; exit 1; }
+	@mkdir -p $(ECO4_WIDE_SPACE) && rm -f $(ECO4_WIDE_SPACE)/$(2).lyrdb
+	@echo "TopMetal2 wide-line space on $(1), log in $(ECO4_WIDE_SPACE)/$(2).log"
+	klayout -b -r $(ECO4_WIDE_SPACE_DECK) -rd input=$(abspath $(1)) -rd top_cell=shaula_eom -rd report=$(abspath $(ECO4_WIDE_SPACE))/$(2).lyrdb \
+	  > $(ECO4_WIDE_SPACE)/$(2).log 2>&1 || { tail -5 $(ECO4_WIDE_SPACE)/$(2).log; exit 1; }
+	python3 tests/drc/markers.py --report $(ECO4_WIDE_SPACE)/$(2).lyrdb --rule TM2.bR --expect $(3)
+endef
+
+eco4-wide-space:
+	$(call eco4_wide_space_run,$(ECO4_CHECK_TOP)/final.gds,top,0)
+
+eco4-wide-space-bad:
+	$(call eco4_wide_space_run,build/shaula_eom_eco3/final.gds,eco3_top,34)
+	@echo "the wide-line space check found the 34 strap pairs of release 1.3's top, as it must"
 
 # Hold and crossing reports of release 1.4 alone, for the hand-off
 eco4-hold-report eco4-crossing-report:

@@ -92,7 +92,8 @@ eco4-channel-views: $(ECO4_VIEW_FILES)
 
 # The top's RTL is release 1.3's. Its stages set the channels' sclk legs for the new channel, then run
 # the top's own hold rounds in each mode and its setup round on the extracted wires, as release 1.3's
-# ECO did after its route.
+# ECO did after its route. A last stage opens each pair of TopMetal2 supply straps to the
+# kit's wide-line space.
 ECO4_START_shaula_eom := $(CURDIR)/build/shaula_eom_eco3/final
 ECO4_SDC_FUNC_shaula_eom := $(ECO4_SRC)/constraints/shaula_eom_func.sdc
 ECO4_SDC_SHIFT_shaula_eom := $(ECO4_SRC)/constraints/shaula_eom_shift.sdc
@@ -122,7 +123,8 @@ $(eval $(call eco4_stage,legs,flow/eco4/legs.tcl,$(ECO4_START_shaula_eom).odb))
 $(eval $(call eco4_stage,eco_hold,flow/common/eco_hold.tcl,$(ECO4_DIR_shaula_eom)/legs.odb))
 $(eval $(call eco4_stage,eco_shift,flow/common/eco_shift.tcl,$(ECO4_DIR_shaula_eom)/eco_hold.odb))
 $(eval $(call eco4_stage,eco,flow/common/eco.tcl,$(ECO4_DIR_shaula_eom)/eco_shift.odb))
-$(eval $(call eco4_stage,final,flow/common/final.tcl,$(ECO4_DIR_shaula_eom)/eco.odb))
+$(eval $(call eco4_stage,straps,flow/eco4/straps.tcl,$(ECO4_DIR_shaula_eom)/eco.odb))
+$(eval $(call eco4_stage,final,flow/common/final.tcl,$(ECO4_DIR_shaula_eom)/straps.odb))
 
 $(addprefix $(ECO4_DIR_shaula_eom)/final,.def .v .spef _slow.spef _fast.spef): $(ECO4_DIR_shaula_eom)/final.odb
 	@test -f $@

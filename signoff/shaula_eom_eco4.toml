@@ -43,6 +43,12 @@ max = 2
 figure = "nets_rerouted"
 max = 50
 
+# The kit's rule TM2.bR (wide-line space of TopMetal2), which the kit's deck of this machine does not
+# find between two wide lines, by the project's own deck; make eco4-wide-space shows it failing on
+# release 1.3's top
+[decks]
+own = ["tests/drc/topmetal2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
