@@ -161,7 +161,14 @@ doc/images/shaula_eom_eco4_routed.png: $(ECO4_DIR_shaula_eom)/final.def flow/eco
 	  openroad -gui -exit -no_init -no_splash -threads $(THREADS) flow/eco2/image.tcl \
 	  > $(ECO4_DIR_shaula_eom)/logs/image.log 2>&1 || { tail -5 $(ECO4_DIR_shaula_eom)/logs/image.log; exit 1; }
 
-eco4-images: doc/images/eom_channel_eco4_routed.png doc/images/shaula_eom_eco4_routed.png
+# The top's north-east corner with its TopMetal2 strap pairs and their spaces
+doc/images/shaula_eom_eco4_straps.png: $(ECO4_DIR_shaula_eom)/final.def flow/eco4/straps_image.tcl $(ECO4_VIEWS)/eom_channel.lef
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ CHANNEL_LEF=$(ECO4_VIEWS)/eom_channel.lef \
+	  openroad -gui -exit -no_init -no_splash -threads $(THREADS) flow/eco4/straps_image.tcl \
+	  > $(ECO4_DIR_shaula_eom)/logs/straps_image.log 2>&1 || { tail -5 $(ECO4_DIR_shaula_eom)/logs/straps_image.log; exit 1; }
+
+eco4-images: doc/images/eom_channel_eco4_routed.png doc/images/shaula_eom_eco4_routed.png doc/images/shaula_eom_eco4_straps.png
 
 eco4-channel: $(ECO4_DIR_eom_channel)/final.gds $(ECO4_VIEW_FILES) $(ECO4_DIR_eom_channel)/reports/spare_report.txt
 eco4-top: $(ECO4_DIR_shaula_eom)/final.gds $(addprefix $(ECO4_DIR_shaula_eom)/final,.def .v .spef _slow.spef _fast.spef) \
