@@ -617,9 +617,13 @@ Power
 -----
 
 The block has one supply pair, VDD at 1.2 V and VSS. Its supply pins are 34 VDD and 34 VSS straps on
-TopMetal2, 6 um wide, running the whole width of the block east to west. Each net repeats every
-40 um, and a VSS strap lies 4 um below each VDD strap. The straps join each channel's TopMetal1
-supply pins and the top's TopMetal1 grid.
+TopMetal2, 6 um wide, running the whole width of the block east to west. They stand in pairs about
+40 um apart, a VSS strap 6 um below each VDD strap (5.6 um in the northmost pair), so that every
+pair keeps the 5.0 um that the kit's rule TM2.bR asks beside TopMetal2 lines wider than 5.0 um.
+The south edges of the VSS straps lie at 12.56 um, 51.56 um and every 40 um above to 1291.56 um, and
+at 1332.56 um; those of the VDD straps at 24.56 um, 63.56 um and every 40 um above to 1303.56 um, and
+at 1344.16 um. The straps join each channel's TopMetal1 supply pins and the top's TopMetal1 grid.
+Release 1.3's and earlier tops set each VSS strap 4 um below its VDD strap.
 
 Your grid must hold every strap at the supply. The IR drop below was analysed with each strap
 held ideally over its whole length, so connect each one along its length, or at both ends

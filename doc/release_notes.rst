@@ -23,13 +23,16 @@ missed (*Shaula-EOM design review*, findings FX-5 to FX-7):
   alone, so that it changes only at rxclk's rising edge, also when a reset falls between edges.
 * sclk reaches the port registers of both levels within 0.8 ns again in shift mode (0.624 ns at the
   slow corner), because the top's channel sclk legs are set for the new channel.
+* The top's TopMetal2 supply straps keep the kit's wide-line space (rule TM2.bR, 5.0 um beside a
+  line wider than 5.0 um over a run of more than 50 um): each VSS strap lies 6 um below its VDD
+  strap, 5.6 um in the northmost pair, where earlier releases left 4 um.
 
 The RTL stays frozen: the change is ``eco4/rtl.patch``, applied after releases 1.1's and 1.3's
 patches to a copy. The channel (``eom_channel_eco4``) is laid out again from the repaired RTL in
 release 1.3's outline and pins, and carries release 1.2's spare groups, placed afresh (29 groups,
 598 cells, every cell within 135.7 um of one). The top (``shaula_eom_eco4``) is release 1.3's
-routed top with the new channel in its four places, its sclk legs set again and a setup round on
-its extracted wires. The project's bench has three new runs, each failing on release 1.3's RTL
+routed top with the new channel in its four places, its sclk legs set again, a setup round on
+its extracted wires and a last stage that moves its TopMetal2 straps apart. The project's bench has three new runs, each failing on release 1.3's RTL
 (``runs/eco4.rst``).
 
 ``make handoff`` builds release 1.4's views into ``build/handoff``. ``HANDOFF_RELEASE=1.3`` builds
@@ -45,6 +48,13 @@ Known limitations of release 1.4, beside those of the earlier releases below:
 
 * The pattern words of a refill, 4 to 5 rxclk cycles after a change of the pattern configuration,
   are checked against the old queue, so configure with no valid words.
+
+Known issue of the earlier releases: the tops of releases 1.0 to 1.3 (``shaula_eom``,
+``shaula_eom_eco1``, ``shaula_eom_eco2``, ``shaula_eom_eco3``) set each VSS strap 4 um below its VDD
+strap and break the kit's rule TM2.bR at all 34 pairs (``shaula_eom:drc:rule/TM2.bR`` and the same
+item at each of the three ECO tops; runs wide-old-1 and wide-bad-1, ``runs/eco4.rst``). The kit's
+deck, which the sign-off command runs, does not find these markers, so no sign-off run of those
+releases covers the rule. Release 1.4 alone is mended.
 
 
 Release 1.3

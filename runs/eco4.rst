@@ -180,6 +180,56 @@ Flat timing of both levels (release 1.3: run eco3-checks-1; release 1.4: run eco
 The spread now runs from the top's port registers at 5.670 ns to the channels' at 6.267 ns (slow
 corner, late latency).
 
+TopMetal2 strap space
+---------------------
+
+.. image:: ../doc/images/shaula_eom_eco4_straps.png
+   :width: 600
+   :alt: The top's north-east corner: TopMetal2 strap pairs 5.6 um and 6.0 um apart over the TopMetal1 grid
+
+The top's TopMetal2 supply straps are 6 um wide and run the whole die width. Up to release 1.3 each
+VSS strap lay 4 um below its VDD strap, against the 5.0 um that the kit's rule TM2.bR asks beside a
+line wider than 5.0 um over a run of more than 50 um, at all 34 pairs. The kit's deck as installed
+(tables topmetal1, topvia2 and topmetal2, recommended rules on) reports no marker on release 1.0's
+top (run kit-tm2-1): it measures the rule as a separation between the layer and its own wide part,
+and each wide line, standing beside its own copy, hides the line next to it. The project's own deck
+``tests/drc/topmetal2_wide_space.drc`` measures the space between any two TopMetal2 lines over runs
+of more than 50 um and keeps the pairs that touch a wide line.
+
+The stage ``flow/eco4/straps.tcl`` runs on the routed top after the setup round and before the final
+stage. It moves each VDD strap 1 um north and each VSS strap 1 um south, with the TopVia2 vias and
+the supply pin shapes on them, after checking that every moved via still lands on its net's
+TopMetal1 (the top's straps or a channel's supply pins). Two pairs cannot open that way, because
+some TopMetal1 straps end at a TopMetal2 strap: the east VSS strap of TopMetal1 ends at the lowest
+VSS strap, so that pair's VDD strap moves 2 um; the north strip's VSS straps of TopMetal1 end at the
+northmost VSS strap and its short VDD straps end 1.53 um above the VDD strap, so that pair's VDD
+strap moves 1.6 um, the most in steps of 0.1 um at which its vias' TopMetal1 stays on those straps. 68 straps and 5,288 vias move; the narrowest pair is 5.6 um apart. The final DEF differs
+from release 1.4's signed-off DEF of commit 4e7d9c9 only in the supply nets' TopMetal2 and TopVia2
+lines and in the TopMetal2 boxes of the VDD and VSS pins; the DEF written from the stage's input
+still hashes to 474a550e9310, that release's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Result
+   * - kit-tm2-1
+     - The kit's ``run_drc.py`` on release 1.0's top GDS with the tables above, recommended rules on
+       (TM2.bR executed): no marker, 80 s
+   * - wide-old-1
+     - The project's deck on the GDS of release 1.0's, 1.1's and 1.2's tops: 34 TM2.bR markers each,
+       one at each pair, 9 s a GDS
+   * - wide-bad-1
+     - ``make eco4-wide-space-bad`` on release 1.3's top: 34 markers, as the check asks
+   * - wide-1
+     - ``make eco4-wide-space`` on release 1.4's top after the stage: 0 markers
+   * - frozen-straps-1
+     - The sign-off command's frozen check alone on the new top: 7 of 7 items passed
+
+The top's sign-off runs the same deck as an own deck (item ``own/topmetal2_wide_space``). The
+channel draws no TopMetal2 and is unchanged.
+
 Sign-off
 --------
 
