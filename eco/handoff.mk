@@ -10,7 +10,7 @@ ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_LAYOUT_eom_channel := build/eom_channel_eco4
 HANDOFF_LAYOUT_shaula_eom := build/shaula_eom_eco4
 LAYOUT_RUN_eom_channel ?= ch-eco4-1
-LAYOUT_RUN_shaula_eom ?= top-eco4-1
+LAYOUT_RUN_shaula_eom ?= top-eco4-3
 HANDOFF_SIGNOFF_eom_channel ?= build/signoff/eom_channel_eco4
 HANDOFF_SIGNOFF_shaula_eom ?= build/signoff/shaula_eom_eco4
 HOLD_REPORT ?= $(ECO4_VERIF)/hold/hold_report.txt
