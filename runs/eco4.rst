@@ -259,8 +259,20 @@ Sign-off
      - The same build: SIGNOFF PASS shaula_eom_eco4, 31 passed; not applicable: rebuilt, faults,
        record. Every figure as in top-eco4-1
 
-Both clean runs compared the lock and wrote their figures into ``runs/signoff.csv``. Release 1.4's
-project checks and bench passed on the same build (runs eco4-checks-2, eco4-bench-2).
+   * - ch-eco4-3
+     - The clean build of commit 7335c08 (``runs/clean_build_7335c08.rst``), the channel unchanged,
+       with ``--record``: SIGNOFF PASS eom_channel_eco4, 30 passed. Every figure as in ch-eco4-1
+   * - top-eco4-3
+     - The same build, the top with its TopMetal2 straps apart: SIGNOFF PASS shaula_eom_eco4, 31
+       passed; not applicable: rebuilt, faults, record. Setup +0.135 ns, hold +0.117 ns, IR 0.286%,
+       226.0 mW, mutants 26 of 30 of all (the same four survivors) and 14 of 20 of control, frozen 2
+       cells added, 0 removed, 2 moved, 43 nets rerouted; drc items ``own/topmetal2_wide_space``
+       and the kit's deck passed
+
+The clean runs compared the lock and wrote their figures into ``runs/signoff.csv``. Release 1.4's
+project checks and bench passed on each clean build (runs eco4-checks-2 and eco4-bench-2 at commit
+4e7d9c9, eco4-checks-3 and eco4-bench-3 at commit 7335c08). Runs ch-eco4-2 and top-eco4-2 signed
+off the top before its straps moved apart; top-eco4-3 signs off the top as it now stands.
 
 Project checks
 --------------
@@ -271,9 +283,13 @@ shift (10 and 50 chains), scan capture by enable (3 and 7 patterns), the four-st
 equivalence of both final netlists with the repaired RTL (channel 471 s, top 12 s), flat timing
 (above), the hold report (channel 0.92%, top 0.87%, total 0.91%, against 2%), the crossing report
 (82 of 82), scan-enable and capture timing, and the floorplan checks. ``make eco4-checks-bad`` failed all 16 of its runs as they must, the wired spare
-flop of flat timing among them (run eco4-checks-bad-1).
+flop of flat timing among them (run eco4-checks-bad-1). With the strap stage the checks count 15
+runs and their bad twins 17: run eco4-checks-3 on the clean build of commit 7335c08 passed all 15
+(flat timing as above but sclk at the port registers 0.623 ns), and run eco4-checks-bad-2 on the
+working tree's identical build failed all 17 as they must.
 
-``make handoff`` on the clean build of commit 4e7d9c9 built release 1.4's 39 views (HANDOFF PASS).
+``make handoff`` on the clean build of commit 4e7d9c9 built release 1.4's 39 views (HANDOFF PASS),
+and again on the clean build of commit 7335c08, with the top's supply pins at the moved straps.
 The top's shift output hold under the hand-off's standalone constraints is +0.037 ns slow and
 +0.041 ns fast (release 1.3: +0.176 ns and +0.051 ns), smaller because the trimmed legs leave the
 threshold outputs less hold, and still met.

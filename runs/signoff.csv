@@ -139,11 +139,11 @@ shaula_eom_eco4,core_area_um2,7.31789e+06
 shaula_eom_eco4,die_area_um2,7.31789e+06
 shaula_eom_eco4,excepted_endpoints,1292
 shaula_eom_eco4,exceptions,48
-shaula_eom_eco4,hold_slack_ns,0.116993
+shaula_eom_eco4,hold_slack_ns,0.117018
 shaula_eom_eco4,max_delays_ns,26.4
 shaula_eom_eco4,period_ns,6.4
-shaula_eom_eco4,power_mw,226.046
-shaula_eom_eco4,setup_slack_ns,0.135727
+shaula_eom_eco4,power_mw,226.047
+shaula_eom_eco4,setup_slack_ns,0.135398
 shaula_eom_eco4,synth_cells,24049
 shaula_eom_eco4,timed_endpoints,19909
 shaula_eom_eco4,wire_length_um,2.54364e+06
