@@ -622,7 +622,7 @@ TopMetal2, 6 um wide, running the whole width of the block east to west. They st
 pair keeps the 5.0 um that the kit's rule TM2.bR asks beside TopMetal2 lines wider than 5.0 um.
 The south edges of the VSS straps lie at 12.56 um, 51.56 um and every 40 um above to 1291.56 um, and
 at 1332.56 um; those of the VDD straps at 24.56 um, 63.56 um and every 40 um above to 1303.56 um, and
-at 1344.16 um. The straps join each channel's TopMetal1 supply pins and the top's TopMetal1 grid.
+at 1344.16 um (the final DEF of run top-eco4-3). The straps join each channel's TopMetal1 supply pins and the top's TopMetal1 grid.
 Release 1.3's and earlier tops set each VSS strap 4 um below its VDD strap.
 
 Your grid must hold every strap at the supply. The IR drop below was analysed with each strap

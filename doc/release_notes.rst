@@ -39,10 +39,10 @@ its extracted wires and a last stage that moves its TopMetal2 straps apart. The 
 release 1.3's views into ``build/handoff_1.3``.
 
 Both levels of release 1.4 are signed off: one ``make signoff`` from a clean checkout of commit
-4e7d9c9 gave SIGNOFF PASS at ``eom_channel_eco4`` (run ch-eco4-2, setup +0.281 ns, hold +0.103 ns)
-and ``shaula_eom_eco4`` (run top-eco4-2, setup +0.136 ns, hold +0.117 ns, mutants 26 of 30), with the
-project's checks and bench passing on the same build. The release bars and ``make handoff`` passed
-on that build too.
+7335c08 gave SIGNOFF PASS at ``eom_channel_eco4`` (run ch-eco4-3, setup +0.281 ns, hold +0.103 ns)
+and ``shaula_eom_eco4`` (run top-eco4-3, setup +0.135 ns, hold +0.117 ns, mutants 26 of 30, the
+project's TopMetal2 deck among its DRC items), with the project's checks and bench passing on the
+same build. The release bars and ``make handoff`` passed on that build too.
 
 Known limitations of release 1.4, beside those of the earlier releases below:
 

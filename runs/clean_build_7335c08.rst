@@ -58,6 +58,11 @@ the hand-off's run name for the top, and ``make handoff`` gave HANDOFF PASS with
 constraints +0.0365 ns slow and +0.0409 ns fast). The top's abstract now carries its supply pins at
 the moved straps (VDD's northmost at 1344.16 to 1350.16 um).
 
+``make release`` then applied the release bars at both levels on the same build (45 minutes), each
+comparing its figures with the record: SIGNOFF PASS eom_channel_eco4, 31 passed; not applicable:
+rebuilt, levels, faults; SIGNOFF PASS shaula_eom_eco4, 32 passed; not applicable: rebuilt, faults,
+its drc 4 of 4 items with the own TopMetal2 deck.
+
 On the working tree's identical build, ``make eco4-checks-bad`` failed all 17 of its runs as they
 must (run eco4-checks-bad-2, 379 s), the new ``wide-space-bad`` among them with its 34 markers on
 release 1.3's top.
